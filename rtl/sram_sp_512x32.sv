@@ -1,0 +1,51 @@
+// 512x32 single-port line buffer with registered read data
+module sram_sp_512x32 (
+    input  logic        clk,
+    input  logic        rst_n,
+
+    input  logic        en,
+    input  logic        write,
+    input  logic [8:0]  addr,
+    input  logic [31:0] wdata,
+    output logic [31:0] rdata,
+
+    input  logic        bist_enable,
+    input  logic        bist_en_mem,
+    input  logic        bist_write,
+    input  logic [8:0]  bist_addr,
+    input  logic [31:0] bist_wdata
+);
+
+    logic [31:0] macro_dout;
+
+    // BIST clock pin on the functional clock net, delay select tied high as the datasheet asks
+    RM_IHPSG13_1P_512x32_c2_bm_bist u_macro (
+        .A_CLK       (clk),
+        .A_MEN       (en),
+        .A_WEN       (write),
+        .A_REN       (en & ~write),
+        .A_ADDR      (addr),
+        .A_DIN       (wdata),
+        .A_DLY       (1'b1),
+        .A_DOUT      (macro_dout),
+        .A_BM        ({32{1'b1}}),
+        .A_BIST_CLK  (clk),
+        .A_BIST_EN   (bist_enable),
+        .A_BIST_MEN  (bist_en_mem),
+        .A_BIST_WEN  (bist_write),
+        .A_BIST_REN  (bist_en_mem & ~bist_write),
+        .A_BIST_ADDR (bist_addr),
+        .A_BIST_DIN  (bist_wdata),
+        .A_BIST_BM   ({32{1'b1}})
+    );
+
+    // Read data flops at the pin edge
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            rdata <= '0;
+        end else begin
+            rdata <= macro_dout;
+        end
+    end
+
+endmodule
