@@ -1,7 +1,6 @@
 // 1024x32 two-port FIFO slice: write on port A, read on port B
 module sram_2p_1024x32 (
     input  logic        write_clk,
-    input  logic        write_rst_n,
     input  logic        read_clk,
     input  logic        read_rst_n,
 
