@@ -1,0 +1,162 @@
+Design review
+=============
+
+The plan was reviewed twice before its RTL was written, by readers who had only the
+requirements and the plan and who worked concrete cases through it. Every case below held
+for the plan as it then stood. The fix is now part of the specification in ``plan.rst`` and
+``interface.rst``, and the last column names the bench run (``+test=NAME`` in
+``design.json``), assertion or flow step that shows it.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Nothing marks frames, lines or fields across the FIFO, so a random power-up phase,
+       a lost packet, a short line or a start on the second field of 1080i shifts or swaps
+       the picture for good.
+     - high
+     - The write side pads or cuts every line and field to the programmed size and sends
+       each frame start with its field over a request and acknowledge. The raster waits
+       for it, and overflow, underflow or a corrected line count restart both sides at the
+       next frame start.
+     - ``errors_420`` (short and lost line), ``i1080_rgb_f2`` (start on field 1),
+       ``resets`` (random start phase), each checked pixel for pixel after the restart
+   * - R2
+     - A pixel-only reset, a stopped pixel clock or the arbitrary source count at power-up
+       puts a phase step of up to 742 million counts into the loop.
+     - high
+     - The DPLL takes its offset from the first valid timestamp, holds its word and
+       freezes integrator and fill term while either FIFO side is in reset or the pixel
+       clock is stopped, and reacquires afterwards.
+     - ``dpll``
+   * - R3
+     - The SPI and synthesizer outputs miss their 4 ns when counted from the clock pin.
+     - high
+     - Their budget counts from the mean clock arrival at our registers, they use the
+       30 mA pads, and ``syn_sdata`` and ``syn_le`` change four link cycles away from the
+       sampling ``syn_sclk`` edge.
+     - placement timing in CI, ``signoff --early`` on the placed database
+   * - R4
+     - A core sized before scan and the clock tree lands near 58% utilization.
+     - high
+     - The core is sized from the synthesized area with every flop as a scan flop plus
+       20%.
+     - ``flow/check_floorplan.py`` in CI
+   * - R5
+     - Only three chroma lines fit in the line buffers, so a 4-tap filter has no fourth
+       line on lines without chroma.
+     - medium
+     - Two filter phases: four taps while a chroma line arrives, three stored lines
+       otherwise, with both coefficient sets in the specification.
+     - ``workload`` against the reference model
+   * - R6
+     - The last 4:2:0 line of a frame waits in the luma delay until the next frame.
+     - medium
+     - After the last active line the resampler drains the delayed line at one pixel a
+       cycle.
+     - ``workload`` and ``errors_420``, every line checked
+   * - R7
+     - A 4:2:0 line without chroma delivers two pixels a cycle to a datapath that takes
+       one.
+     - medium
+     - Each two-pixel word is followed by at least one idle cycle, and a broken rule is
+       counted as an overrun.
+     - ``workload`` (paced), ``errors_420`` (overrun count)
+   * - R8
+     - A reset status crossing as a level is missed while the other clock is stopped.
+     - medium
+     - Each FIFO side's reset is a request held until the other side acknowledges it.
+     - ``resets`` (link reset with the pixel clock stopped)
+   * - R9
+     - MBIST done can reach the TAP ahead of a fail bit set by the last read.
+     - medium
+     - Done rises after the last comparison is registered, only done is synchronized and
+       the fail bits are captured as data qualified by it.
+     - RTL assertion in ``march_sequencer``; ``mbist`` reads status through the TAP. A
+       memory fault cannot be injected from the chip's ports, so no bench run sees a fail
+       bit.
+   * - R10
+     - The stacked FIFO macros faced their pins into one 60 um channel.
+     - medium
+     - All three FIFO macros face up, and every pin edge faces open logic or a channel of
+       at least 80 um.
+     - ``flow/check_floorplan.py`` in CI, global route
+   * - R11
+     - ``cells = 64000`` admits three times the planned netlist.
+     - low
+     - No change. The limit is a ceiling, and the README reports the count against the
+       planned 32,000.
+     - cell count from every synthesis
+   * - R12
+     - The plan gave the JTAG ports the 10 ns scan budget.
+     - low
+     - The JTAG ports have 25 ns on ``tck`` in every mode.
+     - ``signoff --early`` in every mode in CI
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - With packets delimited only by their length, a reset in mid-packet or one bit
+       error in a length field leaves the receiver framing on arbitrary words for good.
+     - high
+     - Packets are separated by at least 16 idle cycles, a packet holds at most 8 idle
+       cycles in a row, a header is only taken after a 16-cycle idle run, and such a run
+       ends any packet.
+     - ``framing_422`` (length bit error, stray words), ``resets`` (link reset in
+       mid-packet)
+   * - S2
+     - A source restart jumps the timestamp count by hundreds of millions while the sink
+       keeps running, and the loop would need hours to pull it in.
+     - high
+     - Two timestamps in a row with an error over ``REACQ_LIMIT`` reload the phase offset
+       with the integrator kept, and a FIFO restart also reloads it.
+     - ``dpll``
+   * - S3
+     - At power-up the synthesizer has no word, so there is no pixel clock and the DPLL
+       never sends one.
+     - high
+     - The reset value of ``FREQ_NOMINAL`` is sent right after ``rst_n`` and resent every
+       65,536 link cycles while the pixel clock is stopped.
+     - ``dpll`` (first word without pixel clock or timestamp)
+   * - S4
+     - For 4:4:4 video the raster reads a line faster than the link writes it, so a start
+       without prefill underflows in every frame.
+     - high
+     - After a restart the raster starts its first active line only when the event has
+       arrived and the FIFO holds ``START_FILL`` words. Later frames check the event
+       without stalling.
+     - ``p1080_rgb``
+   * - S5
+     - The scan clocks are declared asynchronous, so capture between the link and pixel
+       domains is untimed and both clocks may pulse together.
+     - medium
+     - Each capture cycle pulses only one of the two functional clocks, and in shift both
+       are timed as one clock with a stated tester skew, so that the lockup latches are
+       checked.
+     - Scan is inserted with the first full pass. The rule stands in the specification
+       and in the shift and capture constraints from then on.
+   * - S6
+     - The link soft reset cleared the DPLL, which the loop section said should hold.
+     - medium
+     - The link soft reset clears only the acquisition state. Frequency word and
+       integrator are cleared by ``rst_n`` alone.
+     - ``dpll`` (soft reset keeps the word)
