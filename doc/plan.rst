@@ -1,0 +1,1026 @@
+=====================
+hdbtrx specification
+=====================
+
+hdbtrx is the video sink of an HDBaseT extender, built as a flat chip in IHP
+SG13G2. It takes the 16-bit source-synchronous stream of the link PHY, checks
+the CRC-32 of every packet, rebuilds 4:4:4 video from RGB or YCbCr 4:4:4, 4:2:2
+or 4:2:0 packings, converts it to RGB and hands it to an HDMI transmitter on a
+24-bit pixel bus. The pixel clock comes from a fractional-N synthesizer on the
+board. We steer it over a 3-wire serial port from the source's timestamps and
+our own FIFO fill, so that the output runs at the source's pixel rate. The
+supported formats are the 74.25 MHz ones (720p60, 1080i60, 1080p30).
+
+The chip has 86 pads, seven SRAM macros and about 32,000 standard cells. The
+ports, the registers and the wire formats are given in the interface
+specification.
+
+Data path
+=========
+
+Everything from the PHY capture flops to the FIFO write side runs on the link
+clock (100 MHz) and accepts one pixel in every cycle, with no back-pressure
+anywhere. Only the FIFO read side, the raster generator and the pixel bus run
+on the pixel clock (74.25 MHz).
+
+.. list-table:: Units
+   :header-rows: 1
+   :widths: 18 8 52 22
+
+   * - Unit
+     - Clock
+     - Function
+     - Latency (link cycles)
+   * - ``link_rx``
+     - link
+     - Capture of the PHY bus, framing, CRC-32 at one word a cycle, packet
+       decode, timestamp release
+     - payload word 1 edge after capture
+   * - ``unpacker``
+     - link
+     - Payload words to pixels for every packing
+     - 1 after the word that completes a pixel, 2 for the second pixel of a
+       4:2:0 luma word
+   * - ``chroma_resampler``
+     - link
+     - 4:2:0 to 4:2:2 with the vertical filter and a one-line luma delay
+     - 7 in every format, plus one line in 4:2:0
+   * - ``horizontal_filter``
+     - link
+     - 4:2:2 to 4:4:4 with a TAPS-tap FIR on Cb and Cr
+     - TAPS + 5 (11 at TAPS = 6)
+   * - ``color_converter``
+     - link
+     - 3x3 matrix with offsets, rounding and clamping to 8-bit RGB
+     - 4
+   * - ``elastic_fifo``
+     - link, pixel
+     - Four pixels a 96-bit word over three 2P SRAMs, frame alignment and the
+       restart handshake
+     - word written 2 edges after its fourth pixel
+   * - ``raster_gen``
+     - pixel
+     - Blanking, syncs and DE from the timing registers, both fields of 1080i
+     - outputs registered
+   * - ``pixel_counter``, ``dpll``, ``synth_port``
+     - pixel, link
+     - Local pixel count, phase detector, PI loop with a fill term, 24-bit
+       frequency word to the synthesizer
+     - see DPLL
+   * - ``spi_target``, ``regfile``
+     - link
+     - SPI target oversampled on the link clock, control and status registers
+     - see the interface specification
+   * - ``backchannel``
+     - link
+     - 4-bit link status to the PHY
+     - 1
+   * - ``mbist``, ``march_sequencer``
+     - link
+     - March C- on all seven macros
+     - 10,246 cycles a run
+   * - ``jtag_tap``
+     - TCK
+     - IEEE 1149.1 TAP with IDCODE, BYPASS and the MBIST instructions
+     -
+
+The horizontal filter latency is counted in pixels of its own line. A pixel
+leaves five cycles after TAPS more pixels of its line have entered, and after
+a line end the filter steps once a cycle until the line is out, so the tail of
+a line never waits for the next one. In a continuous line it is TAPS + 5
+cycles.
+
+The timestamp path is fixed. Take the cycle in which the last CRC word of a
+timestamp packet is at the pads as t. The word is captured at edge 1 (``rx_dv_reg``,
+``rx_data_reg``, with no logic in front), enters the CRC register at edge 2,
+the residue check registers ``ts_valid`` at edge 3, and the DPLL phase
+detector loads at edge 4. The limit is 6 edges, and the assertion
+``timestamp_latency`` in ``hdbtrx_core`` checks every timestamp. The CRC
+register absorbs one word per cycle, so its next-state logic (32 state bits,
+16 data bits) is a single-cycle loop with no pipelining.
+
+Link receiver
+=============
+
+The packet format, the CRC and the word layouts are in the interface
+specification (Link packets). A packet is two header words, the payload and
+two CRC words. ``phy_rx_dv`` marks every valid word, and the header length
+delimits the packet.
+
+Framing
+-------
+
+Packets are framed by idle runs, so that the receiver finds the next header
+after any error without help from the sender.
+
+* The sender leaves at least 16 consecutive idle cycles (``phy_rx_dv`` low)
+  between packets, and at most 8 consecutive idle cycles inside a packet.
+* A header is taken only as the first valid word after a run of at least 16
+  idle cycles. Fifteen are not enough.
+* A run of 16 idle cycles inside a packet aborts it. The abort counts one
+  framing error, and the same run frames the next header. An aborted video
+  packet whose payload had started ends its line there (``line_abort``).
+* Valid words that arrive before a 16-cycle idle run has completed (stray
+  words, or the tail of a packet cut by an abort or a reset) are discarded and
+  count one framing error per run of such words.
+* After a CRC error the receiver needs nothing special. It waits for the next
+  16-cycle idle run, as it always does after a packet.
+* After the datapath reset (``rst_dp_n``) is released, the idle run counts from
+  the release, so the receiver needs 16 idle cycles before it takes a header.
+  An idle run that began before the reset does not count.
+* A packet of an unknown type is skipped by its length. It raises no counter
+  and its CRC is not judged.
+
+Video packets are passed on cut-through, so a CRC error on video is counted and
+reported while the pixels are already downstream. Timestamps are released only
+when the residue check passes.
+
+Pacing
+------
+
+The datapath takes one pixel a cycle. A 4:2:0 luma-only word carries two
+pixels, so the sender must follow it with at least one idle cycle. If a valid
+word (including a CRC word) directly follows a two-pixel word, the second pixel
+of the two-pixel word is dropped and ``OVERRUNS`` counts one. All other words
+carry at most one pixel.
+
+Line budget example: a 1080p30 line lasts 2200 / 74.25 MHz = 29.6 us, which is
+2963 link cycles. An RGB line (2880 payload words) with its headers, CRC and
+idle run, plus a 22-cycle timestamp packet, takes 2924 cycles and fits. A
+4:2:0 line without chroma needs 960 words and 960 idle cycles.
+
+Unpacker
+========
+
+Bytes are taken from each payload word low byte first (bits 7:0, then 15:8).
+The unpacker outputs a stream with ``c0``, ``c1`` and ``c2``. In the 4:2:2
+form, ``c0`` is Y and ``c1`` is the pixel's chroma sample (Cb on even x, Cr on
+odd x, both co-sited with the even pixel), and ``c2`` is 0.
+
+.. list-table:: Packings (CTRL.format)
+   :header-rows: 1
+   :widths: 12 22 40 26
+
+   * - Format
+     - Packing
+     - Byte stream
+     - Words for 1920 pixels
+   * - 0
+     - RGB 4:4:4
+     - R0 G0 B0 R1 G1 B1 ... (3 words carry 2 pixels)
+     - 2880
+   * - 1
+     - YCbCr 4:4:4
+     - Y0 Cb0 Cr0 Y1 Cb1 Cr1 ...
+     - 2880
+   * - 2
+     - YCbCr 4:2:2
+     - Cb0 Y0 Cr0 Y1 Cb1 Y2 Cr1 Y3 ... (one word per pixel, chroma in the low
+       byte)
+     - 1920
+   * - 3
+     - YCbCr 4:2:0, line with chroma
+     - as 4:2:2
+     - 1920
+   * - 3
+     - YCbCr 4:2:0, line without chroma
+     - Y0 Y1 Y2 Y3 ... (two pixels per word)
+     - 960
+
+A 4:4:4 line that ends on a word completing no pixel gets an end of line
+without a pixel, and a partial pixel at the end of a line is never emitted.
+The ``chroma`` flag of header1 is followed as it comes, so a line without
+chroma where chroma was expected (or the reverse) is taken at its word.
+
+Chroma resampler
+================
+
+In format 3 the resampler restores 4:2:2. Chroma line k arrives with input
+line 2k, and only three chroma lines are stored, one in each of
+``u_lb_chroma0..2``, in rotation. The next chroma line goes into the buffer that
+holds the oldest one. Luma is delayed by one line in ``u_lb_luma``. Output line
+n is produced while input line n+1 arrives, pixel x of the output line in step
+with pixel x of the input line. The first input line of a field therefore
+produces no output.
+
+With three stored lines the vertical filter has two phases. While a chroma line
+arrives (phase A) the incoming sample is the fourth tap. On the next line no
+chroma arrives, and phase B uses the three stored lines.
+
+.. list-table:: Vertical filter, per sample at x
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Phase
+     - Output line, produced while
+     - Output sample
+   * - A
+     - 2k+1, input line 2k+2 brings C(k+1)
+     - (C(k-2) - 4 C(k-1) + 30 C(k) + 5 C(k+1) + 16) >>> 5
+   * - B
+     - 2k+2, input line 2k+3 has no chroma
+     - (-3 C(k-1) + 14 C(k) + 21 C(k+1) + 16) >>> 5
+
+Both sets sum to 32. The arithmetic is signed, the sum fits in 14 bits, the
+shift is arithmetic (floor) and the result is clamped to 0..255. At the frame
+edges C(j) for j < 0 is C(0) and C(j) for j > K-1 is C(K-1), where K is
+V_ACTIVE / 2. Output line 0 is therefore phase B with C(0) three times, and
+line 1 is phase A with C(0), C(0), C(0) and C(1), which gives
+(27 C(0) + 5 C(1) + 16) >>> 5. The line count restarts at 0 at every sof.
+
+After the end of input line V_ACTIVE - 1 of a field, the resampler drains
+output line V_ACTIVE - 1 (phase A with C(K) taken as C(K-1)) from the luma
+buffer at one pixel a cycle, starting in the next cycle. The drain line has the
+length of input line V_ACTIVE - 1. Real formats have vertical blanking after
+the last line, so nothing arrives during the drain. If the next field's first
+line arrives during the drain anyway, the drain ends with an end of line and
+the FIFO write side pads the short line. A sof also drops any line still
+waiting in the luma delay.
+
+Buffers are written in place. If an input line ends early at pixel x, the next
+output line carries the luma of the line before it from x onward, and the
+output line produced alongside the short line is short and gets padded.
+
+In formats 0 to 2 the stream passes through the same seven stages and the
+SRAMs stay idle.
+
+Horizontal filter
+=================
+
+In formats 2 and 3 the filter restores 4:4:4. Let Cb(m) be the chroma sample of
+pixel 2m and Cr(m) that of pixel 2m+1. The even pixel x = 2m keeps its own pair
+Cb(m), Cr(m). For the odd pixel x = 2m+1 each of Cb and Cr is interpolated::
+
+    S' = clamp((sum over i = 0..TAPS-1 of coef[i] * S(m - TAPS/2 + 1 + i) + 128) >>> 8, 0, 255)
+
+``coef[i]`` are the signed 10-bit registers HF_COEF0 to HF_COEF7, of which the
+first TAPS are used. Samples past either end of the line repeat the first or
+the last pair, and the line end is taken from its end of line, not from
+H_ACTIVE. In a line of odd length Cb and Cr each repeat their own last sample,
+and a line of one pixel takes its Cb as its Cr. Luma is unchanged. Products
+are 18 bits, the sum 21 bits, and the scaled result 13 bits before clamping.
+The filter has four stages behind its window (taps, products, sum with
+rounding, clamp). One multiplier set serves both components, filtering Cb on
+the even pixel's pass and Cr on the odd one's.
+
+TAPS is the sizing parameter ``HORIZONTAL_TAPS`` of ``hdbtrx_core``, even and
+from 4 to 8, and is 6 as built. It changes area and latency, never throughput.
+It is set at synthesis to land nearest the planned 32,000 cells. The reset
+values are the 6-tap set, and software programs the others.
+
+.. list-table:: Coefficient sets (each sums to 256)
+   :header-rows: 1
+   :widths: 15 85
+
+   * - TAPS
+     - HF_COEF0 .. HF_COEF(TAPS-1)
+   * - 4
+     - -16, 144, 144, -16
+   * - 6
+     - 3, -25, 150, 150, -25, 3 (reset, HF_COEF6 and HF_COEF7 reset to 0)
+   * - 8
+     - -2, 12, -38, 156, 156, -38, 12, -2
+
+In formats 0 and 1 the stream passes through the same stages unchanged.
+
+Color converter
+===============
+
+For formats 1 to 3 the converter computes, for output i in (R, G, B) and input
+j in (Y, Cb, Cr)::
+
+    out[i] = clamp((sum over j of M[i][j] * (in[j] + OFF[j]) + 512) >>> 10, 0, 255)
+
+M is signed 14-bit (CSC_M00 to CSC_M22), OFF is signed 9-bit (CSC_OFF0 to
+CSC_OFF2). The offset sum is 10 bits, the products 24 bits and the sums 26
+bits. The reset values convert BT.709 limited range to full-range RGB.
+
+.. list-table:: Reset coefficients
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Row
+     - Y
+     - Cb
+     - Cr
+     - Offset (column)
+   * - R
+     - 1192
+     - 0
+     - 1836
+     - Y: -16
+   * - G
+     - 1192
+     - -218
+     - -546
+     - Cb: -128
+   * - B
+     - 1192
+     - 2163
+     - 0
+     - Cr: -128
+
+In format 0 the same four stages run with the unit matrix (1024 on the
+diagonal) and no offset, which leaves RGB unchanged at the same latency.
+Example: Y = 235, Cb = Cr = 128 gives (1192 x 219 + 512) >>> 10 = 255 on all
+three outputs.
+
+Elastic FIFO and frame alignment
+================================
+
+The FIFO holds four pixels per 96-bit word {p3, p2, p1, p0}, p0 in bits 23:0
+and each pixel {R, G, B}. Bits 31:0 go to ``u_fifo_ram0``, 63:32 to
+``u_fifo_ram1`` and 95:64 to ``u_fifo_ram2``. The depth is 1024 words, which is
+4096 pixels or 55 us at 74.25 MHz. Pointers are 11 bits (10-bit address and a
+wrap bit) and cross in Gray code through two-flop synchronizers. The fill in
+the link domain is the write pointer minus the synchronized read pointer, in
+words.
+
+The FIFO words carry pixels only, so alignment is kept by counting.
+
+Write side (link clock)
+-----------------------
+
+* Every line is made exactly H_ACTIVE pixels long (a multiple of 4, so every
+  line starts on a word boundary). A short line is padded with its last pixel,
+  one per cycle. Pixels past H_ACTIVE are dropped. A line aborted after some
+  pixels pads from its last pixel, and an aborted line with no pixel is a lost
+  line.
+* If a pixel arrives while a line is being padded, or a line starts before the
+  previous one is complete, the line count is corrected.
+* At a sof the previous field must have had exactly V_ACTIVE lines. Fewer
+  (a lost packet) or more is a line-count correction.
+* At every sof that is written, the write side sends a frame-start event
+  {field, word address of the line's first word} to the read side by a
+  four-phase request and acknowledge, with the data held until the
+  acknowledge. A new sof before the previous event has been acknowledged is a
+  correction.
+* A word written while the FIFO holds 1024 words is an overflow.
+
+Read side (pixel clock)
+-----------------------
+
+* After a restart or a reset the read side is in WAIT. The raster counters are
+  held at the first active pixel of a field and DE, hsync and vsync are
+  inactive.
+* It leaves WAIT when a frame-start event has arrived whose address equals its
+  read head, the fill (measured from the read head) is at least START_FILL
+  words, and two words have been read ahead. The raster then starts on the
+  event's field at the first active line. An event at any other address is a
+  missing frame and restarts both sides.
+* While running, the raster checks at the end of every field that a new event
+  for the next field has arrived at its read head. If none has, or the field
+  differs, the read side restarts (``frame_missing``). The raster never waits
+  while running.
+* If the raster needs a pixel and none has been read, that is an underflow.
+* Words are read ahead into a two-word buffer, so a pixel is on ``pix_data`` in
+  the cycle its DE is high.
+
+Restart
+-------
+
+An overflow, an underflow, a line-count correction, a missing frame or a reset
+of either side restarts both sides at the next frame start. The side that sees
+the cause raises its restart request (a flop whose reset value is 1), which
+stays up until the other side acknowledges it. The write side stops writing
+and holds its pointer. The read side flushes its pointer onto the write
+pointer, waits until four equal samples of the synchronized write pointer show
+that nothing from before the request is left, and then acknowledges. After the
+handshake the write side discards pixels until the next sof that finds the
+event channel idle and writes from there, and the read side waits in WAIT.
+A sof that arrives during the handshake is ignored. Every restart counts once
+in RESTARTS, and ``fifo_running`` (STATUS bit 3) is 1 only while both sides
+run with no restart pending.
+
+Because a reset sets the request flop and the flop is only cleared by the
+acknowledge, a reset that ends while the other clock is stopped is still seen
+when that clock returns.
+
+The first sof after a reset is never a line-count correction. When traffic
+stops, the raster reaches its next field end without an event and restarts
+with ``frame_missing``, which is expected at the end of every test case.
+
+Raster generator and formats
+============================
+
+A line is H_ACTIVE pixels, then H_FRONT, H_SYNC and H_BACK. A field is
+V_ACTIVE lines, then V_FRONT, V_SYNC and V_BACK. Hsync is active for H_SYNC
+pixels starting at H_ACTIVE + H_FRONT, and vsync for V_SYNC lines starting at
+line V_ACTIVE + V_FRONT. Syncs are active high unless inverted in SYNC_POL. In
+interlaced timing (CTRL.interlaced) the fields alternate, field 1 has one more
+back-porch line than field 0, and field 1's vsync starts and ends at
+h = H_TOTAL / 2 (rounded down) of the lines where field 0's would.
+
+.. list-table:: Standard formats (74.25 MHz)
+   :header-rows: 1
+   :widths: 14 30 34 10 12
+
+   * - Format
+     - H active/front/sync/back (total)
+     - V active/front/sync/back (total)
+     - CTRL.interlaced
+     - Rate
+   * - 720p60
+     - 1280/110/40/220 (1650)
+     - 720/5/5/20 (750)
+     - 0
+     - 60 frames/s
+   * - 1080i60
+     - 1920/88/44/148 (2200)
+     - per field 540/2/5/15 (562), field 1 back porch 16 (563)
+     - 1
+     - 60 fields/s
+   * - 1080p30
+     - 1920/88/44/148 (2200)
+     - 1080/4/5/36 (1125)
+     - 0
+     - 30 frames/s
+
+The reset values of the timing registers are 1080p30. For simulation V_ACTIVE
+may be programmed short. Any V_ACTIVE of at least 4 (even for 4:2:0) and any
+H_ACTIVE of at least 16 (a multiple of 4) are legal. The timing registers,
+SYNC_POL and START_FILL feed the pixel domain as static values and must only be
+changed while CTRL.pix_reset is 1. This is a rule for software and is not
+enforced.
+
+DPLL
+====
+
+``pixel_counter`` counts pixel clocks in 32 bits and presents the count in Gray
+code. The DPLL samples it through two-flop synchronizers into the link domain
+and converts it to binary, so the local count is the count of three link edges
+earlier. That fixed delay is part of the loop and is absorbed by the offset.
+
+Phase detector and loop filter
+------------------------------
+
+On each released timestamp the phase detector registers
+``pd_diff = ts_count - local_count`` (32-bit wrap) one cycle after
+``ts_valid``. The loop then runs eight one-cycle steps and sends the new word
+to the synthesizer nine cycles after the phase detector.
+
+* Acquisition. If the loop has not acquired, the first difference becomes the
+  offset, the loop is marked acquired and no word is sent. Absolute counts
+  never matter.
+* Error. Otherwise ``error = pd_diff - offset``, saturated to 24 bits signed.
+  PHASE_ERROR shows it saturated to 16 bits.
+* Loop filter. With the shifts from LOOP_SHIFTS:
+  ``integrator += error >>> KI_SHIFT``, saturated to plus or minus FREQ_RANGE
+  (17-bit signed), ``fill_error = FILL - FILL_TARGET`` sampled three cycles
+  after the phase detector, and
+  ``word = FREQ_NOMINAL + (error >>> KP_SHIFT) + integrator + ((fill_error * 16) >>> KF_SHIFT)``.
+  The sum of the three terms is clamped to plus or minus FREQ_RANGE, and the
+  word is also held within 0 to 0xFFFFFF.
+* Lock. ``locked`` is set after four consecutive updates with
+  ``|error| <= LOCK_LIMIT``, and cleared by any larger error, by a hold and by a
+  reacquisition.
+* Reacquire. If ``|error| > REACQ_LIMIT`` on two consecutive updates, the
+  offset is reloaded from the current difference and the update runs with an
+  error of 0, so only the integrator and the fill term act. The word is sent,
+  lock is cleared and EVENTS.reacquired is set. After every FIFO restart the
+  loop also drops its acquisition and reloads the offset from the next
+  timestamp, without setting EVENTS.reacquired.
+* Hold. While ``fifo_running`` is 0 (either FIFO side in reset or a restart
+  pending) or the pixel clock is seen stopped, the word is held, the
+  integrator and fill term are frozen, timestamps are dropped (not queued),
+  any update in progress is abandoned and acquisition is cleared. When both
+  sides run again the loop acquires from the next timestamp. A pixel-only
+  reset therefore never puts a step into the loop.
+* Pixel clock stop. ``pix_clock_stopped`` is set 64 to 66 link cycles after
+  the low byte of the local count last changed.
+
+With the reset values (KP 4, KI 8, KF 6) an error of 16 pixel clocks moves the
+word by 1 LSB directly, and a fill 256 words above FILL_TARGET adds 64 LSB.
+
+Synthesizer scale
+-----------------
+
+We assume the synthesizer's step is 1 LSB = 2^-24 of its nominal frequency,
+which is 0.06 ppm or about 4.4 Hz at 74.25 MHz. FREQ_RANGE 0x2000 is then
+8192 x 2^-24, about 488 ppm (36 kHz). FREQ_NOMINAL (reset 0x800000) is the word
+that gives the nominal frequency. A board with a different synthesizer step
+scales FREQ_RANGE, LOCK_LIMIT and the shifts with it.
+
+Start-up and resends
+--------------------
+
+* After ``rst_n`` the word is FREQ_NOMINAL's reset value and is sent in the
+  first cycle after the link reset is released, without waiting for a
+  timestamp or a pixel clock. The frame is latched about 2 us later.
+* While the pixel clock is stopped the held word is sent again 65,536 link
+  cycles after the stop flag rises and every 65,536 cycles after that, in case
+  the synthesizer lost it. The pixel counter stands still while the pixel side
+  is in reset, so the flag and the resends also appear then.
+* A link soft reset clears the offset, acquisition, lock, reacquire history,
+  phase detector and PHASE_ERROR. It keeps the frequency word and the
+  integrator, which only ``rst_n`` clears, so the pixel clock keeps its held
+  frequency.
+* Writing FREQ_NOMINAL does not send a word. It takes effect at the next
+  update.
+
+Memories
+========
+
+.. list-table:: SRAM macros
+   :header-rows: 1
+   :widths: 22 30 18 30
+
+   * - Instance
+     - Macro
+     - Size (um)
+     - Use
+   * - ``u_lb_chroma0..2``
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - 416.6 x 191.3
+     - one chroma line each (1920 samples in 480 words)
+   * - ``u_lb_luma``
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - 416.6 x 191.3
+     - one luma line (1920 samples in 480 words)
+   * - ``u_fifo_ram0..2``
+     - RM_IHPSG13_2P_1024x32_c2_bm_bist
+     - 685.5 x 385.4
+     - 32 bits each of the 96-bit FIFO word
+
+Every line buffer packs four samples a word (sample x at byte x mod 4, low byte
+first, address x / 4). Each buffer is read in the cycle of pixel 4a and
+written in the cycle of pixel 4a+3 or of the line end, so a single port sees at
+most one read and one write per four pixels. The read for phase A reaches the
+oldest chroma line before the incoming line overwrites it at the same address.
+A line that ends on pixel 4a would need a read and a write in one cycle, so
+its last write waits one cycle and is served from the packing registers.
+
+The FIFO is written on port A (link clock) and read on port B (pixel clock in
+function, link clock in MBIST). Read data is registered in the wrappers
+(``rdata_reg``, ``read_data_reg``), so a read has a latency of two cycles.
+``A_DLY`` and ``B_DLY`` are tied to 1. The macros' own BIST ports carry MBIST,
+selected by ``bist_mode``, and each ``*_BIST_CLK`` is on the same net as its
+functional clock pin.
+
+Clocks and modes
+================
+
+.. list-table:: Clocks
+   :header-rows: 1
+   :widths: 18 18 14 50
+
+   * - Clock
+     - Source port
+     - Period
+     - Use
+   * - ``clk_link``
+     - ``phy_rx_clk``
+     - 10.0 ns
+     - datapath, FIFO write side, SPI, registers, DPLL, synthesizer port,
+       back-channel, MBIST
+   * - ``clk_pix``
+     - ``pix_clk_in``
+     - 13.468 ns
+     - FIFO read side, raster, pixel counter, pixel bus
+   * - ``tck``
+     - ``tck``
+     - 100 ns
+     - TAP
+   * - ``clk_bc_fwd``
+     - ``phy_bc_clk`` (output)
+     - = clk_link
+     - forwarded to the PHY with the back-channel
+   * - ``clk_pix_fwd``
+     - ``pix_clk_out`` (output)
+     - = clk_pix
+     - forwarded to the HDMI transmitter
+
+The three sources are asynchronous to one another. Setup uncertainty is 3% of
+the period and hold uncertainty 50 ps, with 5% OCV at every corner. The FIFO's
+B ports and their read-data flops hang below ``u_fifo_rclk_mux``, which selects
+``clk_pix`` in function and ``clk_link`` while ``bist_mode`` is 1. The mux
+select is static, so the mux need not be glitch-free. Register groups with a
+common load enable are gated through ``clock_gate`` (sg13g2_slgcp_1), whose
+test enable is ``scan_mode``. The register file has one gate per setting
+register (37) and the DPLL has 10.
+
+.. list-table:: Modes
+   :header-rows: 1
+   :widths: 14 42 44
+
+   * - Mode
+     - Pins held
+     - Clocks
+   * - ``func``
+     - scan_mode 0, scan_en 0, bist_mode 0
+     - clk_link 10 ns, clk_pix 13.468 ns, tck 100 ns
+   * - ``mbist``
+     - bist_mode 1, scan_mode 0, scan_en 0
+     - as func, and the FIFO B ports on clk_link
+   * - ``shift``
+     - scan_mode 1, scan_en 1, bist_mode 0
+     - phy_rx_clk and pix_clk_in at 40 ns, tck 100 ns
+   * - ``capture``
+     - scan_mode 1, scan_en 0, bist_mode 0
+     - as shift
+
+Clock-domain crossings
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 20 45
+
+   * - Signal
+     - Direction
+     - Scheme
+   * - FIFO pointers
+     - both ways
+     - Gray code, two flops per bit
+   * - Frame-start event, restart requests and acknowledges
+     - both ways
+     - four-phase handshake, data held until acknowledged
+   * - Underflow and frame-missing strobes
+     - pixel to link
+     - toggle, synchronized, edge detected
+   * - Pixel count
+     - pixel to link
+     - Gray code, two flops per bit
+   * - MBIST start
+     - tck to link
+     - toggle, synchronized, edge detected
+   * - MBIST done_all
+     - link to tck
+     - two flops, the done and fail bits captured as data qualified by it
+   * - SPI pins
+     - pins to link
+     - two flops each (oversampled)
+   * - Timing registers, SYNC_POL, START_FILL, bist_mode
+     - to pixel or tck
+     - static
+
+Resets
+======
+
+``rst_n`` is asynchronous. It is synchronized separately into each domain by
+``reset_sync`` (asserted at once, released on the second edge of the domain's
+clock). The soft-reset bits CTRL.link_reset and CTRL.pix_reset are ANDed into
+the inputs of the datapath and pixel synchronizers. While ``scan_mode`` is 1
+the synchronizers pass the raw pin reset and the soft resets are masked, so
+that shifting a control flop never clears the chains.
+
+.. list-table:: Resets
+   :header-rows: 1
+   :widths: 16 14 30 40
+
+   * - Reset
+     - Domain
+     - Asserted by
+     - Clears
+   * - ``rst_link_n``
+     - link
+     - rst_n
+     - spi_target, regfile, mbist, synth_port, backchannel, DPLL frequency
+       word, integrator and pixel-count synchronizers
+   * - ``rst_dp_n``
+     - link
+     - rst_n or CTRL.link_reset
+     - link_rx, unpacker, chroma_resampler, horizontal_filter,
+       color_converter, FIFO write side, DPLL acquisition and update state
+   * - ``rst_pix_n``
+     - pixel
+     - rst_n or CTRL.pix_reset
+     - FIFO read side, raster_gen, pixel_counter, pixel output registers
+   * - ``rst_fifo_read_n``
+     - FIFO read clock
+     - rst_n or CTRL.pix_reset
+     - read-data registers of the three FIFO wrappers
+   * - ``trst_n`` (pin)
+     - tck
+     - trst_n pin, or Test-Logic-Reset for the instruction
+     - jtag_tap and the done_all synchronizer
+
+A reset of one domain alone has these effects:
+
+* ``rst_n`` resets every domain except the TAP and loads the register reset
+  values. CTRL resets to 0x0006, so both soft resets are set afterwards and the
+  datapath and pixel side stay in reset until software has programmed the
+  format and cleared them. The first frequency word is sent in the first cycle
+  after release.
+* A link soft reset drops the packet in flight and the pixels in the
+  datapath. The write side's restart request reaches the read side, which
+  flushes and waits, so the raster stops (DE low) until the next frame start
+  after the reset. Registers, counters and EVENTS keep their values. The DPLL
+  holds its word and reacquires from the first timestamp after both sides run.
+  After release the receiver needs 16 idle cycles before a header.
+* A pixel soft reset drives the pixel bus to 0 and clears the local pixel
+  count. The write side sees the read side in reset, restarts and discards
+  until the next sof after the handshake. The DPLL holds, so the count's jump
+  never reaches the loop.
+* ``trst_n`` resets the TAP alone and selects IDCODE. Traffic goes on. In
+  MBIST mode a ``trst_n`` pulse taken while the MBIST start toggle is 1
+  clears it, and the link side takes that edge as one more MBIST_RUN, which
+  starts a new run if none is going and clears the previous status. Status
+  should therefore be read before a TAP reset in MBIST mode.
+
+No port accepts a transfer while the logic behind it is in reset. While
+``rst_dp_n`` is low, words on the PHY bus are ignored and counted nowhere.
+SPI frames are ignored while ``rst_n`` is low, and ``spi_miso`` is released.
+While ``rst_pix_n`` is low, ``pix_de``, ``pix_hsync``, ``pix_vsync`` and
+``pix_data`` are 0 (before SYNC_POL, which applies only once out of reset).
+While ``rst_n`` is low, ``phy_bc_data`` and the ``syn_*`` outputs are 0.
+While ``trst_n`` is low the TAP stays in Test-Logic-Reset and ``tdo`` is
+released. MBIST starts are ignored while ``rst_link_n`` is low.
+
+Minimum lengths
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 66
+
+   * - Reset
+     - Minimum
+     - Derivation
+   * - ``rst_n``
+     - 200 ns low
+     - Every flop is cleared asynchronously, so the length is not needed to
+       clear state. 200 ns spans 20 link and 14 pixel periods, so at least
+       three edges of every functional clock fall inside it and every
+       synchronizer sees the reset. With the pixel clock stopped, ``rst_pix_n``
+       still asserts at once and is released two pixel edges after the clock
+       returns.
+   * - CTRL.link_reset, CTRL.pix_reset
+     - one SPI write between set and clear
+     - The reset lasts from the write that sets the bit to the write that
+       clears it. A write frame is 24 sck periods (2.4 us at 10 MHz) plus at
+       least 100 ns of cs_n high, so any pulse software can make lasts more
+       than 2.5 us, which is 250 link and 185 pixel cycles. The restart
+       handshake takes a few cycles of each clock, and it is carried by the
+       request flop, which the reset sets and only the acknowledge clears, so
+       no handshake depends on the reset's length. The domain reset is
+       released on the second edge of its own clock after the bit clears.
+   * - ``trst_n``
+     - 100 ns low (one TCK period)
+     - The TAP flops are cleared asynchronously, and one period covers the
+       done_all synchronizer. Five TCK periods with TMS high reach
+       Test-Logic-Reset as well, which resets the instruction but not the
+       synchronizer.
+
+The first access after each reset may come in the first cycle after release.
+An SPI frame must begin with cs_n falling after ``rst_n`` has risen. A frame
+already under way when ``rst_n`` rises is not decoded and must be repeated.
+
+Test
+====
+
+Scan
+----
+
+Full scan covers every flop of the link and pixel domains. The TAP stays out of
+the chains, and ``trst_n`` holds it in reset during scan. There are eight
+chains, balanced within 4 flops, ordered by placement with no hop over 300 um,
+with a lockup latch (sg13g2_dllrq_1) at every change of clock domain along a
+chain. Scan-in is ``phy_rx_data[7:0]`` and scan-out is ``pix_data[7:0]``
+through a mux selected by ``scan_mode``. Scan is inserted on the synthesized
+netlist by the flow, so the RTL ties the scan-out bus low.
+
+MBIST
+-----
+
+One March C- sequencer serves the four line buffers (512 deep) and one the
+three FIFO slices (1024 deep), and both start together. Each performs one
+operation per cycle, so a read and its write in an (r, w) element take two
+cycles. The data background is solid (0x00000000 and 0xFFFFFFFF).
+
+.. list-table:: March C- elements
+   :header-rows: 1
+   :widths: 10 20 70
+
+   * - Element
+     - Operations
+     - Order
+   * - 0
+     - w0
+     - up
+   * - 1
+     - r0, w1
+     - up
+   * - 2
+     - r1, w0
+     - up
+   * - 3
+     - r0, w1
+     - down
+   * - 4
+     - r1, w0
+     - down
+   * - 5
+     - r0
+     - up
+
+That is 10 operations per word, 5,120 cycles for the line buffers and 10,240
+for the FIFO. The FIFO slices are written on port A and read on port B, both
+on the link clock. Every read is compared two cycles after its address, on the
+wrapper's registered read data, and a mismatch sets that macro's sticky fail
+bit. A sequencer's done is set one cycle after its last comparison has been
+registered, so no fail bit changes while done is high, and ``done_all`` (the
+registered AND of the seven done bits) follows one cycle later, 10,246 link
+cycles after the start. Only ``done_all`` crosses into the TAP domain. Through
+the TAP the run takes about 10,330 link cycles from Update-IR of MBIST_RUN to
+the first status capture that shows all seven done, against the limit of
+20,000.
+
+A run starts only while ``bist_mode`` is 1 and neither sequencer is busy.
+Dropping ``bist_mode`` during a run aborts it, leaves done at 0 and keeps the
+results of an earlier completed run. A start after done clears the status and
+runs again.
+
+TAP
+---
+
+The TAP follows the IEEE 1149.1 state machine (16 states, Test-Logic-Reset on
+five TMS ones or ``trst_n``). The instruction register is 4 bits and captures
+0101. Registers shift on the rising edge of TCK and TDO changes on the falling
+edge. The new instruction is loaded on the rising edge that leaves Update-IR
+rather than on the falling edge inside it, which keeps every flop but TDO on
+one edge. There is no boundary register, because board interconnect test is
+not in scope, so EXTEST and SAMPLE/PRELOAD select BYPASS. The other
+instructions are IDCODE (0001, 32 bits, the reset instruction), MBIST_RUN
+(1000, BYPASS register, starts a run at Update-IR), MBIST_STATUS (1001, 16
+bits) and BYPASS (1111 and every unused code). IDCODE is 0x1DB80001, which is
+version 1, part number 0xDB80, a manufacturer field of 0 until one is
+assigned, and bit 0 set. The interface specification gives the register
+layouts.
+
+Floorplan
+=========
+
+The die is square with a seal ring and fill. Data flows from west to east. The
+PHY pads are on the west, the pixel bus on the east wrapping onto the north,
+and SPI, JTAG, synthesizer, reset and test pins on the south, with power on
+every side. The link logic sits in a 150 um band along the west edge, with
+the PHY capture and launch flops in the first rows next to their pads.
+
+The four line buffers form a 2 x 2 block at the north-west, pins down towards
+the resampler, with a 100 um channel between the two rows. The three FIFO
+macros sit along the south edge at the east end, mirrored so that their pins
+face up. Two sit side by side on the core edge and the third is stacked above
+the east one across a 100 um channel, so every pin edge faces open logic or a
+channel of its own. The east and north-east stay open for the raster and the
+pixel output flops, and the filters and the color converter fill the centre.
+SPI, registers, DPLL, synthesizer port and TAP sit at the south-west next to
+their pads. Halos are 20 um, and 5 um at the pin edges, which leaves rows there
+for the read-data flops.
+
+Signals route on Metal1 to Metal5. The power grid has a core ring on TopMetal1
+and TopMetal2 fed by five core VDD and five core VSS pads, TopMetal1 and
+TopMetal2 straps over the core, Metal5 straps across every SRAM's Metal4
+supply pins, and Metal1 followpins.
+
+Die and core size
+-----------------
+
+Utilization is 52% on the final layout, counting standard cells (fill aside)
+and macros over the core. The core is sized from the synthesized area with
+every flop taken as its scan twin (sg13g2_sdfrbpq_1, 63.5 um2), plus 20% for
+the clock tree, timing repair and hold buffers (each SRAM input needs up to
+1.4 ns of hold at the slow corner)::
+
+    core area = (M + 1.2 S) / 0.52
+
+.. list-table:: Core and die, from the architecture's estimate
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Quantity
+     - Estimate
+   * - Macros M (4 x 0.0797 + 3 x 0.2642 mm2)
+     - 1.111 mm2
+   * - Cells with scan flops plus 20%, 1.2 S
+     - 0.89 mm2 (estimate)
+   * - Core area
+     - 3.85 mm2 (estimate)
+   * - Core side
+     - 1.96 mm (estimate)
+   * - Die, core plus 2 x 420 um ring band
+     - 2.80 mm (estimate)
+   * - Die, pad-limited west side
+     - 2.68 mm
+
+These figures are the architecture's estimate and are replaced by the measured
+synthesis area when it is final. The ring band is 140 um for the bond pad and
+seal ring, 180 um for the pad and 100 um of gap to the core. The west side
+holds 25 pads of 80 um with I/O fillers beside its supply pads between two
+180 um corners inside the 140 um band, which needs 2.68 mm. With the estimate
+the core sets the die. Utilization at placement is (M + S) / core area, about
+48% with the estimate, and our own check measures it on every layout.
+
+Budgets and margins
+===================
+
+SRAM read paths
+---------------
+
+Read data leaves the macros 6.4 ns (1P) and 7.4 ns (2P) after the clock at the
+slow corner. On the 10 ns link clock with 0.3 ns of uncertainty that leaves
+3.3 ns (1P) and 2.3 ns (2P in MBIST) for the wire and the setup of the next
+flop. Every DOUT bus therefore goes straight into flops placed at the macro's
+pin edge, with no logic in between. In function the FIFO B port runs on the
+pixel clock, with 13.468 - 0.404 - 7.4 = 5.7 ns, so MBIST sets the limit there.
+
+PHY ports
+---------
+
+The PHY's data sheet leaves 10 ns - 6.5 ns = 3.5 ns inside the die for the pad
+and the capture or launch flop, with 0 ns of hold on the other side. On the
+receive side the data and the clock enter through the same pad type, so the
+pad delays cancel and the window of 3.5 ns sits at the link tree's insertion
+delay at the capture flops. The data path from pad to flop must be longer than
+that insertion delay plus 50 ps for hold and shorter than it plus
+3.5 - 0.3 ns for setup. On the back-channel the forwarded ``phy_bc_clk`` leaves
+through the same pad type as the data, so the budget covers clock-to-Q and the
+skew between the launch flops and the forwarding point. These flops are also
+scan flops, which is why they sit in the first rows by their pads and why the
+link tree reaches them within 0.5 ns of its mean arrival.
+
+SPI and synthesizer ports
+-------------------------
+
+No board clock travels with these ports, so their 4 ns input and output delay
+counts from the mean clock arrival at our own registers, and the outputs use
+the 30 mA pads. ``syn_sdata`` and ``syn_le`` change 4 link cycles away from
+every rising ``syn_sclk`` edge (at least 2 are required), which covers any skew
+between the three pads.
+
+IR drop
+-------
+
+The static drop limit is 2% per rail at 1.25 times the power of sustained
+1080p30 4:2:0. Static drop scales with current, so that is 2% / 1.25 = 1.6% at
+the workload's own power (about 19 mV of the 1.2 V supply), which is the
+figure checked at sign-off with the workload's activity.
+
+Test plan
+=========
+
+The self-checking testbench ``hdbtrx_tb`` selects its run with
+``+test=NAME``. Every run also checks these rules all the time: the timestamp
+latency assertion, the synthesizer frame timing (8-cycle bit, 4-cycle high
+sclk, data and latch at least 2 cycles away from a rising sclk, 24 bits, word
+inside FREQ_NOMINAL plus or minus FREQ_RANGE), the pixel outputs at 0 while the
+pixel side is in reset, ``phy_bc_data`` at 0 in ``rst_n``, and ``spi_miso``
+driven during a read and released after cs_n rises. Generated cases come from
+the reference model (``model/gen_cases.py``) and are compared pixel for pixel
+at the pixel bus.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - Rules covered
+   * - ``workload``
+     - Sustained 1080p30 4:2:0 at width 1920, paced. One pixel per cycle
+       (``FIGURE pixels_per_kcycle``, at least 1000), unpacker 4:2:0, both
+       vertical filter phases, frame edges and the drain across field
+       boundaries, DPLL lock, back-channel bits 0, 2 and 3
+   * - ``p720_422``
+     - 720p60 timing, 4:2:2 packing, horizontal filter, color converter
+   * - ``p1080_rgb``
+     - 1080p RGB at 1.5 words per pixel, RGB pass-through
+   * - ``ycc444``
+     - YCbCr 4:4:4 packing and conversion
+   * - ``i1080_rgb``, ``i1080_rgb_f2``
+     - 1080i60 fields and interlaced vsync, start on field 0 and on field 1
+   * - ``errors_420``
+     - CRC errors on video and timestamp, truncated line padded, lost line
+       corrected with a restart, overrun, counters and EVENTS, W1C and
+       clear-on-write
+   * - ``framing_422``
+     - Length field error, stray words after video and timestamp packets,
+       framing count, resynchronisation
+   * - ``registers``
+     - Reset values, every RW register with two patterns, aliases, writes to
+       read-only and unused addresses, CTRL masks. TAP: ``trst_n`` holds it,
+       IDCODE after reset and after five TMS ones, Capture-IR, every
+       instruction code, BYPASS, TDO release, MBIST_RUN ignored with
+       ``bist_mode`` low
+   * - ``mbist``
+     - March C- on all seven macros, status zero until all are done, done
+       within the limit (``FIGURE mbist_cycles``, at most 20,000)
+   * - ``dpll``
+     - First word after ``rst_n`` without a pixel clock, resend every 65,536
+       cycles, acquisition from a random source count, link soft reset keeps
+       the word, pixel soft reset puts no step in, hold with the pixel clock
+       stopped, link reset while the pixel clock is stopped is seen
+       (RESTARTS), reacquire after a source count jump
+   * - ``resets``
+     - Random state before the first reset, ``rst_n`` and ``trst_n`` together
+       at their minimum, start at a random frame phase, ``trst_n`` alone in
+       traffic with IDCODE in the first TCK, link soft reset at its minimum
+       in mid-packet with an access in the next cycle, PHY words ignored in
+       reset, pixel soft reset alone, both soft resets together, ``rst_n`` in
+       mid-traffic with an SPI read right after, SPI ignored during ``rst_n``,
+       and each reset at twelve cycle offsets around a frame start
+
+These rules have no bench run yet: MBIST with a memory fault (including one
+that only the last read finds), horizontal filter sizes 4 and 8, SPI frames
+that are partial or too long, an SPI write meeting a hardware event or
+increment in the same cycle, a FIFO overflow, a send to the synthesizer port
+while a frame is being sent, and ``trst_n`` in MBIST mode.
