@@ -61,6 +61,7 @@
   "bench": {
     "top": "hdbtrx_tb",
     "files": [
+      "tb/hdbtrx_tb_pkg.sv",
       "tb/hdbtrx_tb.sv"
     ],
     "inc": [],
@@ -69,7 +70,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=p720_422",
+      "+test=i1080_rgb",
+      "+test=i1080_rgb_f2",
+      "+test=ycc444",
+      "+test=p1080_rgb",
+      "+test=errors_420",
+      "+test=framing_422",
+      "+test=registers",
+      "+test=mbist",
+      "+test=dpll",
+      "+test=resets"
     ]
   },
   "spec": "doc/plan.rst",

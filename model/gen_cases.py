@@ -300,12 +300,14 @@ def write_case(case, directory):
                 case.name, index)
 
     events = result.events() | model.EVENT_FRAME_MISSING
-    events_may = model.EVENT_UNDERFLOW if result.corrections else 0
+    # A lost line shows as an underflow when the raster reaches it before the next sof, else as a
+    # corrected line count, so either bit may be set
+    events_may = (model.EVENT_UNDERFLOW | model.EVENT_LINE_CORRECTED) if result.corrections else 0
     expects = [
         ("crc_errors", result.crc_errors),
         ("framing_errors", result.framing_errors),
         ("overruns", result.overruns),
-        ("restarts_min", result.corrections + 1),
+        ("restarts_min", result.corrections + 2),
         ("packets", result.packets & 0xFFFF),
         ("events", "%03x" % events),
         ("events_may", "%03x" % events_may),
@@ -421,11 +423,12 @@ def write_readme(directory, summary):
         "``events`` is the exact value with the bits of ``events_may`` masked off,",
         "because those bits depend on when a restart meets the raster.",
         "",
-        "The expected values include the restart that ends every case. When the",
-        "traffic stops, the raster reaches its next field start without a new",
-        "frame-start event and restarts with frame_missing. The counters must",
-        "therefore be read no earlier than one field period after the last active",
-        "pixel of the last field.",
+        "The expected values include the restart that follows the release of the",
+        "link soft reset and the restart that ends every case. When the traffic",
+        "stops, the raster reaches its next field start without a new frame-start",
+        "event and restarts with frame_missing. The counters must therefore be",
+        "read no earlier than one field period after the last active pixel of the",
+        "last field.",
         "",
     ]
     with open(os.path.join(directory, "README.rst"), "w") as handle:

@@ -4,6 +4,7 @@ module elastic_fifo (
     input  logic        write_rst_n,
     input  logic        read_clk,
     input  logic        read_rst_n,
+    input  logic        status_rst_n,
     input  logic [11:0] h_active,
     input  logic [10:0] v_active,
     input  logic [10:0] start_fill,
@@ -206,9 +207,11 @@ module elastic_fifo (
         .q     (read_restart_ack_sync)
     );
 
+    // Reset with the register file, not the write side, so that STATUS shows a pixel-side reset
+    // while the link datapath is held in reset too
     sync_bit u_sync_read_in_reset (
         .clk   (write_clk),
-        .rst_n (write_rst_n),
+        .rst_n (status_rst_n),
         .d     (read_in_reset),
         .q     (read_in_reset_sync)
     );

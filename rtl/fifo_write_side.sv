@@ -161,6 +161,7 @@ module fifo_write_side (
     end
 
     // Restart triggers
+    logic reset_restart;
     logic word_complete;
     logic overflow_now;
     logic restart_trigger;
@@ -336,6 +337,7 @@ module fifo_write_side (
             frame_missing_delay <= 1'b0;
             frame_missing_seen <= 1'b0;
             restart <= 1'b0;
+            reset_restart <= 1'b1;
             overflow <= 1'b0;
             line_corrected <= 1'b0;
             underflow <= 1'b0;
@@ -354,7 +356,9 @@ module fifo_write_side (
                 frame_missing_seen <= frame_missing_delay;
             end
 
-            restart <= restart_trigger;
+            // The handshake that follows our own reset is a restart as well, so it is counted once
+            reset_restart <= 1'b0;
+            restart <= restart_trigger || reset_restart;
             overflow <= accepting && overflow_now;
             line_corrected <= accepting && correction;
             underflow <= status_armed && underflow_edge;

@@ -69,6 +69,7 @@ module hdbtrx_core #(
     logic ctrl_pix_reset;
     logic link_reset_in_n;
     logic pix_reset_in_n;
+    logic fifo_read_reset_in_n;
 
     // Soft resets are masked in scan so that shifting a control flop never clears the chains
     assign link_reset_in_n = rst_n & ~(ctrl_link_reset & ~scan_mode);
@@ -95,9 +96,12 @@ module hdbtrx_core #(
         .rst_out_n (rst_pix_n)
     );
 
+    // MBIST reads the FIFO through these read-data flops, so the pixel soft reset must not hold them
+    assign fifo_read_reset_in_n = bist_mode ? rst_n : pix_reset_in_n;
+
     reset_sync u_rst_fifo_read (
         .clk       (fifo_read_clk),
-        .rst_in_n  (pix_reset_in_n),
+        .rst_in_n  (fifo_read_reset_in_n),
         .scan_mode (scan_mode),
         .rst_out_n (rst_fifo_read_n)
     );
@@ -495,6 +499,7 @@ module hdbtrx_core #(
         .write_rst_n        (rst_dp_n),
         .read_clk           (clk_pix),
         .read_rst_n         (rst_pix_n),
+        .status_rst_n       (rst_link_n),
         .h_active           (h_active),
         .v_active           (v_active),
         .start_fill         (start_fill),

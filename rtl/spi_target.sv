@@ -33,26 +33,16 @@ module spi_target (
         .q     (sck_sync)
     );
 
-    sync_bit #(.STAGES(2)) u_cs_sync (
+    // Resets to deselected, so that a frame can start in the first cycle after reset and none is
+    // seen while the synchronizer fills
+    sync_bit #(.STAGES(2), .RESET_VALUE(1'b1)) u_cs_sync (
         .clk   (clk),
         .rst_n (rst_n),
         .d     (spi_cs_n),
         .q     (cs_n_sync)
     );
 
-    // The synchronizer reads selected while it fills after reset, so a frame only counts once
-    // cs_n has been seen high
-    logic cs_armed;
-
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            cs_armed <= 1'b0;
-        end else if (cs_n_sync) begin
-            cs_armed <= 1'b1;
-        end
-    end
-
-    assign cs_sync = cs_armed && !cs_n_sync;
+    assign cs_sync = !cs_n_sync;
 
     sync_bit #(.STAGES(2)) u_mosi_sync (
         .clk   (clk),

@@ -1,0 +1,1776 @@
+// Self-checking top-level testbench of hdbtrx_chip
+`timescale 1ns/1ps
+
+module hdbtrx_tb;
+  import hdbtrx_tb_pkg::*;
+
+  localparam int LINK_DEPTH = 262144;
+  localparam int FRAME_DEPTH = 65536;
+  localparam int FIELD_DEPTH = 16384;
+  localparam int MAX_FRAMES = 512;
+  localparam int REG_DEPTH = 1024;
+
+  // Own traffic: RGB, H 64/16/8/24, V 6/1/1/2
+  localparam int GEN_H_ACTIVE = 64;
+  localparam int GEN_H_FRONT = 16;
+  localparam int GEN_H_SYNC = 8;
+  localparam int GEN_H_BACK = 24;
+  localparam int GEN_V_ACTIVE = 6;
+  localparam int GEN_V_FRONT = 1;
+  localparam int GEN_V_SYNC = 1;
+  localparam int GEN_V_BACK = 2;
+  localparam int GEN_V_TOTAL = GEN_V_ACTIVE + GEN_V_FRONT + GEN_V_SYNC + GEN_V_BACK;
+  localparam int GEN_LINE_PERIOD = 151;
+  localparam int GEN_START_FILL = 32;
+
+  // chip ports
+  logic phy_rx_clk = 1'b0;
+  logic phy_rx_dv = 1'b0;
+  logic [15:0] phy_rx_data = 16'h0000;
+  wire phy_bc_clk;
+  wire [3:0] phy_bc_data;
+  wire pix_clk_out;
+  wire pix_de;
+  wire pix_hsync;
+  wire pix_vsync;
+  wire [23:0] pix_data;
+  logic spi_sck = 1'b0;
+  logic spi_cs_n = 1'b1;
+  logic spi_mosi = 1'b0;
+  wire spi_miso;
+  logic tck = 1'b0;
+  logic tms = 1'b1;
+  logic tdi = 1'b0;
+  logic trst_n = 1'b1;
+  wire tdo;
+  wire syn_sclk;
+  wire syn_sdata;
+  wire syn_le;
+  logic pix_clk_in = 1'b0;
+  logic rst_n = 1'b1;
+  logic scan_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic bist_mode = 1'b0;
+
+  // Weak pulls on the two tri-state outputs. Toggling a pull and seeing the pin follow is how a released pad is told apart from a driven one.
+  logic miso_pull = 1'b0;
+  logic tdo_pull = 1'b0;
+  assign (weak0, weak1) spi_miso = miso_pull;
+  assign (weak0, weak1) tdo = tdo_pull;
+
+  hdbtrx_chip dut (.*);
+
+  // run control
+  string test_name = "workload";
+  int seed = 1;
+  int errors = 0;
+  real link_period = 10.0;
+  real pix_period = 13.468;
+  bit pix_clock_on = 1'b1;
+
+  task automatic fail(string message);
+    errors++;
+    if (errors <= 25)
+      $display("ERROR at %0t: %s", $realtime, message);
+  endtask
+
+  task automatic finish_run();
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d check(s) failed", errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  task automatic start_watchdog(real limit_us);
+    fork
+      begin
+        #(limit_us * 1000.0);
+        fail($sformatf("watchdog time-out after %0.0f us in test %s", limit_us, test_name));
+        finish_run();
+      end
+    join_none
+  endtask
+
+  // clocks
+  initial begin
+    void'($value$plusargs("period_ns=%f", link_period));
+    forever begin
+      #(link_period / 2.0);
+      phy_rx_clk = ~phy_rx_clk;
+    end
+  end
+
+  initial begin
+    forever begin
+      #(pix_period / 2.0);
+      pix_clk_in = pix_clock_on ? ~pix_clk_in : 1'b0;
+    end
+  end
+
+  longint link_cycle = 0;
+  always @(posedge phy_rx_clk)
+    link_cycle <= link_cycle + 1;
+
+  task automatic wait_link(int cycles);
+    repeat (cycles) @(posedge phy_rx_clk);
+  endtask
+
+  // register shadow
+  logic [15:0] reg_shadow [0:127];
+
+  task automatic reset_shadow();
+    for (int address = 0; address < 128; address++)
+      reg_shadow[address] = register_reset(7'(address));
+  endtask
+
+  function automatic int reg_value(logic [6:0] address);
+    return int'(reg_shadow[address]);
+  endfunction
+
+  // Set while the pixel side must be held in reset, so every pixel output must read 0
+  bit pixel_reset_expected = 1'b0;
+  bit pixel_check_ends_with_write = 1'b0;
+  bit reset_applied = 1'b0;
+  bit link_reset_expected = 1'b0;
+
+  // SPI master, mode 0 at 10 MHz
+  localparam real SPI_HALF = 50.0;
+
+  // Returns 1 when the pin follows the pull both ways
+  task automatic pin_released_miso(output bit released);
+    logic low_value;
+    logic high_value;
+    miso_pull = 1'b0;
+    #1;
+    low_value = spi_miso;
+    miso_pull = 1'b1;
+    #1;
+    high_value = spi_miso;
+    miso_pull = 1'b0;
+    released = (low_value == 1'b0) && (high_value == 1'b1);
+  endtask
+
+  task automatic spi_transfer(input bit read, input logic [6:0] address, input logic [15:0] write_data,
+                              output logic [15:0] read_data);
+    logic [23:0] out_bits;
+    logic [23:0] in_bits;
+    bit released;
+    out_bits = {read, address, read ? 16'h0000 : write_data};
+    in_bits = 24'h0;
+    spi_cs_n = 1'b0;
+    for (int i = 23; i >= 0; i--) begin
+      spi_mosi = out_bits[i];
+      #(SPI_HALF);
+      in_bits[i] = spi_miso;
+      spi_sck = 1'b1;
+      if (i == 0 && pixel_check_ends_with_write) begin
+        pixel_reset_expected = 1'b0;
+        pixel_check_ends_with_write = 1'b0;
+      end
+      if (read && i == 8) begin
+        #(SPI_HALF / 2.0 - 2.0);
+        pin_released_miso(released);
+        if (released)
+          fail($sformatf("spi_miso released during the data phase of a read of 0x%02h", address));
+        #(SPI_HALF / 2.0);
+      end else begin
+        #(SPI_HALF);
+      end
+      spi_sck = 1'b0;
+    end
+    spi_mosi = 1'b0;
+    read_data = in_bits[15:0];
+    #(SPI_HALF);
+    spi_cs_n = 1'b1;
+
+    // released within 4 link cycles of cs_n rising
+    #(SPI_HALF - 2.0);
+    pin_released_miso(released);
+    if (!released)
+      fail($sformatf("spi_miso still driven 50 ns after spi_cs_n rose (access to 0x%02h)", address));
+    #(SPI_HALF);
+  endtask
+
+  task automatic spi_write(logic [6:0] address, logic [15:0] data);
+    logic [15:0] ignored;
+    spi_transfer(1'b0, address, data, ignored);
+    if (register_access(address) == ACCESS_RW)
+      reg_shadow[address] = data & register_mask(address);
+  endtask
+
+  task automatic spi_read(logic [6:0] address, output logic [15:0] data);
+    spi_transfer(1'b1, address, 16'h0000, data);
+  endtask
+
+  task automatic expect_register(logic [6:0] address, logic [15:0] expected, string what);
+    logic [15:0] value;
+    spi_read(address, value);
+    if (value !== expected)
+      fail($sformatf("register 0x%02h (%s) reads 0x%04h, expected 0x%04h", address, what, value, expected));
+  endtask
+
+  // CTRL with the shadow's format and interlaced bits
+  task automatic write_ctrl(bit link_reset, bit pix_reset);
+    logic [15:0] value;
+    value = reg_shadow[REG_CTRL];
+    value[CTRL_LINK_RESET] = link_reset;
+    value[CTRL_PIX_RESET] = pix_reset;
+    spi_write(REG_CTRL, value);
+  endtask
+
+  task automatic set_pix_reset();
+    write_ctrl(reg_shadow[REG_CTRL][CTRL_LINK_RESET], 1'b1);
+    pixel_reset_expected = 1'b1;
+  endtask
+
+  task automatic clear_pix_reset();
+    pixel_check_ends_with_write = pixel_reset_expected;
+    write_ctrl(reg_shadow[REG_CTRL][CTRL_LINK_RESET], 1'b0);
+  endtask
+
+  // JTAG master, TCK 100 ns
+  longint tck_rise_cycle = 0;
+  longint update_ir_cycle = 0;
+  longint tck_fall_cycle = 0;
+
+  task automatic pin_released_tdo(output bit released);
+    logic low_value;
+    logic high_value;
+    tdo_pull = 1'b0;
+    #1;
+    low_value = tdo;
+    tdo_pull = 1'b1;
+    #1;
+    high_value = tdo;
+    tdo_pull = 1'b0;
+    released = (low_value == 1'b0) && (high_value == 1'b1);
+  endtask
+
+  task automatic tap_step(input logic tms_value, input logic tdi_value, output logic tdo_value);
+    tms = tms_value;
+    tdi = tdi_value;
+    #50;
+    tdo_value = tdo;
+    tck = 1'b1;
+    tck_rise_cycle = link_cycle;
+    #50;
+    tck = 1'b0;
+    tck_fall_cycle = link_cycle;
+  endtask
+
+  task automatic tap_move(logic tms_value);
+    logic ignored;
+    tap_step(tms_value, 1'b0, ignored);
+  endtask
+
+  // Test-Logic-Reset, then Run-Test/Idle
+  task automatic tap_reset_by_tms();
+    repeat (5) tap_move(1'b1);
+    tap_move(1'b0);
+  endtask
+
+  task automatic check_tdo_released(string where);
+    bit released;
+    #20;
+    pin_released_tdo(released);
+    if (!released)
+      fail($sformatf("tdo driven %s", where));
+  endtask
+
+  // From Run-Test/Idle through Shift-IR and back; returns the captured IR bits
+  task automatic tap_shift_ir(input logic [3:0] instruction, output logic [3:0] captured);
+    bit released;
+    tap_move(1'b1);
+    tap_move(1'b1);
+    tap_move(1'b0);
+    tap_move(1'b0);
+    pin_released_tdo(released);
+    if (released)
+      fail("tdo released in Shift-IR");
+    for (int i = 0; i < 4; i++)
+      tap_step(i == 3, instruction[i], captured[i]);
+    tap_move(1'b1);
+    update_ir_cycle = tck_fall_cycle;
+    tap_move(1'b0);
+  endtask
+
+  longint dr_capture_cycle = 0;
+
+  // From Run-Test/Idle through Shift-DR and back; bit 0 goes in and comes out first
+  task automatic tap_shift_dr(input int length, input logic [63:0] data_in, output logic [63:0] data_out);
+    bit released;
+    data_out = 64'h0;
+    tap_move(1'b1);
+    tap_move(1'b0);
+    tap_move(1'b0);
+    dr_capture_cycle = tck_rise_cycle;
+    pin_released_tdo(released);
+    if (released)
+      fail("tdo released in Shift-DR");
+    for (int i = 0; i < length; i++)
+      tap_step(i == length - 1, data_in[i], data_out[i]);
+    tap_move(1'b1);
+    tap_move(1'b0);
+  endtask
+
+  task automatic pulse_trst_n();
+    #(20);
+    trst_n = 1'b0;
+    #(100);
+    trst_n = 1'b1;
+  endtask
+
+  // Synthesizer port model
+  bit syn_monitor_on = 1'b0;
+  logic syn_prev_sclk = 1'b0;
+  logic syn_prev_sdata = 1'b0;
+  logic syn_prev_le = 1'b0;
+  longint syn_sclk_rise_cycle = -100;
+  longint syn_sclk_fall_cycle = -100;
+  longint syn_sdata_cycle = -100;
+  longint syn_le_rise_cycle = -100;
+  int syn_bit_count = 0;
+  logic [23:0] syn_shift = 24'h0;
+  int syn_word_count = 0;
+  logic [23:0] syn_last_word = 24'h0;
+  longint syn_last_word_cycle = -1;
+  int syn_clamped_words = 0;
+  bit syn_step_check = 1'b0;
+  bit syn_range_check = 1'b1;
+
+  function automatic logic [23:0] freq_nominal();
+    return {reg_shadow[REG_FREQ_NOMINAL_HI][7:0], reg_shadow[REG_FREQ_NOMINAL_LO]};
+  endfunction
+
+  always @(negedge phy_rx_clk) begin
+    if (!rst_n || !syn_monitor_on) begin
+      syn_bit_count = 0;
+      syn_prev_sclk = syn_sclk;
+      syn_prev_sdata = syn_sdata;
+      syn_prev_le = syn_le;
+      if (link_reset_expected && (syn_sclk !== 1'b0 || syn_le !== 1'b0 || syn_sdata !== 1'b0))
+        fail("synthesizer outputs not low while rst_n is low");
+    end else begin
+      if (syn_sdata !== syn_prev_sdata) begin
+        if (link_cycle - syn_sclk_rise_cycle < 2)
+          fail("syn_sdata changed within 2 link cycles of a syn_sclk rising edge");
+        syn_sdata_cycle = link_cycle;
+      end
+
+      if (syn_sclk === 1'b1 && syn_prev_sclk === 1'b0) begin
+        if (link_cycle - syn_sdata_cycle < 2)
+          fail("syn_sdata changed less than 2 link cycles before a syn_sclk rising edge");
+        if (syn_le !== 1'b0)
+          fail("syn_le high while syn_sclk toggles");
+        if (syn_bit_count > 0 && link_cycle - syn_sclk_rise_cycle != 8)
+          fail($sformatf("syn_sclk period %0d link cycles inside a frame, expected 8", link_cycle - syn_sclk_rise_cycle));
+        syn_shift = {syn_shift[22:0], syn_sdata};
+        syn_bit_count++;
+        syn_sclk_rise_cycle = link_cycle;
+      end
+
+      if (syn_sclk === 1'b0 && syn_prev_sclk === 1'b1) begin
+        if (link_cycle - syn_sclk_rise_cycle != 4)
+          fail($sformatf("syn_sclk high for %0d link cycles, expected 4", link_cycle - syn_sclk_rise_cycle));
+        syn_sclk_fall_cycle = link_cycle;
+      end
+
+      if (syn_le === 1'b1 && syn_prev_le === 1'b0) begin
+        logic [23:0] low_limit;
+        logic [23:0] high_limit;
+        low_limit = freq_nominal() - 24'(reg_shadow[REG_FREQ_RANGE]);
+        high_limit = freq_nominal() + 24'(reg_shadow[REG_FREQ_RANGE]);
+        if (syn_bit_count != 24)
+          fail($sformatf("synthesizer frame of %0d bits, expected 24", syn_bit_count));
+        if (link_cycle - syn_sclk_rise_cycle < 2)
+          fail("syn_le rose within 2 link cycles of a syn_sclk rising edge");
+        if (syn_range_check && (syn_shift < low_limit || syn_shift > high_limit))
+          fail($sformatf("frequency word 0x%06h outside FREQ_NOMINAL +- FREQ_RANGE (0x%06h..0x%06h)", syn_shift, low_limit, high_limit));
+        if (syn_step_check && (syn_shift == low_limit || syn_shift == high_limit))
+          fail($sformatf("frequency word 0x%06h at its limit after a hold, so the loop saw a phase step", syn_shift));
+        if (syn_shift == low_limit || syn_shift == high_limit)
+          syn_clamped_words++;
+        syn_last_word = syn_shift;
+        syn_last_word_cycle = link_cycle;
+        syn_word_count++;
+        syn_bit_count = 0;
+        syn_le_rise_cycle = link_cycle;
+      end
+
+      if (syn_le === 1'b0 && syn_prev_le === 1'b1) begin
+        if (link_cycle - syn_le_rise_cycle != 4)
+          fail($sformatf("syn_le high for %0d link cycles, expected 4", link_cycle - syn_le_rise_cycle));
+      end
+
+      syn_prev_sclk = syn_sclk;
+      syn_prev_sdata = syn_sdata;
+      syn_prev_le = syn_le;
+    end
+  end
+
+  // Checks while a reset is applied
+  always @(posedge phy_rx_clk) begin
+    if (reset_applied && pixel_reset_expected &&
+        (pix_de !== 1'b0 || pix_hsync !== 1'b0 || pix_vsync !== 1'b0 || pix_data !== 24'h0))
+      fail($sformatf("pixel outputs not 0 while the pixel side is in reset (de %b hsync %b vsync %b data %06h)",
+                     pix_de, pix_hsync, pix_vsync, pix_data));
+    if (link_reset_expected && phy_bc_data !== 4'h0)
+      fail($sformatf("phy_bc_data 0x%h while rst_n is low", phy_bc_data));
+  end
+
+  // Expected frames
+  logic [23:0] frame_memory [0:FRAME_DEPTH-1];
+  bit frames_from_file = 1'b1;
+  int expected_count = 0;
+  int expected_tag [0:MAX_FRAMES-1];
+  int expected_field [0:MAX_FRAMES-1];
+  bit expected_required [0:MAX_FRAMES-1];
+  int next_expected = 0;
+  int delivered_fields = 0;
+  longint intact_pixels = 0;
+
+  function automatic logic [23:0] expected_pixel(int frame, int index);
+    int width;
+    width = reg_value(REG_H_ACTIVE);
+    if (frames_from_file)
+      return frame_memory[expected_tag[frame] * width * reg_value(REG_V_ACTIVE) + index];
+    return pattern_pixel(expected_tag[frame], index % width, index / width);
+  endfunction
+
+  function automatic int last_required();
+    int last;
+    last = -1;
+    for (int frame = 0; frame < expected_count; frame++)
+      if (expected_required[frame])
+        last = frame;
+    return last;
+  endfunction
+
+  // Before a reset every frame not yet shown may be lost
+  task automatic release_pending_frames();
+    for (int frame = next_expected; frame < expected_count; frame++)
+      expected_required[frame] = 1'b0;
+  endtask
+
+  // Pixel bus monitor and raster timing checks
+  bit monitor_on = 1'b0;
+  longint pix_cycle = 0;
+  logic prev_de = 1'b0;
+  logic prev_hs = 1'b0;
+  logic prev_vs = 1'b0;
+  longint last_de_rise = -1;
+  longint last_de_fall = -1;
+  longint last_hs_rise = -1;
+  longint last_hs_fall = -1;
+  longint last_vs_rise = -1;
+  int closed_parity = -1;
+  bit field_open = 1'b0;
+  int field_lines = 0;
+  int line_pixels = 0;
+  bit field_damaged = 1'b0;
+  int raster_stops = 0;
+  bit raster_alive = 1'b0;
+  string pending_timing = "";
+  logic [23:0] field_pixels [0:FIELD_DEPTH-1];
+
+  function automatic int h_total();
+    return reg_value(REG_H_ACTIVE) + reg_value(REG_H_FRONT) + reg_value(REG_H_SYNC) + reg_value(REG_H_BACK);
+  endfunction
+
+  task automatic timing_error(string message);
+    fail($sformatf("raster: %s (field line %0d)", message, field_lines));
+  endtask
+
+  // A pulse or line cut short is an error only if the raster keeps running, since a restart may cut it
+  task automatic pending_error(string message);
+    if (pending_timing == "")
+      pending_timing = $sformatf("raster: %s (field line %0d)", message, field_lines);
+  endtask
+
+  task automatic evaluate_field(int parity, bit complete);
+    int width;
+    int size;
+    int found;
+    bit tolerated;
+    string first_miss;
+    width = reg_value(REG_H_ACTIVE);
+    size = width * reg_value(REG_V_ACTIVE);
+    found = -1;
+    first_miss = "";
+    for (int frame = next_expected; frame < expected_count; frame++) begin
+      int miss;
+      miss = -1;
+      if (complete) begin
+        for (int i = 0; i < size; i++) begin
+          if (field_pixels[i] !== expected_pixel(frame, i)) begin
+            miss = i;
+            break;
+          end
+        end
+      end
+      if (complete && miss < 0) begin
+        found = frame;
+        break;
+      end
+      if (frame == next_expected) begin
+        if (complete)
+          first_miss = $sformatf("pixel mismatch against expected field %0d at x %0d y %0d: 0x%06h, expected 0x%06h",
+                                 frame, miss % width, miss / width, field_pixels[miss], expected_pixel(frame, miss));
+        else
+          first_miss = $sformatf("incomplete output field (%0d lines) where field %0d was expected", field_lines, frame);
+      end
+      if (expected_required[frame])
+        break;
+    end
+
+    if (found >= 0) begin
+      if (parity >= 0 && parity != expected_field[found])
+        fail($sformatf("field order error: expected field %0d (field bit %0d) shown as field %0d", found, expected_field[found], parity));
+      for (int frame = next_expected; frame < found; frame++)
+        $display("note at %0t: optional field %0d not shown", $realtime, frame);
+      delivered_fields++;
+      intact_pixels += size;
+      next_expected = found + 1;
+    end else begin
+      tolerated = 1'b0;
+      for (int frame = next_expected; frame < expected_count; frame++) begin
+        if (!expected_required[frame]) begin
+          tolerated = 1'b1;
+          break;
+        end
+      end
+      if (next_expected >= expected_count)
+        fail($sformatf("output field (%0d lines) after every expected field", field_lines));
+      else if (!tolerated)
+        fail(first_miss);
+      else
+        $display("note at %0t: output field of %0d lines not compared, since field %0d or a later one is optional",
+                 $realtime, field_lines, next_expected);
+    end
+  endtask
+
+  task automatic close_field(int parity, bit by_vsync);
+    bit complete;
+    complete = by_vsync && !field_damaged && field_lines == reg_value(REG_V_ACTIVE) && !prev_de;
+    evaluate_field(parity, complete);
+    field_open = 1'b0;
+    field_lines = 0;
+    field_damaged = 1'b0;
+  endtask
+
+  task automatic forget_raster();
+    last_de_rise = -1;
+    last_de_fall = -1;
+    last_hs_rise = -1;
+    last_hs_fall = -1;
+    last_vs_rise = -1;
+    closed_parity = -1;
+  endtask
+
+  always @(negedge pix_clk_out) begin
+    logic de;
+    logic hs;
+    logic vs;
+    int width;
+    int total;
+    de = pix_de;
+    hs = pix_hsync ^ reg_shadow[REG_SYNC_POL][0];
+    vs = pix_vsync ^ reg_shadow[REG_SYNC_POL][1];
+    width = reg_value(REG_H_ACTIVE);
+    total = h_total();
+    pix_cycle++;
+
+    if (!monitor_on || pixel_reset_expected || !rst_n) begin
+      if (field_open)
+        close_field(-1, 1'b0);
+      forget_raster();
+      raster_alive = 1'b0;
+      pending_timing = "";
+      prev_de = 1'b0;
+      prev_hs = 1'b0;
+      prev_vs = 1'b0;
+    end else begin
+      // raster stopped (waiting for a frame start)
+      if (raster_alive && !de && pix_cycle - (last_hs_rise > last_de_rise ? last_hs_rise : last_de_rise) > total + 1) begin
+        raster_alive = 1'b0;
+        raster_stops++;
+        if (pending_timing != "")
+          $display("note at %0t: raster stopped after a line or sync pulse that it cut short", $realtime);
+        pending_timing = "";
+        if (field_open)
+          close_field(-1, 1'b0);
+        forget_raster();
+      end
+
+      // line start
+      if (de && !prev_de) begin
+        raster_alive = 1'b1;
+        if (!field_open) begin
+          field_open = 1'b1;
+          field_lines = 0;
+          field_damaged = 1'b0;
+          if (last_vs_rise >= 0 && closed_parity >= 0 &&
+              pix_cycle - last_vs_rise != (reg_value(REG_V_SYNC) + reg_value(REG_V_BACK) + closed_parity) * total - closed_parity * (total / 2))
+            timing_error($sformatf("first line of a field starts %0d pixel cycles after vsync", pix_cycle - last_vs_rise));
+        end else if (last_de_rise >= 0 && pix_cycle - last_de_rise != total) begin
+          timing_error($sformatf("line period %0d, expected %0d", pix_cycle - last_de_rise, total));
+        end
+        if (last_hs_fall >= 0 && pix_cycle - last_hs_fall < total && pix_cycle - last_hs_fall != reg_value(REG_H_BACK))
+          timing_error($sformatf("back porch %0d, expected %0d", pix_cycle - last_hs_fall, reg_value(REG_H_BACK)));
+        if (hs || vs)
+          timing_error("de high with a sync pulse");
+        last_de_rise = pix_cycle;
+        line_pixels = 0;
+      end
+
+      if (!de && pix_data !== 24'h0)
+        fail($sformatf("pix_data 0x%06h while pix_de is low", pix_data));
+
+      if (de) begin
+        if (field_lines * width + line_pixels < FIELD_DEPTH && line_pixels < width)
+          field_pixels[field_lines * width + line_pixels] = pix_data;
+        line_pixels++;
+      end
+
+      // line end
+      if (!de && prev_de) begin
+        if (line_pixels != width) begin
+          pending_error($sformatf("line of %0d pixels with de, expected %0d", line_pixels, width));
+          field_damaged = 1'b1;
+        end
+        field_lines++;
+        if (field_lines > reg_value(REG_V_ACTIVE)) begin
+          timing_error("more active lines than V_ACTIVE before vsync");
+          field_damaged = 1'b1;
+        end
+        last_de_fall = pix_cycle;
+      end
+
+      // hsync
+      if (hs && !prev_hs) begin
+        if (pending_timing != "") begin
+          fail(pending_timing);
+          pending_timing = "";
+        end
+        if (last_de_fall >= 0 && pix_cycle - last_de_fall < total && pix_cycle - last_de_fall != reg_value(REG_H_FRONT))
+          timing_error($sformatf("front porch %0d, expected %0d", pix_cycle - last_de_fall, reg_value(REG_H_FRONT)));
+        if (last_hs_rise >= 0 && pix_cycle - last_hs_rise != total)
+          timing_error($sformatf("hsync period %0d, expected %0d", pix_cycle - last_hs_rise, total));
+        last_hs_rise = pix_cycle;
+        raster_alive = 1'b1;
+      end
+      if (!hs && prev_hs) begin
+        if (last_hs_rise >= 0 && pix_cycle - last_hs_rise != reg_value(REG_H_SYNC))
+          pending_error($sformatf("hsync width %0d, expected %0d", pix_cycle - last_hs_rise, reg_value(REG_H_SYNC)));
+        last_hs_fall = pix_cycle;
+      end
+
+      // vsync
+      if (vs && !prev_vs) begin
+        int parity;
+        longint offset;
+        longint even_offset;
+        parity = -1;
+        offset = pix_cycle - last_de_rise;
+        even_offset = longint'(reg_value(REG_V_FRONT) + 1) * total;
+        if (last_de_rise < 0) begin
+          parity = -1;
+        end else if (offset == even_offset) begin
+          parity = 0;
+        end else if (reg_shadow[REG_CTRL][CTRL_INTERLACED] && offset == even_offset + total / 2) begin
+          parity = 1;
+        end else begin
+          timing_error($sformatf("vsync starts %0d pixel cycles after the last active line, expected %0d%s", offset, even_offset,
+                                 reg_shadow[REG_CTRL][CTRL_INTERLACED] ? $sformatf(" or %0d", even_offset + total / 2) : ""));
+        end
+        if (field_open) begin
+          if (reg_shadow[REG_CTRL][CTRL_INTERLACED] && parity >= 0 && closed_parity >= 0 && parity == closed_parity)
+            fail($sformatf("interlaced raster shows field %0d twice in a row", parity));
+          close_field(parity, 1'b1);
+        end
+        closed_parity = parity;
+        last_vs_rise = pix_cycle;
+      end
+      if (!vs && prev_vs) begin
+        if (last_vs_rise >= 0 && pix_cycle - last_vs_rise != reg_value(REG_V_SYNC) * total)
+          pending_error($sformatf("vsync width %0d pixel cycles, expected %0d", pix_cycle - last_vs_rise, reg_value(REG_V_SYNC) * total));
+      end
+
+      prev_de = de;
+      prev_hs = hs;
+      prev_vs = vs;
+    end
+  end
+
+  // Generated test cases
+  logic [19:0] link_memory [0:LINK_DEPTH-1];
+  logic [19:0] regs_memory [0:REG_DEPTH-1];
+  int link_length = 0;
+  int expect_crc_errors = -1;
+  int expect_framing_errors = -1;
+  int expect_overruns = -1;
+  int expect_restarts_min = -1;
+  int expect_packets = -1;
+  int expect_events = -1;
+  int expect_events_may = 0;
+  longint offered_pixels = 0;
+  bit case_playing = 1'b0;
+
+  function automatic int parse_number(string text, bit hex);
+    int value;
+    value = 0;
+    if (text.len() > 2 && (text.substr(0, 1) == "0x" || text.substr(0, 1) == "0X"))
+      void'($sscanf(text.substr(2, text.len() - 1), "%h", value));
+    else if (hex)
+      void'($sscanf(text, "%h", value));
+    else
+      void'($sscanf(text, "%d", value));
+    return value;
+  endfunction
+
+  task automatic load_case(string name);
+    int file;
+    string line;
+    string word;
+    string value;
+    int index;
+    int field;
+
+    for (int i = 0; i < LINK_DEPTH; i++)
+      link_memory[i] = 20'hFFFFF;
+    for (int i = 0; i < REG_DEPTH; i++)
+      regs_memory[i] = 20'hFFFFF;
+    $readmemh({"tests/cases/", name, ".link.hex"}, link_memory);
+    $readmemh({"tests/cases/", name, ".regs.hex"}, regs_memory);
+    $readmemh({"tests/cases/", name, ".frames.hex"}, frame_memory);
+    link_length = 0;
+    while (link_length < LINK_DEPTH && link_memory[link_length] != 20'hFFFFF)
+      link_length++;
+
+    expected_count = 0;
+    file = $fopen({"tests/cases/", name, ".frameinfo.txt"}, "r");
+    if (file == 0) begin
+      fail({"cannot read tests/cases/", name, ".frameinfo.txt"});
+      return;
+    end
+    while ($fgets(line, file) != 0) begin
+      if ($sscanf(line, "%d %d %s", index, field, word) == 3) begin
+        if (expected_count < MAX_FRAMES) begin
+          expected_tag[expected_count] = index;
+          expected_field[expected_count] = field;
+          expected_required[expected_count] = (word == "required");
+          expected_count++;
+        end
+      end else if ($sscanf(line, "expect %s %s", word, value) == 2) begin
+        case (word)
+          "crc_errors": expect_crc_errors = parse_number(value, 1'b0);
+          "framing_errors": expect_framing_errors = parse_number(value, 1'b0);
+          "overruns": expect_overruns = parse_number(value, 1'b0);
+          "restarts_min": expect_restarts_min = parse_number(value, 1'b0);
+          "packets": expect_packets = parse_number(value, 1'b0);
+          "events": expect_events = parse_number(value, 1'b1);
+          "events_may": expect_events_may = parse_number(value, 1'b1);
+          default: fail({"unknown expectation ", word, " in frameinfo"});
+        endcase
+      end
+    end
+    $fclose(file);
+    if (link_length == 0 || expected_count == 0)
+      fail({"test case ", name, " has no link cycles or no frames"});
+    frames_from_file = 1'b1;
+  endtask
+
+  task automatic apply_case_registers();
+    for (int i = 0; i + 1 < REG_DEPTH && regs_memory[i] != 20'hFFFFF; i += 2)
+      spi_write(regs_memory[i][6:0], regs_memory[i + 1][15:0]);
+  endtask
+
+  // Plays the case's link stream and counts the pixels it offers
+  task automatic play_case();
+    int idle_run;
+    bit in_packet;
+    int word_index;
+    int length;
+    logic [3:0] kind;
+    bit chroma_line;
+    int payload_words;
+    int format;
+    format = reg_value(REG_CTRL) >> 4 & 3;
+    idle_run = 16;
+    in_packet = 1'b0;
+    word_index = 0;
+    length = 0;
+    kind = 4'h0;
+    chroma_line = 1'b0;
+    payload_words = 0;
+    for (int i = 0; i < link_length; i++) begin
+      @(negedge phy_rx_clk);
+      phy_rx_dv = link_memory[i][16];
+      phy_rx_data = link_memory[i][15:0];
+      if (!link_memory[i][16]) begin
+        idle_run++;
+        if (idle_run >= 16 && in_packet) begin
+          in_packet = 1'b0;
+          if (kind == 4'h1 && format <= 1)
+            offered_pixels += payload_words * 2 / 3;
+        end
+      end else begin
+        if (idle_run >= 16) begin
+          in_packet = 1'b1;
+          word_index = 0;
+          payload_words = 0;
+        end
+        idle_run = 0;
+        if (in_packet) begin
+          if (word_index == 0) begin
+            kind = link_memory[i][15:12];
+            length = int'(link_memory[i][11:0]);
+          end else if (word_index == 1) begin
+            chroma_line = link_memory[i][13];
+          end else if (kind == 4'h1 && word_index < length + 2) begin
+            payload_words++;
+            if (format == 3 && !chroma_line)
+              offered_pixels += 2;
+            else if (format >= 2)
+              offered_pixels += 1;
+          end
+          word_index++;
+        end
+      end
+    end
+    @(negedge phy_rx_clk);
+    phy_rx_dv = 1'b0;
+    phy_rx_data = 16'h0000;
+  endtask
+
+  // Own traffic source (RGB, so the pixels pass unchanged)
+  bit source_run = 1'b0;
+  bit source_active = 1'b0;
+  longint source_cycle = 0;
+  logic [31:0] source_count_base = 32'h0;
+  int source_tag = 0;
+  int source_line = 0;
+  longint source_sof_cycle = -1;
+  longint required_after = 0;
+  bit source_video_line = 1'b0;
+
+  task automatic send_word(bit valid, logic [15:0] word);
+    @(negedge phy_rx_clk);
+    phy_rx_dv = valid;
+    phy_rx_data = valid ? word : 16'h0000;
+    source_cycle++;
+  endtask
+
+  function automatic logic [7:0] source_byte(int tag, int line, int index);
+    logic [23:0] pixel;
+    pixel = pattern_pixel(tag, index / 3, line);
+    case (index % 3)
+      0: return pixel[23:16];
+      1: return pixel[15:8];
+      default: return pixel[7:0];
+    endcase
+  endfunction
+
+  task automatic send_checked(logic [15:0] word, inout logic [31:0] crc);
+    send_word(1'b1, word);
+    crc = crc_word(crc, word);
+  endtask
+
+  task automatic send_crc(logic [31:0] crc);
+    logic [31:0] final_crc;
+    final_crc = ~crc;
+    send_word(1'b1, final_crc[31:16]);
+    send_word(1'b1, final_crc[15:0]);
+  endtask
+
+  task automatic send_video_line(int tag, int line);
+    logic [31:0] crc;
+    int words;
+    bit sof;
+    sof = (line == 0);
+    words = GEN_H_ACTIVE * 3 / 2;
+    crc = 32'hFFFFFFFF;
+    if (sof && expected_count < MAX_FRAMES) begin
+      expected_tag[expected_count] = tag;
+      expected_field[expected_count] = 0;
+      expected_required[expected_count] = (link_cycle >= required_after);
+      expected_count++;
+      source_sof_cycle = link_cycle;
+    end
+    source_video_line = 1'b1;
+    send_checked({4'h1, 12'(words)}, crc);
+    send_checked({sof, 1'b0, 1'b0, 2'b00, 11'(line)}, crc);
+    for (int i = 0; i < words; i++)
+      send_checked({source_byte(tag, line, 2 * i + 1), source_byte(tag, line, 2 * i)}, crc);
+    send_crc(crc);
+    source_video_line = 1'b0;
+  endtask
+
+  task automatic send_timestamp();
+    logic [31:0] crc;
+    logic [31:0] count;
+    count = source_count_base + 32'((source_cycle * 64'd7425) / 64'd10000);
+    crc = 32'hFFFFFFFF;
+    send_checked({4'h2, 12'd2}, crc);
+    send_checked(16'h0000, crc);
+    send_checked(count[31:16], crc);
+    send_checked(count[15:0], crc);
+    send_crc(crc);
+  endtask
+
+  // Sends line periods until source_run clears at a frame boundary
+  task automatic source_loop(int first_line);
+    longint line_start;
+    source_active = 1'b1;
+    source_line = first_line;
+    while (source_run || source_line != 0) begin
+      if (source_line == 0)
+        source_tag++;
+      line_start = source_cycle;
+      if (source_line < GEN_V_ACTIVE)
+        send_video_line(source_tag, source_line);
+      repeat (16) send_word(1'b0, 16'h0000);
+      send_timestamp();
+      while (source_cycle < line_start + GEN_LINE_PERIOD)
+        send_word(1'b0, 16'h0000);
+      source_line = (source_line + 1) % GEN_V_TOTAL;
+    end
+    source_active = 1'b0;
+  endtask
+
+  task automatic start_source(int first_line);
+    source_run = 1'b1;
+    fork
+      source_loop(first_line);
+    join_none
+  endtask
+
+  task automatic stop_source();
+    source_run = 1'b0;
+    wait (!source_active);
+  endtask
+
+  task automatic program_generated_raster();
+    spi_write(REG_H_ACTIVE, 16'(GEN_H_ACTIVE));
+    spi_write(REG_H_FRONT, 16'(GEN_H_FRONT));
+    spi_write(REG_H_SYNC, 16'(GEN_H_SYNC));
+    spi_write(REG_H_BACK, 16'(GEN_H_BACK));
+    spi_write(REG_V_ACTIVE, 16'(GEN_V_ACTIVE));
+    spi_write(REG_V_FRONT, 16'(GEN_V_FRONT));
+    spi_write(REG_V_SYNC, 16'(GEN_V_SYNC));
+    spi_write(REG_V_BACK, 16'(GEN_V_BACK));
+    spi_write(REG_START_FILL, 16'(GEN_START_FILL));
+    frames_from_file = 1'b0;
+  endtask
+
+  int required_from_index = 0;
+
+  // Frames whose sof is sent from now on must be shown
+  task automatic require_frames_from_now();
+    required_after = link_cycle + GEN_LINE_PERIOD;
+    required_from_index = expected_count;
+  endtask
+
+  // Waits until this many required fields sent since require_frames_from_now have been shown
+  task automatic wait_shown(int count, int limit_cycles, string what);
+    longint start;
+    int shown;
+    start = link_cycle;
+    shown = 0;
+    while (link_cycle - start < limit_cycles) begin
+      @(posedge phy_rx_clk);
+      shown = 0;
+      for (int frame = required_from_index; frame < next_expected; frame++)
+        if (expected_required[frame])
+          shown++;
+      if (shown >= count)
+        break;
+    end
+    if (shown < count)
+      fail($sformatf("%s: %0d of %0d required fields shown within %0d link cycles", what, shown, count, limit_cycles));
+  endtask
+
+  task automatic stop_requiring_frames();
+    required_after = 64'h7FFF_FFFF_FFFF_FFFF;
+    release_pending_frames();
+  endtask
+
+  // Waits until every required field so far has been shown
+  task automatic wait_required(int limit_cycles, string what);
+    longint start;
+    int last;
+    start = link_cycle;
+    last = last_required();
+    while (next_expected <= last && link_cycle - start < limit_cycles) begin
+      @(posedge phy_rx_clk);
+      last = last_required();
+    end
+    if (next_expected <= last)
+      fail($sformatf("%s: required field %0d not shown within %0d link cycles", what, next_expected, limit_cycles));
+  endtask
+
+  task automatic check_all_required_shown();
+    int last;
+    last = last_required();
+    if (next_expected <= last)
+      fail($sformatf("required field %0d of %0d never shown intact", next_expected, expected_count));
+  endtask
+
+  // Resets
+  longint rst_release_cycle = 0;
+
+  // The link reset is released two link edges after rst_n rises
+  localparam int RESET_SYNC_CYCLES = 2;
+
+  // Pause that software leaves after a reset before its first access
+  localparam int SOFTWARE_WAIT_CYCLES = 100;
+
+  // rst_n at its minimum of 200 ns; the registers come back at their reset values
+  task automatic pulse_rst_n(real low_ns = 200.0);
+    stop_requiring_frames();
+    rst_n = 1'b0;
+    #1;
+    pixel_reset_expected = 1'b1;
+    link_reset_expected = 1'b1;
+    reset_applied = 1'b1;
+    #(low_ns - 1.0);
+    link_reset_expected = 1'b0;
+    rst_n = 1'b1;
+    rst_release_cycle = link_cycle;
+    reset_shadow();
+  endtask
+
+  task automatic power_on(bit with_pixel_clock);
+    pix_clock_on = with_pixel_clock;
+    reset_shadow();
+    #(35);
+    fork
+      pulse_rst_n();
+      pulse_trst_n();
+    join
+    syn_monitor_on = 1'b1;
+    wait_link(SOFTWARE_WAIT_CYCLES);
+  endtask
+
+  // Clears both soft resets, pixel side first, and lets the receiver see an idle run
+  task automatic release_soft_resets();
+    clear_pix_reset();
+    write_ctrl(1'b0, 1'b0);
+    monitor_on = 1'b1;
+    wait_link(32);
+  endtask
+
+  task automatic read_counters(output int crc_errors, output int framing_errors, output int overruns,
+                               output int restarts, output int packets, output int events);
+    logic [15:0] value;
+    spi_read(REG_EVENTS, value);
+    events = int'(value);
+    spi_read(REG_CRC_ERRORS, value);
+    crc_errors = int'(value);
+    spi_read(REG_FRAMING_ERRORS, value);
+    framing_errors = int'(value);
+    spi_read(REG_OVERRUNS, value);
+    overruns = int'(value);
+    spi_read(REG_RESTARTS, value);
+    restarts = int'(value);
+    spi_read(REG_PACKETS, value);
+    packets = int'(value);
+  endtask
+
+  task automatic read_status(output logic [15:0] status);
+    spi_read(REG_STATUS, status);
+  endtask
+
+  task automatic read_freq_word(output logic [23:0] word);
+    logic [15:0] high;
+    logic [15:0] low;
+    spi_read(REG_FREQ_WORD_HI, high);
+    spi_read(REG_FREQ_WORD_LO, low);
+    word = {high[7:0], low};
+  endtask
+
+  // Case runs
+  function automatic int case_line_cycles();
+    return h_total() * 13468 / 10000 + 1;
+  endfunction
+
+  function automatic int case_frame_cycles();
+    return (reg_value(REG_V_ACTIVE) + reg_value(REG_V_FRONT) + reg_value(REG_V_SYNC) + reg_value(REG_V_BACK) + 1) * case_line_cycles();
+  endfunction
+
+  task automatic run_case(string name, bit clean, bit workload);
+    int crc_errors;
+    int framing_errors;
+    int overruns;
+    int restarts;
+    int packets;
+    int events;
+    logic [15:0] status;
+    logic [15:0] value;
+    longint play_cycles;
+    int stops_when_shown;
+
+    power_on(1'b1);
+    load_case(name);
+    apply_case_registers();
+    if (!reg_shadow[REG_CTRL][CTRL_LINK_RESET] || !reg_shadow[REG_CTRL][CTRL_PIX_RESET])
+      fail("the case's register list released a soft reset");
+    release_soft_resets();
+
+    play_cycles = link_cycle;
+    case_playing = 1'b1;
+    fork
+      begin
+        play_case();
+        case_playing = 1'b0;
+      end
+    join_none
+    wait_required(link_length + case_frame_cycles() + 4 * case_line_cycles(), name);
+    stops_when_shown = raster_stops;
+    read_status(status);
+    @(negedge phy_rx_clk);
+    if (clean && phy_bc_data[0] !== status[STATUS_LOCKED])
+      fail("back-channel bit 0 differs from STATUS.dpll_locked");
+    wait (!case_playing);
+    play_cycles = link_cycle - play_cycles;
+
+    // the restart that ends every case comes one field after the last active pixel
+    wait_link(case_frame_cycles());
+    read_counters(crc_errors, framing_errors, overruns, restarts, packets, events);
+    check_all_required_shown();
+    if (expect_crc_errors >= 0 && crc_errors != expect_crc_errors)
+      fail($sformatf("CRC_ERRORS %0d, expected %0d", crc_errors, expect_crc_errors));
+    if (expect_framing_errors >= 0 && framing_errors != expect_framing_errors)
+      fail($sformatf("FRAMING_ERRORS %0d, expected %0d", framing_errors, expect_framing_errors));
+    if (expect_overruns >= 0 && overruns != expect_overruns)
+      fail($sformatf("OVERRUNS %0d, expected %0d", overruns, expect_overruns));
+    if (expect_restarts_min >= 0 && restarts < expect_restarts_min)
+      fail($sformatf("RESTARTS %0d, expected at least %0d", restarts, expect_restarts_min));
+    if (expect_packets >= 0 && packets != expect_packets)
+      fail($sformatf("PACKETS %0d, expected %0d", packets, expect_packets));
+    if (expect_events >= 0 && (events & ~expect_events_may) != (expect_events & ~expect_events_may))
+      fail($sformatf("EVENTS 0x%03h, expected 0x%03h (bits 0x%03h free)", events, expect_events, expect_events_may));
+
+    // back-channel against the status just read
+    @(negedge phy_rx_clk);
+    if (phy_bc_data[3] !== 1'b1)
+      fail("back-channel bit 3 (video present) is 0 after good video packets");
+    if (phy_bc_data[2] !== (crc_errors != 0))
+      fail($sformatf("back-channel bit 2 (CRC error window) is %b with %0d CRC errors", phy_bc_data[2], crc_errors));
+
+    if (clean) begin
+      if (!status[STATUS_LOCKED])
+        fail($sformatf("DPLL not locked when the last field was shown (STATUS 0x%02h)", status));
+      if (stops_when_shown != 0)
+        fail($sformatf("raster stopped %0d time(s) during a clean case", stops_when_shown));
+    end
+    if (syn_word_count == 0)
+      fail("no frequency word was sent");
+
+    $display("case %s: %0d of %0d fields shown, %0d link cycles played, crc %0d framing %0d overruns %0d restarts %0d packets %0d events 0x%03h status 0x%02h",
+             name, delivered_fields, expected_count, play_cycles, crc_errors, framing_errors, overruns, restarts, packets, events, status);
+
+    if (workload) begin
+      if (offered_pixels > 0)
+        $display("FIGURE pixels_per_kcycle %0d", intact_pixels * 1000 / offered_pixels);
+      else
+        fail("the workload offered no pixels");
+    end
+
+    // clear-on-write counters and W1C events, now that they hold values
+    if (!clean) begin
+      for (int bit_index = 0; bit_index < 9; bit_index++) begin
+        if (events[bit_index]) begin
+          spi_write(REG_EVENTS, 16'(1 << bit_index));
+          events[bit_index] = 1'b0;
+          spi_read(REG_EVENTS, value);
+          if ((int'(value) & ~(1 << bit_index)) != (events & ~(1 << bit_index)) || value[bit_index])
+            fail($sformatf("EVENTS reads 0x%03h after writing 1 to bit %0d, expected 0x%03h", value, bit_index, events));
+          events = int'(value);
+        end
+      end
+      spi_write(REG_EVENTS, 16'h0000);
+      for (int address = int'(REG_CRC_ERRORS); address <= int'(REG_PACKETS); address++) begin
+        spi_write(7'(address), 16'hFFFF);
+        spi_read(7'(address), value);
+        if (value != 16'h0000)
+          fail($sformatf("counter 0x%02h reads %0d after a write, expected 0", address, value));
+      end
+    end
+  endtask
+
+  // Register map
+  function automatic logic [15:0] register_pattern(int address, bit inverted);
+    logic [15:0] value;
+    value = 16'(address * 16'h1357) ^ 16'hA5C3;
+    return inverted ? ~value : value;
+  endfunction
+
+  task automatic test_registers();
+    logic [15:0] value;
+    logic [15:0] expected;
+    access_t access;
+
+    power_on(1'b1);
+
+    // A held word resent during these writes was clamped to the old limits
+    syn_range_check = 1'b0;
+
+    // reset values
+    for (int address = 0; address < 128; address++) begin
+      access = register_access(7'(address));
+      spi_read(7'(address), value);
+      case (access)
+        ACCESS_RW, ACCESS_NONE, ACCESS_W1C, ACCESS_CLEAR:
+          if (value !== register_reset(7'(address)))
+            fail($sformatf("register 0x%02h reads 0x%04h after reset, expected 0x%04h", address, value, register_reset(7'(address))));
+        default: ;
+      endcase
+    end
+    expect_register(REG_ID, 16'hDB01, "ID");
+    expect_register(REG_FREQ_WORD_HI, 16'h0080, "FREQ_WORD_HI after reset");
+    expect_register(REG_FREQ_WORD_LO, 16'h0000, "FREQ_WORD_LO after reset");
+    expect_register(REG_PHASE_ERROR, 16'h0000, "PHASE_ERROR after reset");
+    expect_register(REG_FILL, 16'h0000, "FILL after reset");
+    spi_read(REG_STATUS, value);
+    if (value[15:5] != 0 || value[STATUS_LOCKED] || value[STATUS_ACQUIRED] || value[STATUS_FIFO_RUNNING] || !value[STATUS_PIX_IN_RESET])
+      fail($sformatf("STATUS 0x%04h after reset with both soft resets set", value));
+
+    // every RW register takes both patterns; reading all addresses in between finds aliases
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int address = 0; address < 128; address++) begin
+        if (register_access(7'(address)) == ACCESS_RW && address != int'(REG_CTRL))
+          spi_write(7'(address), register_pattern(address, pass == 1));
+      end
+      for (int address = 0; address < 128; address++) begin
+        access = register_access(7'(address));
+        if (access == ACCESS_RW && address != int'(REG_CTRL))
+          expected = register_pattern(address, pass == 1) & register_mask(7'(address));
+        else if (access == ACCESS_RW || access == ACCESS_NONE || access == ACCESS_W1C || access == ACCESS_CLEAR)
+          expected = register_reset(7'(address));
+        else
+          continue;
+        spi_read(7'(address), value);
+        if (value !== expected)
+          fail($sformatf("register 0x%02h reads 0x%04h after pattern %0d, expected 0x%04h", address, value, pass, expected));
+      end
+    end
+    reset_shadow();
+
+    // writes to read-only and unused addresses
+    for (int address = 0; address < 128; address++) begin
+      access = register_access(7'(address));
+      if (access == ACCESS_RO || (access == ACCESS_NONE && (address % 7 == 2 || address == 127)))
+        spi_write(7'(address), 16'hFFFF);
+    end
+    expect_register(REG_ID, 16'hDB01, "ID after a write");
+    expect_register(REG_FREQ_WORD_HI, 16'h0080, "FREQ_WORD_HI after a write");
+    expect_register(REG_FREQ_WORD_LO, 16'h0000, "FREQ_WORD_LO after a write");
+    expect_register(REG_FILL, 16'h0000, "FILL after a write");
+    for (int address = 0; address < 128; address++) begin
+      if (register_access(7'(address)) == ACCESS_NONE && (address % 7 == 2 || address == 127))
+        expect_register(7'(address), 16'h0000, "unused address after a write");
+    end
+
+    // CTRL last, since clearing its reset bits starts the datapath
+    spi_write(REG_CTRL, 16'hFFFF);
+    expect_register(REG_CTRL, 16'h0076, "CTRL after writing 0xFFFF");
+    spi_write(REG_CTRL, 16'hFF89);
+    expect_register(REG_CTRL, 16'h0000, "CTRL after writing 0xFF89");
+    spi_write(REG_CTRL, 16'h0006);
+    expect_register(REG_CTRL, 16'h0006, "CTRL after writing 0x0006");
+    reset_shadow();
+  endtask
+
+  // TAP
+  localparam logic [31:0] IDCODE = 32'h1DB80001;
+
+  task automatic expect_dr(int length, logic [63:0] captured, string what);
+    logic [63:0] data_in;
+    logic [63:0] data_out;
+    logic [63:0] expected;
+    data_in = {$urandom(), $urandom()};
+    tap_shift_dr(48, data_in, data_out);
+    expected = captured & ((64'h1 << length) - 1);
+    expected = expected | (data_in << length);
+    expected = expected & 64'h0000_FFFF_FFFF_FFFF;
+    if (data_out !== expected)
+      fail($sformatf("%s: 48 bits of Shift-DR gave 0x%012h, expected 0x%012h (register of %0d bits capturing 0x%0h)",
+                     what, data_out, expected, length, captured));
+  endtask
+
+  task automatic load_instruction(logic [3:0] instruction);
+    logic [3:0] captured;
+    tap_shift_ir(instruction, captured);
+    if (captured !== 4'b0101)
+      fail($sformatf("Capture-IR gave %04b, expected 0101 (loading %04b)", captured, instruction));
+  endtask
+
+  task automatic test_tap();
+    logic [3:0] captured;
+    logic ignored;
+
+    // trst_n holds the TAP while TCK and TMS try to move it
+    trst_n = 1'b0;
+    check_tdo_released("while trst_n is low");
+    tap_move(1'b0);
+    tap_move(1'b1);
+    tap_move(1'b1);
+    tap_move(1'b0);
+    tap_move(1'b0);
+    for (int i = 0; i < 4; i++)
+      tap_step(i == 3, 1'b1, ignored);
+    tap_move(1'b1);
+    tap_move(1'b0);
+    check_tdo_released("after TCK cycles with trst_n low");
+    trst_n = 1'b1;
+
+    // first TCK after trst_n: IDCODE is the reset instruction
+    tap_move(1'b0);
+    expect_dr(32, 64'(IDCODE), "IDCODE after trst_n");
+    check_tdo_released("in Run-Test/Idle");
+
+    tap_shift_ir(4'b1111, captured);
+    if (captured !== 4'b0101)
+      fail($sformatf("Capture-IR gave %04b after IDCODE, expected 0101", captured));
+    expect_dr(1, 64'h0, "BYPASS 1111");
+
+    for (int code = 0; code < 16; code++) begin
+      load_instruction(4'(code));
+      case (code)
+        1: expect_dr(32, 64'(IDCODE), "IDCODE 0001");
+        4'b1001: expect_dr(16, 64'h0, "MBIST_STATUS with no run");
+        default: expect_dr(1, 64'h0, $sformatf("instruction %04b as BYPASS", code));
+      endcase
+      check_tdo_released("in Run-Test/Idle");
+    end
+
+    // MBIST_RUN is ignored with bist_mode low
+    load_instruction(4'b1000);
+    load_instruction(4'b1001);
+    wait_link(12000);
+    expect_dr(16, 64'h0, "MBIST_STATUS after MBIST_RUN with bist_mode low");
+
+    // Test-Logic-Reset by TMS selects IDCODE again
+    load_instruction(4'b1111);
+    tap_reset_by_tms();
+    expect_dr(32, 64'(IDCODE), "IDCODE after five TMS ones");
+  endtask
+
+  task automatic test_mbist();
+    logic [63:0] status;
+    longint start_cycle;
+    int figure;
+    bit seen_done;
+    bist_mode = 1'b1;
+    power_on(1'b1);
+    tap_reset_by_tms();
+
+    load_instruction(4'b1000);
+    start_cycle = update_ir_cycle;
+    load_instruction(4'b1001);
+    seen_done = 1'b0;
+    figure = -1;
+    while (!seen_done && link_cycle - start_cycle < 30000) begin
+      tap_shift_dr(16, 64'h0, status);
+      if (status[6:0] == 7'h7F) begin
+        seen_done = 1'b1;
+        figure = int'(dr_capture_cycle - start_cycle);
+        if (status[13:7] != 7'h00)
+          fail($sformatf("MBIST fail bits 0x%02h on fault-free memories", status[13:7]));
+        if (status[15:14] != 2'b00)
+          fail("MBIST_STATUS bits 15:14 not 0");
+      end else if (status[15:0] != 16'h0000) begin
+        fail($sformatf("MBIST_STATUS 0x%04h before all seven are done, expected 0", status[15:0]));
+      end
+    end
+    if (!seen_done) begin
+      fail("MBIST not done within 30000 link cycles");
+    end else begin
+      $display("FIGURE mbist_cycles %0d", figure);
+      tap_shift_dr(16, 64'h0, status);
+      if (status[15:0] != 16'h007F)
+        fail($sformatf("MBIST_STATUS 0x%04h on a second read, expected 0x007F", status[15:0]));
+    end
+
+    // a second run clears the status, and MBIST_RUN during a run is ignored
+    load_instruction(4'b1000);
+    start_cycle = update_ir_cycle;
+    load_instruction(4'b1001);
+    tap_shift_dr(16, 64'h0, status);
+    if (status[15:0] != 16'h0000)
+      fail($sformatf("MBIST_STATUS 0x%04h just after a second MBIST_RUN, expected 0", status[15:0]));
+    wait_link(figure / 2);
+    load_instruction(4'b1000);
+    load_instruction(4'b1001);
+    seen_done = 1'b0;
+    while (!seen_done && link_cycle - start_cycle < 30000) begin
+      tap_shift_dr(16, 64'h0, status);
+      seen_done = (status[6:0] == 7'h7F);
+    end
+    if (!seen_done)
+      fail("second MBIST run not done within 30000 link cycles");
+    else if (dr_capture_cycle - start_cycle > longint'(figure) + 400)
+      fail($sformatf("second MBIST run done after %0d link cycles against %0d, so the MBIST_RUN during it restarted it",
+                     dr_capture_cycle - start_cycle, figure));
+  endtask
+
+  // DPLL and synthesizer port
+  localparam int GEN_FRAME_CYCLES = GEN_V_TOTAL * GEN_LINE_PERIOD;
+
+  task automatic start_own_traffic(int first_line);
+    program_generated_raster();
+    release_soft_resets();
+    require_frames_from_now();
+    start_source(first_line);
+  endtask
+
+  // FREQ_WORD stays put over three line periods and every word sent meanwhile equals it
+  task automatic expect_held_word(string what, output logic [23:0] held);
+    logic [23:0] word;
+    int words_before;
+    read_freq_word(held);
+    words_before = syn_word_count;
+    wait_link(3 * GEN_LINE_PERIOD);
+    read_freq_word(word);
+    if (word !== held)
+      fail($sformatf("%s: FREQ_WORD moved from 0x%06h to 0x%06h during a hold", what, held, word));
+    if (syn_word_count != words_before && syn_last_word !== held)
+      fail($sformatf("%s: word 0x%06h sent during a hold of 0x%06h", what, syn_last_word, held));
+  endtask
+
+  function automatic int word_distance(logic [23:0] first, logic [23:0] second);
+    return first > second ? int'(first - second) : int'(second - first);
+  endfunction
+
+  task automatic test_dpll();
+    logic [15:0] status;
+    logic [15:0] value;
+    logic [23:0] held;
+    logic [23:0] running_word;
+    longint first_cycle;
+    int restarts_before;
+
+    // power-up with no pixel clock and no timestamp
+    power_on(1'b0);
+    while (syn_word_count == 0 && link_cycle - rst_release_cycle < 400)
+      @(posedge phy_rx_clk);
+    if (syn_word_count == 0)
+      fail("no frequency word within 400 link cycles of rst_n rising");
+    else if (syn_last_word_cycle - rst_release_cycle > 230)
+      fail($sformatf("first frequency word latched %0d link cycles after rst_n rose", syn_last_word_cycle - rst_release_cycle));
+    if (syn_last_word !== 24'h800000)
+      fail($sformatf("first frequency word 0x%06h, expected FREQ_NOMINAL 0x800000", syn_last_word));
+    first_cycle = syn_last_word_cycle;
+
+    // the held word is sent again every 65536 cycles while the pixel clock is stopped
+    spi_read(REG_STATUS, status);
+    if (!status[STATUS_CLOCK_STOPPED])
+      fail($sformatf("STATUS 0x%02h does not show the stopped pixel clock", status));
+    while (syn_word_count < 2 && link_cycle - first_cycle < 66500)
+      @(posedge phy_rx_clk);
+    if (syn_word_count < 2)
+      fail("held frequency word not sent again within 66500 link cycles");
+    else if (syn_last_word_cycle - first_cycle < 65536 - 256 || syn_last_word_cycle - first_cycle > 65536 + 512)
+      fail($sformatf("held word sent again after %0d link cycles, expected 65536", syn_last_word_cycle - first_cycle));
+    if (syn_last_word !== 24'h800000)
+      fail($sformatf("resent word 0x%06h, expected 0x800000", syn_last_word));
+
+    // acquisition from an arbitrary source count
+    pix_clock_on = 1'b1;
+    source_count_base = $urandom();
+    start_own_traffic(0);
+    wait_shown(3, 6 * GEN_FRAME_CYCLES, "first frames of own traffic");
+    spi_read(REG_STATUS, status);
+    if (!status[STATUS_LOCKED] || !status[STATUS_ACQUIRED] || status[STATUS_CLOCK_STOPPED] || !status[STATUS_FIFO_RUNNING])
+      fail($sformatf("STATUS 0x%02h after three frames, expected locked, acquired and running", status));
+    if (phy_bc_data[1:0] !== 2'b11)
+      fail($sformatf("back-channel 0x%h after lock, expected bits 1:0 set", phy_bc_data));
+    if (syn_word_count < 4)
+      fail($sformatf("only %0d frequency words after lock", syn_word_count));
+
+    // link soft reset keeps the word
+    read_freq_word(running_word);
+    syn_step_check = 1'b1;
+    stop_requiring_frames();
+    write_ctrl(1'b1, 1'b0);
+    expect_held_word("link soft reset", held);
+    if (word_distance(held, running_word) > 64)
+      fail($sformatf("link soft reset moved the word from 0x%06h to 0x%06h", running_word, held));
+    write_ctrl(1'b0, 1'b0);
+    require_frames_from_now();
+    wait_shown(2, 5 * GEN_FRAME_CYCLES, "after a link soft reset");
+    spi_read(REG_STATUS, status);
+    if (!status[STATUS_LOCKED])
+      fail($sformatf("STATUS 0x%02h two frames after a link soft reset, expected locked", status));
+
+    // pixel-only reset puts no step into the loop
+    stop_requiring_frames();
+    set_pix_reset();
+    expect_held_word("pixel soft reset", held);
+    spi_read(REG_STATUS, status);
+    if (!status[STATUS_PIX_IN_RESET] || status[STATUS_FIFO_RUNNING])
+      fail($sformatf("STATUS 0x%02h during a pixel soft reset", status));
+    clear_pix_reset();
+    require_frames_from_now();
+    wait_shown(2, 5 * GEN_FRAME_CYCLES, "after a pixel soft reset");
+
+    // stopped pixel clock: the word is held, then the raster restarts
+    stop_requiring_frames();
+    pix_clock_on = 1'b0;
+    wait_link(2 * GEN_FRAME_CYCLES);
+    spi_read(REG_STATUS, status);
+    if (!status[STATUS_CLOCK_STOPPED])
+      fail($sformatf("STATUS 0x%02h with the pixel clock stopped", status));
+    expect_held_word("stopped pixel clock", held);
+    pix_clock_on = 1'b1;
+    require_frames_from_now();
+    wait_shown(2, 6 * GEN_FRAME_CYCLES, "after the pixel clock came back");
+
+    // link reset while the pixel clock is stopped is still seen by the pixel side
+    spi_read(REG_RESTARTS, value);
+    restarts_before = int'(value);
+    stop_requiring_frames();
+    pix_clock_on = 1'b0;
+    wait_link(200);
+    write_ctrl(1'b1, 1'b0);
+    write_ctrl(1'b0, 1'b0);
+    wait_link(GEN_FRAME_CYCLES);
+    pix_clock_on = 1'b1;
+    require_frames_from_now();
+    wait_shown(2, 6 * GEN_FRAME_CYCLES, "after a link reset with the pixel clock stopped");
+    spi_read(REG_RESTARTS, value);
+    if (int'(value) <= restarts_before)
+      fail($sformatf("RESTARTS %0d after a link reset with the pixel clock stopped, was %0d", value, restarts_before));
+    syn_step_check = 1'b0;
+
+    // source restart: the count jumps and the loop reacquires at once
+    spi_write(REG_EVENTS, 16'h01FF);
+    source_count_base = source_count_base + 32'h4000_0000 + $urandom_range(0, 32'h0FFF_FFFF);
+    wait_link(6 * GEN_LINE_PERIOD);
+    spi_read(REG_EVENTS, value);
+    if (!value[EVENT_REACQUIRED])
+      fail($sformatf("EVENTS 0x%03h six timestamps after a source restart, expected reacquired", value));
+    wait_link(2 * GEN_FRAME_CYCLES);
+    spi_read(REG_STATUS, status);
+    if (!status[STATUS_LOCKED])
+      fail($sformatf("STATUS 0x%02h two frames after a source restart, expected locked", status));
+
+    stop_source();
+    wait_required(4 * GEN_FRAME_CYCLES, "end of own traffic");
+    check_all_required_shown();
+    $display("dpll: %0d frequency words, %0d fields shown", syn_word_count, delivered_fields);
+  endtask
+
+  // Resets
+  task automatic random_traffic(int cycles);
+    for (int i = 0; i < cycles; i++) begin
+      @(negedge phy_rx_clk);
+      phy_rx_dv = 1'($urandom());
+      phy_rx_data = 16'($urandom());
+    end
+    @(negedge phy_rx_clk);
+    phy_rx_dv = 1'b0;
+    phy_rx_data = 16'h0000;
+  endtask
+
+  task automatic reprogram_after_rst_n();
+    wait_link(SOFTWARE_WAIT_CYCLES);
+    program_generated_raster();
+    release_soft_resets();
+    require_frames_from_now();
+  endtask
+
+  // An SPI write takes 240 link cycles from cs_n falling to its 24th rising sck edge
+  localparam int SPI_LEAD_CYCLES = 240;
+
+  // Next sof of own traffic, predicted from the last one
+  task automatic wait_for_sof_offset(int offset);
+    longint sof;
+    sof = source_sof_cycle;
+    while (source_sof_cycle == sof)
+      @(posedge phy_rx_clk);
+    sof = source_sof_cycle + GEN_FRAME_CYCLES + offset;
+    while (link_cycle < sof)
+      @(posedge phy_rx_clk);
+  endtask
+
+  // kind 0: rst_n, 1: link soft reset, 2: pixel soft reset, at a cycle offset from a frame start
+  task automatic reset_in_transfer(int kind, int offset);
+    stop_requiring_frames();
+    case (kind)
+      0: begin
+        wait_for_sof_offset(offset);
+        pulse_rst_n();
+        reprogram_after_rst_n();
+      end
+      1: begin
+        wait_for_sof_offset(offset - SPI_LEAD_CYCLES);
+        write_ctrl(1'b1, 1'b0);
+        write_ctrl(1'b0, 1'b0);
+        require_frames_from_now();
+      end
+      default: begin
+        wait_for_sof_offset(offset - SPI_LEAD_CYCLES);
+        set_pix_reset();
+        clear_pix_reset();
+        require_frames_from_now();
+      end
+    endcase
+    wait_shown(1, 4 * GEN_FRAME_CYCLES, $sformatf("reset kind %0d at offset %0d", kind, offset));
+  endtask
+
+  task automatic test_resets();
+    logic [15:0] value;
+    logic [15:0] crc_before;
+    logic [15:0] framing_before;
+    logic [15:0] packets_before;
+    int sweep_first;
+    int sweep_steps;
+
+    // random traffic before any reset
+    rst_n = 1'b1;
+    random_traffic(200 + $urandom_range(0, 200));
+
+    // rst_n and trst_n together at their minimum, then a start at a random frame phase
+    power_on(1'b1);
+    source_count_base = $urandom();
+    start_own_traffic($urandom_range(0, GEN_V_TOTAL - 1));
+    wait_shown(2, 5 * GEN_FRAME_CYCLES, "start at a random frame phase");
+
+    // trst_n alone: traffic goes on, and the first TCK after it reads IDCODE
+    required_from_index = expected_count;
+    pulse_trst_n();
+    tap_move(1'b0);
+    expect_dr(32, 64'(IDCODE), "IDCODE in the first TCK after trst_n");
+    wait_shown(2, 4 * GEN_FRAME_CYCLES, "across a trst_n pulse");
+
+    // link soft reset at its minimum in mid-packet, then an access in the next cycle
+    stop_requiring_frames();
+    wait_for_sof_offset(2 * GEN_LINE_PERIOD + 25 - SPI_LEAD_CYCLES);
+    write_ctrl(1'b1, 1'b0);
+    write_ctrl(1'b0, 1'b0);
+    expect_register(REG_CTRL, reg_shadow[REG_CTRL], "CTRL right after a link soft reset");
+    expect_register(REG_H_ACTIVE, 16'(GEN_H_ACTIVE), "H_ACTIVE kept by a link soft reset");
+    require_frames_from_now();
+    wait_shown(2, 5 * GEN_FRAME_CYCLES, "after a link soft reset in mid-packet");
+
+    // link words are ignored while the datapath is in reset
+    stop_requiring_frames();
+    spi_read(REG_CRC_ERRORS, crc_before);
+    spi_read(REG_FRAMING_ERRORS, framing_before);
+    write_ctrl(1'b1, 1'b0);
+    spi_read(REG_PACKETS, packets_before);
+    wait_link(3 * GEN_LINE_PERIOD);
+    spi_read(REG_PACKETS, value);
+    if (value !== packets_before)
+      fail($sformatf("PACKETS moved from %0d to %0d during a link soft reset", packets_before, value));
+    write_ctrl(1'b0, 1'b0);
+    require_frames_from_now();
+    wait_shown(2, 5 * GEN_FRAME_CYCLES, "after a long link soft reset");
+
+    // pixel soft reset alone at its minimum leaves the link side alone
+    stop_requiring_frames();
+    set_pix_reset();
+    clear_pix_reset();
+    expect_register(REG_CTRL, reg_shadow[REG_CTRL], "CTRL right after a pixel soft reset");
+    require_frames_from_now();
+    wait_shown(2, 5 * GEN_FRAME_CYCLES, "after a pixel soft reset");
+    spi_read(REG_CRC_ERRORS, value);
+    if (value !== crc_before)
+      fail($sformatf("CRC_ERRORS moved from %0d to %0d across soft resets", crc_before, value));
+
+    // both soft resets together at their minimum
+    stop_requiring_frames();
+    write_ctrl(1'b1, 1'b1);
+    pixel_reset_expected = 1'b1;
+    pixel_check_ends_with_write = 1'b1;
+    write_ctrl(1'b0, 1'b0);
+    require_frames_from_now();
+    wait_shown(2, 5 * GEN_FRAME_CYCLES, "after both soft resets together");
+
+    // rst_n alone in mid-traffic, with an SPI access in the first cycle after it
+    stop_requiring_frames();
+    wait_link($urandom_range(0, GEN_FRAME_CYCLES));
+    pulse_rst_n();
+    wait_link(RESET_SYNC_CYCLES);
+    expect_register(REG_ID, 16'hDB01, "ID in the first cycle after rst_n");
+    expect_register(REG_CTRL, 16'h0006, "CTRL after rst_n");
+
+    // SPI is held in reset with rst_n
+    stop_requiring_frames();
+    rst_n = 1'b0;
+    #1;
+    pixel_reset_expected = 1'b1;
+    spi_write(REG_H_ACTIVE, 16'd100);
+    rst_n = 1'b1;
+    reset_shadow();
+    wait_link(SOFTWARE_WAIT_CYCLES);
+    expect_register(REG_H_ACTIVE, 16'd1920, "H_ACTIVE written during rst_n");
+    reprogram_after_rst_n();
+    wait_shown(2, 6 * GEN_FRAME_CYCLES, "after rst_n in mid-traffic");
+
+    // each reset in each cycle around a frame start
+    sweep_first = 16;
+    sweep_steps = 32;
+    void'($value$plusargs("sweep_first=%d", sweep_first));
+    void'($value$plusargs("sweep_steps=%d", sweep_steps));
+    for (int kind = 0; kind < 3; kind++)
+      for (int step = 0; step < sweep_steps; step++)
+        reset_in_transfer(kind, sweep_first + step);
+
+    stop_source();
+    wait_required(4 * GEN_FRAME_CYCLES, "end of own traffic");
+    check_all_required_shown();
+    spi_read(REG_CRC_ERRORS, value);
+    if (value !== 16'h0000)
+      fail($sformatf("CRC_ERRORS %0d after soft resets on clean traffic", value));
+    $display("resets: %0d fields shown, %0d raster stops", delivered_fields, raster_stops);
+  endtask
+
+  // Test selection
+  initial begin
+    $timeformat(-9, 1, " ns", 0);
+    reset_shadow();
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    case (test_name)
+      "workload": begin
+        start_watchdog(2500.0);
+        run_case("workload_420", 1'b1, 1'b1);
+      end
+      "p720_422", "i1080_rgb", "i1080_rgb_f2", "ycc444", "p1080_rgb": begin
+        start_watchdog(2500.0);
+        run_case(test_name, 1'b1, 1'b0);
+      end
+      "errors_420", "framing_422": begin
+        start_watchdog(1000.0);
+        run_case(test_name, 1'b0, 1'b0);
+      end
+      "registers": begin
+        start_watchdog(4000.0);
+        test_registers();
+        test_tap();
+      end
+      "mbist": begin
+        start_watchdog(600.0);
+        test_mbist();
+      end
+      "dpll": begin
+        start_watchdog(4000.0);
+        test_dpll();
+      end
+      "resets": begin
+        start_watchdog(9000.0);
+        test_resets();
+      end
+      default: fail({"unknown test ", test_name});
+    endcase
+    finish_run();
+  end
+
+endmodule
