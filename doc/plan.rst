@@ -780,6 +780,15 @@ chain. Scan-in is ``phy_rx_data[7:0]`` and scan-out is ``pix_data[7:0]``
 through a mux selected by ``scan_mode``. Scan is inserted on the synthesized
 netlist by the flow, so the RTL ties the scan-out bus low.
 
+The link and pixel domains meet in capture through the FIFO pointers and
+handshakes. To keep capture timed, every capture cycle pulses exactly one of
+``phy_rx_clk`` and ``pix_clk_in``, and patterns that need both use two capture
+cycles. In shift both pins are driven from one tester clock, so the shift
+constraints time them as one 40 ns clock with a tester skew of 1 ns, and every
+lockup latch hop is checked against it. A pattern that pulses both clocks in one
+capture cycle is outside this specification, because its result would depend on
+the skew between the two trees.
+
 MBIST
 -----
 

@@ -225,8 +225,24 @@ module chroma_resampler (
         luma_merged   = luma_pack;
         chroma_merged = chroma_pack;
         if (px_valid) begin
-            luma_merged[lane_now*8 +: 8]   = px_c0;
-            chroma_merged[lane_now*8 +: 8] = px_c1;
+            case (lane_now)
+                2'd0: begin
+                    luma_merged[7:0]   = px_c0;
+                    chroma_merged[7:0] = px_c1;
+                end
+                2'd1: begin
+                    luma_merged[15:8]   = px_c0;
+                    chroma_merged[15:8] = px_c1;
+                end
+                2'd2: begin
+                    luma_merged[23:16]   = px_c0;
+                    chroma_merged[23:16] = px_c1;
+                end
+                default: begin
+                    luma_merged[31:24]   = px_c0;
+                    chroma_merged[31:24] = px_c1;
+                end
+            endcase
         end
     end
 

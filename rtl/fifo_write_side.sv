@@ -264,7 +264,12 @@ module fifo_write_side (
 
                 if (place) begin
                     last_pixel <= place_value;
-                    write_word[pixel_count[1:0] * 24 +: 24] <= place_value;
+                    case (pixel_count[1:0])
+                        2'd0: write_word[23:0] <= place_value;
+                        2'd1: write_word[47:24] <= place_value;
+                        2'd2: write_word[71:48] <= place_value;
+                        default: write_word[95:72] <= place_value;
+                    endcase
                     if (line_done) begin
                         pixel_count <= 12'd0;
                         padding <= 1'b0;

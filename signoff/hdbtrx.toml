@@ -4,7 +4,7 @@ patience = 4
 
 [files]
 synth = "build/hdbtrx/synth.v"
-odb = "build/hdbtrx/final.odb"
+odb = "build/hdbtrx/detail_place.odb"
 gds = "build/hdbtrx/final.gds"
 
 # Pads have their own Liberty beside the core cells

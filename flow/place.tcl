@@ -1,0 +1,102 @@
+# Global placement, electrical repair and timing at placement
+source flow/setup.tcl
+read_db $out_dir/pdn.odb
+read_sdc constraints/flow.sdc
+source $platform_dir/setRC.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core_left [[$block getCoreArea] xMin]
+
+proc is_flop {inst} {
+    return [string match {sg13g2_*df*} [[$inst getMaster] getName]]
+}
+
+# Flops wired straight to a pad pin, with no logic between
+proc port_flops {pad} {
+    set flops {}
+    foreach term [$pad getITerms] {
+        set net [$term getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        foreach other [$net getITerms] {
+            set inst [$other getInst]
+            if {$inst ne $pad && [is_flop $inst] && [[$other getMTerm] getName] in {D Q}} {
+                lappend flops $inst
+            }
+        }
+    }
+    return $flops
+}
+
+# The row nearest to a height, for pads beyond the core's ends too
+proc row_at {y} {
+    set nearest ""
+    foreach row [$::block getRows] {
+        set box [$row getBBox]
+        set distance [expr {abs(($y - [$box yMin]) - [$box dy] / 2)}]
+        if {$nearest eq "" || $distance < $best} {
+            set nearest $row
+            set best $distance
+        }
+    }
+    return $nearest
+}
+
+# PHY capture and launch flops
+#
+# The PHY bus leaves 3.5 ns inside the die for pad and flop, so these flops
+# are fixed in the first rows beside their west pads before global placement.
+set phy_flops 0
+set next_x [dict create]
+foreach name $pads(west) {
+    set pad [$block findInst $name]
+    set pad_box [$pad getBBox]
+    set row [row_at [expr {([$pad_box yMin] + [$pad_box yMax]) / 2}]]
+    set site_width [[$row getSite] getWidth]
+    if {![dict exists $next_x $row]} {
+        dict set next_x $row [expr {$core_left + round($phy_flop_offset * $dbu / $site_width) * $site_width}]
+    }
+    foreach flop [port_flops $pad] {
+        $flop setPlacementStatus PLACED
+        $flop setOrient [$row getOrient]
+        $flop setLocation [dict get $next_x $row] [[$row getBBox] yMin]
+        $flop setPlacementStatus FIRM
+        puts "PHY flop [$flop getName] beside $name"
+        dict incr next_x $row [expr {[[$flop getMaster] getWidth] + 2 * $site_width}]
+        incr phy_flops
+    }
+}
+puts "fixed $phy_flops PHY flops"
+
+# Global placement
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+global_placement -density $place_density -timing_driven -pad_left 1 -pad_right 1
+
+# Electrical repair
+estimate_parasitics -placement
+repair_design
+
+# Timing at the slow corner
+estimate_parasitics -placement
+set report_file $out_dir/reports/place_timing.rpt
+set report [open $report_file w]
+puts $report "slow corner, global placement, ideal clocks"
+foreach clock [all_clocks] {
+    set group [get_name $clock]
+    set worst [find_timing_paths -path_group $group -corner slow]
+    if {![llength $worst]} continue
+    set wns [format %.3f [get_property [lindex $worst 0] slack]]
+    set paths [find_timing_paths -path_group $group -sort_by_slack -group_path_count 100000 \
+        -endpoint_path_count 1 -corner slow -slack_max 0.0]
+    set tns 0.0
+    foreach path $paths {
+        set tns [expr {$tns + [get_property $path slack]}]
+    }
+    puts $report [format "%-12s WNS %8s ns  TNS %10.3f ns  failing endpoints %d" $group $wns $tns [llength $paths]]
+}
+close $report
+report_checks -path_delay max -corner slow -group_path_count 10 -format end >> $report_file
+report_checks -path_delay max -corner slow -group_path_count 2 -fields {slew cap fanout} >> $report_file
+
+global_connect
+write_db $out_dir/place.odb
