@@ -433,7 +433,7 @@ Registers
 Registers are 16 bits at 7-bit addresses. Unused addresses read 0 and ignore
 writes, writes to read-only registers are ignored, and bits outside a field
 read 0. Signed fields read back as two's complement in their own width, so
-HF_COEF1 = -25 reads 0x03E7. Counters clear on a write of any data. PACKETS
+HF_COEF2 = -38 reads 0x03DA. Counters clear on a write of any data. PACKETS
 wraps, and the other counters saturate at 0xFFFF.
 
 .. list-table:: Register map
@@ -543,9 +543,9 @@ wraps, and the other counters saturate at 0xFFFF.
    * - 0x20 to 0x27
      - HF_COEF0 to HF_COEF7
      - RW
-     - 0x0003, 0x03E7, 0x0096, 0x0096, 0x03E7, 0x0003, 0x0000, 0x0000
-     - [9:0] signed horizontal filter coefficient (3, -25, 150, 150, -25, 3,
-       0, 0)
+     - 0x03FE, 0x000C, 0x03DA, 0x009C, 0x009C, 0x03DA, 0x000C, 0x03FE
+     - [9:0] signed horizontal filter coefficient (-2, 12, -38, 156, 156,
+       -38, 12, -2)
    * - 0x28 to 0x30
      - CSC_M00, M01, M02, M10, M11, M12, M20, M21, M22
      - RW

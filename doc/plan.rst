@@ -48,7 +48,7 @@ on the pixel clock (74.25 MHz).
    * - ``horizontal_filter``
      - link
      - 4:2:2 to 4:4:4 with a TAPS-tap FIR on Cb and Cr
-     - TAPS + 5 (11 at TAPS = 6)
+     - TAPS + 5 (13 at TAPS = 8)
    * - ``color_converter``
      - link
      - 3x3 matrix with offsets, rounding and clamping to 8-bit RGB
@@ -264,9 +264,11 @@ rounding, clamp). One multiplier set serves both components, filtering Cb on
 the even pixel's pass and Cr on the odd one's.
 
 TAPS is the sizing parameter ``HORIZONTAL_TAPS`` of ``hdbtrx_core``, even and
-from 4 to 8, and is 6 as built. It changes area and latency, never throughput.
-It is set at synthesis to land nearest the planned 32,000 cells. The reset
-values are the 6-tap set, and software programs the others.
+from 4 to 8, and is 8 as built. It changes area and latency, never throughput.
+It is set at synthesis to land nearest the planned 32,000 cells (29,741 cells
+at 8, against 28,301 at 6 and 26,849 at 4). The reset values are the 8-tap
+set, and software programs another set only if the chip is built with fewer
+taps.
 
 .. list-table:: Coefficient sets (each sums to 256)
    :header-rows: 1
@@ -277,9 +279,9 @@ values are the 6-tap set, and software programs the others.
    * - 4
      - -16, 144, 144, -16
    * - 6
-     - 3, -25, 150, 150, -25, 3 (reset, HF_COEF6 and HF_COEF7 reset to 0)
+     - 3, -25, 150, 150, -25, 3
    * - 8
-     - -2, 12, -38, 156, 156, -38, 12, -2
+     - -2, 12, -38, 156, 156, -38, 12, -2 (reset)
 
 In formats 0 and 1 the stream passes through the same stages unchanged.
 

@@ -6,6 +6,7 @@ set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set core [$block getCoreArea]
 set failures 0
+set skipped 0
 
 proc verdict {ok item detail} {
     puts [format "%-4s %-28s %s" [expr {$ok ? "PASS" : "FAIL"}] $item $detail]
@@ -322,8 +323,15 @@ foreach inst [$block getInsts] {
     if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} { incr scan_flops }
 }
 if {$scan_flops == 0} {
+    # Scan is not inserted before the first full pass. The item is then printed as SKIP and
+    # counted, so the summary never reads as a pass on chains.
     set required [expr {[info exists ::env(SCAN_REQUIRED)] && $::env(SCAN_REQUIRED)}]
-    verdict [expr {!$required}] "scan chains" "not yet inserted[expr {$required ? "" : " (skipped, SCAN_REQUIRED=1 enables)"}]"
+    if {$required} {
+        verdict 0 "scan chains" "not inserted"
+    } else {
+        puts [format "%-4s %-28s %s" SKIP "scan chains" "not inserted yet, SCAN_REQUIRED=1 makes this a failure"]
+        incr ::skipped
+    }
 } else {
     set lengths {}
     set worst_hop 0.0
@@ -360,4 +368,8 @@ if {$failures} {
     puts "check_floorplan: $failures failures"
     exit 1
 }
-puts "check_floorplan: all passed"
+if {$skipped} {
+    puts "check_floorplan: passed, $skipped items skipped"
+} else {
+    puts "check_floorplan: all passed"
+}

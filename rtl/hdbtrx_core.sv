@@ -3,7 +3,7 @@
 // The FIFO read side and the raster run on the synthesizer's pixel clock, which the DPLL steers
 // from the timestamps and the FIFO fill. The TAP on tck starts MBIST and reads its status.
 module hdbtrx_core #(
-    parameter int HORIZONTAL_TAPS = 6
+    parameter int HORIZONTAL_TAPS = 8
 ) (
     input  logic        phy_rx_clk,
     input  logic        phy_rx_dv,

@@ -111,7 +111,7 @@ module regfile (
     localparam logic [15:0] CTRL_RESET = 16'h0006;
 
     // Setting registers, one entry per address: {address, implemented bits, reset value}
-    // Signed fields are stored as two's complement in their own width (-25 is 10'h3E7).
+    // Signed fields are stored as two's complement in their own width (-38 is 10'h3DA).
     localparam int SETTINGS = 37;
 
     function automatic logic [38:0] setting_entry(input int index);
@@ -126,14 +126,14 @@ module regfile (
             7:       setting_entry = {7'h17, 16'h07FF, 16'd36};
             8:       setting_entry = {7'h18, 16'h0003, 16'h0000};
             9:       setting_entry = {7'h19, 16'h07FF, 16'd256};
-            10:      setting_entry = {7'h20, 16'h03FF, 16'h0003};
-            11:      setting_entry = {7'h21, 16'h03FF, 16'h03E7};
-            12:      setting_entry = {7'h22, 16'h03FF, 16'h0096};
-            13:      setting_entry = {7'h23, 16'h03FF, 16'h0096};
-            14:      setting_entry = {7'h24, 16'h03FF, 16'h03E7};
-            15:      setting_entry = {7'h25, 16'h03FF, 16'h0003};
-            16:      setting_entry = {7'h26, 16'h03FF, 16'h0000};
-            17:      setting_entry = {7'h27, 16'h03FF, 16'h0000};
+            10:      setting_entry = {7'h20, 16'h03FF, 16'h03FE};
+            11:      setting_entry = {7'h21, 16'h03FF, 16'h000C};
+            12:      setting_entry = {7'h22, 16'h03FF, 16'h03DA};
+            13:      setting_entry = {7'h23, 16'h03FF, 16'h009C};
+            14:      setting_entry = {7'h24, 16'h03FF, 16'h009C};
+            15:      setting_entry = {7'h25, 16'h03FF, 16'h03DA};
+            16:      setting_entry = {7'h26, 16'h03FF, 16'h000C};
+            17:      setting_entry = {7'h27, 16'h03FF, 16'h03FE};
             18:      setting_entry = {7'h28, 16'h3FFF, 16'h04A8};
             19:      setting_entry = {7'h29, 16'h3FFF, 16'h0000};
             20:      setting_entry = {7'h2A, 16'h3FFF, 16'h072C};

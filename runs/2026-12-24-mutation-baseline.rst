@@ -1,0 +1,39 @@
+Mutation baseline and the part-select writes
+============================================
+
+The first ``signoff run --only coverage,mutants`` stopped before drawing a
+single mutant, because the bench failed with no mutant switched on::
+
+    error run: with no mutant on, run test=workload of hdbtrx_tb does not pass on
+    the RTL as Yosys reads it: BENCH FAIL, after: ERROR at 340942.4 ns: pixel
+    mismatch against expected field 0 at x 1 y 0: 0x000000, expected 0xffffff
+
+Every video run failed the same way, in every format, at the second pixel of
+the first field. The same bench passed on the RTL as Verilator reads it. We
+replaced one module at a time with its Yosys reading and ran ``ycc444``: only
+``fifo_write_side`` broke it. Its packing register was written with a variable
+part-select (``write_word[pixel_count[1:0] * 24 +: 24]``), which Yosys turns
+into a ``$bwmux`` that the netlist used for mutation does not simulate as
+written. The chroma resampler's line packers used the same construct.
+
+Both are now written as a case on the lane, which is the same logic. After the
+change the baseline passed and the first draw gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - coverage
+     - pass (lines and branches at least 90%)
+   * - mutants, all
+     - 24 of 30 caught (80%, bar 85%), 4 others proved equivalent
+   * - mutants, control
+     - pass
+
+The survivors name the gaps: no run plays interlaced 4:2:0 (the resampler's
+field flag stuck at 1 survives), no run overflows the FIFO (a wrong bit in the
+write side's fill survives), no run waits for the back-channel windows to
+close, and a few resets of synchronizer stages and window flags have no
+visible effect at the ports within a run. The bench is being extended with
+those cases.

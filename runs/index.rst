@@ -1,0 +1,56 @@
+Runs
+====
+
+One line per run that decided something. Timing is at the slow corner
+(slow_1p08V_125C) with ideal clocks unless the record says otherwise. Cells are
+synthesized logic cells without ABC's buffers, pads and macros.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 12 10 10 8 8 8 14
+
+   * - Run
+     - Stage reached
+     - WNS link / pixel (ns)
+     - TNS (ns)
+     - Hold
+     - Overflow
+     - DRC
+     - Cells
+     - Record
+   * - taps-sweep
+     - synthesis
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - 26,849 / 28,301 / 29,741
+     - `taps <2026-12-24-taps.rst>`_
+   * - place-taps6
+     - detailed placement
+     - +0.396 / +2.556
+     - 0 (bc port -6.97)
+     - not run
+     - not run
+     - not run
+     - 28,301
+     - `first placement <2026-12-24-first-placement.rst>`_
+   * - place-taps8
+     - detailed placement
+     - +0.563 / +3.826
+     - 0 (bc port -6.97)
+     - not run
+     - not run
+     - not run
+     - 29,802
+     - `first placement <2026-12-24-first-placement.rst>`_
+   * - function-1
+     - bench, coverage, mutants
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `mutation baseline <2026-12-24-mutation-baseline.rst>`_
