@@ -24,7 +24,7 @@ export OUT_DIR DESIGN_TOP DESIGN_FILES NUM_CORES
 OPENROAD := timeout 3600 openroad -exit -no_init -threads $(NUM_CORES)
 
 .PHONY: synth floorplan macros pdn place detail_place flow image \
-	ci ci-function ci-flow check-placed check-floorplan check-floorplan-bad early clean-flow FORCE
+	ci ci-function ci-flow xcheck check-placed check-floorplan check-floorplan-bad early clean-flow FORCE
 
 # Stages
 #
@@ -96,6 +96,10 @@ early: $(PLACED_DB)
 	timeout 1800 signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --early $(PLACED_DB)
 
 ci-flow: detail_place check-placed check-floorplan check-floorplan-bad early
+
+# Four-state check that no control output is unknown after reset
+xcheck:
+	tests/xprop/run.sh
 
 # Landing check: the bench, its coverage and mutants, then the flow through placement
 ci-function:

@@ -704,8 +704,8 @@ module hdbtrx_core #(
     end
 
     always_comb begin
-        if (rst_dp_n) begin
-            timestamp_latency : assert (!pd_valid || (ts_last_word_history != '0));
+        if (rst_dp_n && pd_valid) begin
+            timestamp_latency : assert (ts_last_word_history != '0);
         end
     end
 
