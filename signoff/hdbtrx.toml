@@ -41,3 +41,104 @@ sdc = ["constraints/shift.sdc"]
 [[mode]]
 name = "capture"
 sdc = ["constraints/capture.sdc"]
+
+# Crossings in the scan modes, where the reset synchronizers are bypassed and
+# the tester drives both functional clocks from one source
+[[crossing]]
+scheme = "other"
+modes = ["shift", "capture"]
+from = ["rst_n", "trst_n", "u_core.u_regfile.control", "u_core.u_regfile.g_setting[*].value", "u_core.u_elastic_fifo.u_read_side.read_in_reset", "u_core.u_fifo_ram0.read_data", "u_core.u_fifo_ram1.read_data", "u_core.u_fifo_ram2.read_data", "u_core.u_mbist.u_fifo_sequencer.mem_read", "u_core.u_mbist.u_fifo_sequencer.mem_addr"]
+reason = "scan bypasses the reset synchronizers and holds trst_n low, the settings are static during a pattern, and each capture cycle pulses only one of the two functional clocks"
+
+# Crossings in MBIST, where the FIFO read ports move onto clk_link
+[[crossing]]
+scheme = "static"
+modes = ["mbist"]
+from = ["u_core.u_elastic_fifo.u_read_side.read_en", "u_core.u_elastic_fifo.u_read_side.read_addr"]
+reason = "the functional B port inputs are ignored while bist_mode selects the BIST port"
+
+[[crossing]]
+scheme = "other"
+modes = ["mbist"]
+from = ["u_core.u_fifo_ram0.read_data", "u_core.u_fifo_ram1.read_data", "u_core.u_fifo_ram2.read_data"]
+to = ["u_core.u_elastic_fifo.u_read_side.back_word", "u_core.u_elastic_fifo.u_read_side.front_word"]
+reason = "during MBIST the pixel read side does not run a frame, so the words it loads are never shown"
+
+# Crossings in function
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["u_core.u_fifo_ram0.read_data", "u_core.u_fifo_ram1.read_data", "u_core.u_fifo_ram2.read_data"]
+to = ["u_core.u_mbist.u_fifo_sequencer.fail"]
+reason = "the MBIST comparator loads only while a run is active, which needs bist_mode and puts the read data on clk_link"
+
+[[crossing]]
+scheme = "static"
+modes = ["func"]
+from = ["u_core.u_mbist.u_fifo_sequencer.mem_read", "u_core.u_mbist.u_fifo_sequencer.mem_addr"]
+reason = "the macros ignore their BIST port while bist_mode is low"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+reason = "pin reset, asserted at once and released by a reset synchronizer in each domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core.u_regfile.control[2]"]
+reason = "the pixel soft reset bit reaches the pixel domain only through reset synchronizers"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core.u_elastic_fifo.u_read_side.read_in_reset"]
+reason = "pixel-side reset status, taken into the link domain by a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["spi_sck", "spi_mosi", "spi_cs_n"]
+reason = "SPI pins, oversampled on clk_link"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_elastic_fifo.u_read_side.read_pointer_gray", "u_core.u_elastic_fifo.u_write_side.write_pointer_gray"]
+reason = "FIFO pointers in Gray code"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_elastic_fifo.u_write_side.event_req", "u_core.u_elastic_fifo.u_read_side.event_ack", "u_core.u_elastic_fifo.u_write_side.write_restart_req", "u_core.u_elastic_fifo.u_write_side.write_restart_ack", "u_core.u_elastic_fifo.u_read_side.read_restart_req", "u_core.u_elastic_fifo.u_read_side.read_restart_ack", "u_core.u_elastic_fifo.u_read_side.read_running"]
+reason = "four-phase request and acknowledge levels"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_elastic_fifo.u_read_side.underflow_toggle", "u_core.u_elastic_fifo.u_read_side.frame_missing_toggle", "u_core.u_jtag_tap.mbist_start_toggle"]
+reason = "event toggles, edge-detected after the synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_mbist.done_all"]
+reason = "MBIST done level into the TAP clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_pixel_counter.count_gray", "u_core.u_pixel_counter.count[31]"]
+reason = "pixel count in Gray code; its top bit equals the binary top bit, which synthesis shares"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_elastic_fifo.u_write_side.event_field", "u_core.u_elastic_fifo.u_write_side.event_address"]
+reason = "frame-start event data, held until acknowledged and taken under the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_mbist.u_fifo_sequencer.done", "u_core.u_mbist.u_fifo_sequencer.fail", "u_core.u_mbist.u_line_buffer_sequencer.done", "u_core.u_mbist.u_line_buffer_sequencer.fail"]
+reason = "MBIST status is final before done_all rises and is captured under the synchronized done_all"
+
+[[crossing]]
+scheme = "static"
+from = ["u_core.u_regfile.g_setting[*].value", "u_core.u_regfile.control[6]"]
+reason = "raster timing, fill threshold and interlace bits are written only while the pixel side is held in reset"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+reason = "IEEE 1149.1 test reset, released with TMS high so the TAP stays in Test-Logic-Reset"
