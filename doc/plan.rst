@@ -139,10 +139,11 @@ Pacing
 ------
 
 The datapath takes one pixel a cycle. A 4:2:0 luma-only word carries two
-pixels, so the sender must follow it with at least one idle cycle. If a valid
-word (including a CRC word) directly follows a two-pixel word, the second pixel
-of the two-pixel word is dropped and ``OVERRUNS`` counts one. All other words
-carry at most one pixel.
+pixels, so the sender must follow it with at least one idle cycle. If a payload
+word directly follows a two-pixel word, the second pixel of the two-pixel word
+is dropped and ``OVERRUNS`` counts one. A CRC word carries no pixel, so the
+second pixel of the last payload word leaves while it arrives and nothing is
+counted. All other words carry at most one pixel.
 
 Line budget example: a 1080p30 line lasts 2200 / 74.25 MHz = 29.6 us, which is
 2963 link cycles. An RGB line (2880 payload words) with its headers, CRC and
@@ -996,13 +997,16 @@ at the pixel bus.
    * - ``p1080_rgb``
      - 1080p RGB at 1.5 words per pixel, RGB pass-through
    * - ``ycc444``
-     - YCbCr 4:4:4 packing and conversion
+     - YCbCr 4:4:4 packing and conversion, then 1080i 4:2:0 (``i1080_420``)
+       with both fields, the resampler per field and field parity at the
+       pixel bus
    * - ``i1080_rgb``, ``i1080_rgb_f2``
      - 1080i60 fields and interlaced vsync, start on field 0 and on field 1
    * - ``errors_420``
      - CRC errors on video and timestamp, truncated line padded, lost line
        corrected with a restart, overrun, counters and EVENTS, W1C and
-       clear-on-write
+       clear-on-write, OVERRUNS saturating at 0xFFFF, back-channel bits 2 and
+       3 falling 65,536 cycles after their last event
    * - ``framing_422``
      - Length field error, stray words after video and timestamp packets,
        framing count, resynchronisation
@@ -1020,7 +1024,9 @@ at the pixel bus.
        cycles, acquisition from a random source count, link soft reset keeps
        the word, pixel soft reset puts no step in, hold with the pixel clock
        stopped, link reset while the pixel clock is stopped is seen
-       (RESTARTS), reacquire after a source count jump
+       (RESTARTS), reacquire after a source count jump, FIFO overflow with
+       the pixel clock stopped (FILL read line by line up to 1024, EVENTS
+       overflow, one restart, pixel-exact frames after the clock returns)
    * - ``resets``
      - Random state before the first reset, ``rst_n`` and ``trst_n`` together
        at their minimum, start at a random frame phase, ``trst_n`` alone in
@@ -1031,7 +1037,8 @@ at the pixel bus.
        and each reset at twelve cycle offsets around a frame start
 
 These rules have no bench run yet: MBIST with a memory fault (including one
-that only the last read finds), horizontal filter sizes 4 and 8, SPI frames
-that are partial or too long, an SPI write meeting a hardware event or
-increment in the same cycle, a FIFO overflow, a send to the synthesizer port
-while a frame is being sent, and ``trst_n`` in MBIST mode.
+that only the last read finds, which cannot be injected from the ports),
+horizontal filter sizes 4 and 6, SPI frames that are partial or too long, an
+SPI write meeting a hardware event or increment in the same cycle, a send to
+the synthesizer port while a frame is being sent, ``trst_n`` in MBIST mode, and
+the scan-out mux (every run holds ``scan_mode`` low).

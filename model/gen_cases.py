@@ -249,6 +249,8 @@ CASES = [
          note="1080i60 RGB, field 0 first"),
     Case("i1080_rgb_f2", model.FORMAT_RGB, True, (1920, 88, 44, 148), (4, 1, 1, 2), 4,
          first_field=1, note="1080i60 RGB, field 1 first"),
+    Case("i1080_420", model.FORMAT_YCBCR420, True, (1920, 88, 44, 148), (4, 1, 1, 2), 4,
+         note="1080i60 4:2:0, field 0 first"),
     Case("ycc444", model.FORMAT_YCBCR444, False, (64, 16, 8, 16), (6, 1, 1, 2), 4,
          note="YCbCr 4:4:4"),
     Case("errors_420", model.FORMAT_YCBCR420, False, (256, 16, 8, 24), (8, 1, 1, 2), 6,

@@ -14,7 +14,11 @@ FORMAT_YCBCR420 = 3
 
 IDLE_RUN = 16
 
-HF_COEF_RESET = (3, -25, 150, 150, -25, 3, 0, 0)
+# Horizontal filter sets by size; the registers reset to the 8-tap set
+HF_TAPS = 8
+HF_COEF_6 = (3, -25, 150, 150, -25, 3)
+HF_COEF_8 = (-2, 12, -38, 156, 156, -38, 12, -2)
+HF_COEF_RESET = HF_COEF_8
 CSC_MATRIX_RESET = ((1192, 0, 1836), (1192, -218, -546), (1192, 2163, 0))
 CSC_OFFSET_RESET = (-16, -128, -128)
 
@@ -202,7 +206,9 @@ class LinkReceiver:
         if position < 2 + self.length:
             if self.line is not None:
                 self.line.words.append(data)
-                self.line.followed.append(bool(next_valid))
+                # Only a payload word right behind can collide, because CRC words carry no pixel
+                last_payload = position == 1 + self.length
+                self.line.followed.append(bool(next_valid) and not last_payload)
             else:
                 self.payload.append(data)
             return False
@@ -261,7 +267,7 @@ def unpack(line, fmt):
             pixels.append((word >> 8, word & 0xFF, 0))
         return StreamLine(line.sof, line.field, pixels, line.chroma), 0
 
-    # Any valid word right after a two-pixel word is an overrun, a CRC word too
+    # A payload word right after a two-pixel word is an overrun
     for word, followed in zip(data, line.followed):
         pixels.append((word & 0xFF, 0, 0))
         if followed:
@@ -376,7 +382,7 @@ class ChromaResampler:
 
 # Horizontal filter
 
-def horizontal_filter(pixels, coef=HF_COEF_RESET, taps=6):
+def horizontal_filter(pixels, coef=HF_COEF_RESET, taps=HF_TAPS):
     """4:2:2 to 4:4:4 on one line; the edges follow the line's own length.
 
     On a line of odd length the last pixel has no Cr partner, so Cr repeats
@@ -487,7 +493,7 @@ class FifoWriteSide:
 # Whole path
 
 class PathConfig:
-    def __init__(self, fmt, h_active, v_active, taps=6, coef=HF_COEF_RESET,
+    def __init__(self, fmt, h_active, v_active, taps=HF_TAPS, coef=HF_COEF_RESET,
                  matrix=CSC_MATRIX_RESET, offset=CSC_OFFSET_RESET):
         self.format = fmt
         self.h_active = h_active
@@ -653,7 +659,7 @@ def self_test():
     test.equal("resampler luma delay", [line.pixels[0][0] for line in output], [50, 60, 70, 80])
     test.equal("resampler sof", [line.sof for line in output], [1, 0, 0, 0])
 
-    # Horizontal filter, worked by hand on Cb = 0 0 100 200 200 200, Cr = 40 each:
+    # Horizontal filter, 6 taps, worked by hand on Cb = 0 0 100 200 200 200, Cr = 40 each:
     # pixel 5 (m = 2) takes Cb(0..5): 15000 + 30000 - 5000 + 600 + 128 = 40728 >> 8 = 159
     # pixel 9 (m = 4) takes Cb(2..5), then Cb(5) twice for the edge:
     # 300 - 5000 + 30000 + 30000 - 5000 + 600 + 128 = 51028 >> 8 = 199
@@ -662,12 +668,21 @@ def self_test():
     line = []
     for m in range(6):
         line += [(m, cb[m], 0), (m, 40, 0)]
-    filtered = horizontal_filter(line)
+    filtered = horizontal_filter(line, HF_COEF_6, 6)
     test.equal("hfilter even", filtered[4], (2, 100, 40))
     test.equal("hfilter odd", filtered[5], (2, 159, 40))
     test.equal("hfilter right edge", filtered[9], (4, 199, 40))
     test.equal("hfilter left edge", filtered[1], (0, 0, 40))
-    test.equal("hfilter odd length", horizontal_filter(line[:11])[10], (5, 200, 40))
+    test.equal("hfilter odd length", horizontal_filter(line[:11], HF_COEF_6, 6)[10], (5, 200, 40))
+
+    # The same line with the 8 reset taps:
+    # pixel 5 (m = 2) takes Cb(-1..6), so Cb(0) 3 times, 100, then Cb(5) 4 times:
+    # 15600 + 31200 - 7600 + 2400 - 400 + 128 = 41328 >> 8 = 161
+    # pixel 11 (m = 5) takes Cb(2), then Cb(5) 7 times: -200 + 200 * 258 + 128 = 51528 >> 8 = 201
+    # Cr is flat, so 40 * 256 + 128 = 10368 >> 8 = 40
+    filtered = horizontal_filter(line)
+    test.equal("hfilter 8 taps odd", filtered[5], (2, 161, 40))
+    test.equal("hfilter 8 taps right edge", filtered[11], (5, 201, 40))
 
     # Color converter, worked by hand:
     # Y 100, Cb 90, Cr 200: R = (1192*84 + 1836*72 + 512) >> 10 = 227

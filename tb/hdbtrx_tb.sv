@@ -421,6 +421,19 @@ module hdbtrx_tb;
       fail($sformatf("phy_bc_data 0x%h while rst_n is low", phy_bc_data));
   end
 
+  // Last falling edges of the back-channel window bits
+  longint video_window_fall_cycle = -1;
+  longint crc_window_fall_cycle = -1;
+  logic [3:0] prev_bc_data = 4'h0;
+
+  always @(posedge phy_rx_clk) begin
+    if (prev_bc_data[3] === 1'b1 && phy_bc_data[3] === 1'b0)
+      video_window_fall_cycle = link_cycle;
+    if (prev_bc_data[2] === 1'b1 && phy_bc_data[2] === 1'b0)
+      crc_window_fall_cycle = link_cycle;
+    prev_bc_data = phy_bc_data;
+  end
+
   // Expected frames
   logic [23:0] frame_memory [0:FRAME_DEPTH-1];
   bit frames_from_file = 1'b1;
@@ -719,6 +732,10 @@ module hdbtrx_tb;
   longint offered_pixels = 0;
   bit case_playing = 1'b0;
 
+  // Link cycle of the last CRC word of the latest good video packet and of the latest CRC error
+  longint last_video_ok_cycle = -1;
+  longint last_crc_error_cycle = -1;
+
   function automatic int parse_number(string text, bit hex);
     int value;
     value = 0;
@@ -750,7 +767,13 @@ module hdbtrx_tb;
     while (link_length < LINK_DEPTH && link_memory[link_length] != 20'hFFFFF)
       link_length++;
 
+    // a run may play a second case after the first
     expected_count = 0;
+    next_expected = 0;
+    delivered_fields = 0;
+    intact_pixels = 0;
+    offered_pixels = 0;
+    raster_stops = 0;
     file = $fopen({"tests/cases/", name, ".frameinfo.txt"}, "r");
     if (file == 0) begin
       fail({"cannot read tests/cases/", name, ".frameinfo.txt"});
@@ -798,7 +821,9 @@ module hdbtrx_tb;
     bit chroma_line;
     int payload_words;
     int format;
+    logic [31:0] crc;
     format = reg_value(REG_CTRL) >> 4 & 3;
+    crc = 32'hFFFFFFFF;
     idle_run = 16;
     in_packet = 1'b0;
     word_index = 0;
@@ -825,6 +850,13 @@ module hdbtrx_tb;
         end
         idle_run = 0;
         if (in_packet) begin
+          crc = crc_word(word_index == 0 ? 32'hFFFFFFFF : crc, link_memory[i][15:0]);
+          if (word_index == length + 3 && (kind == 4'h1 || kind == 4'h2)) begin
+            if (crc != 32'hC704DD7B)
+              last_crc_error_cycle = link_cycle;
+            else if (kind == 4'h1)
+              last_video_ok_cycle = link_cycle;
+          end
           if (word_index == 0) begin
             kind = link_memory[i][15:12];
             length = int'(link_memory[i][11:0]);
@@ -856,6 +888,11 @@ module hdbtrx_tb;
   longint source_sof_cycle = -1;
   longint required_after = 0;
   bit source_video_line = 1'b0;
+  longint source_line_cycle = 0;
+  int source_h_active = GEN_H_ACTIVE;
+  int source_v_active = GEN_V_ACTIVE;
+  int source_v_total = GEN_V_TOTAL;
+  int source_line_period = GEN_LINE_PERIOD;
 
   task automatic send_word(bit valid, logic [15:0] word);
     @(negedge phy_rx_clk);
@@ -891,7 +928,7 @@ module hdbtrx_tb;
     int words;
     bit sof;
     sof = (line == 0);
-    words = GEN_H_ACTIVE * 3 / 2;
+    words = source_h_active * 3 / 2;
     crc = 32'hFFFFFFFF;
     if (sof && expected_count < MAX_FRAMES) begin
       expected_tag[expected_count] = tag;
@@ -930,13 +967,14 @@ module hdbtrx_tb;
       if (source_line == 0)
         source_tag++;
       line_start = source_cycle;
-      if (source_line < GEN_V_ACTIVE)
+      source_line_cycle = link_cycle;
+      if (source_line < source_v_active)
         send_video_line(source_tag, source_line);
       repeat (16) send_word(1'b0, 16'h0000);
       send_timestamp();
-      while (source_cycle < line_start + GEN_LINE_PERIOD)
+      while (source_cycle < line_start + source_line_period)
         send_word(1'b0, 16'h0000);
-      source_line = (source_line + 1) % GEN_V_TOTAL;
+      source_line = (source_line + 1) % source_v_total;
     end
     source_active = 1'b0;
   endtask
@@ -963,6 +1001,10 @@ module hdbtrx_tb;
     spi_write(REG_V_SYNC, 16'(GEN_V_SYNC));
     spi_write(REG_V_BACK, 16'(GEN_V_BACK));
     spi_write(REG_START_FILL, 16'(GEN_START_FILL));
+    source_h_active = GEN_H_ACTIVE;
+    source_v_active = GEN_V_ACTIVE;
+    source_v_total = GEN_V_TOTAL;
+    source_line_period = GEN_LINE_PERIOD;
     frames_from_file = 1'b0;
   endtask
 
@@ -970,7 +1012,7 @@ module hdbtrx_tb;
 
   // Frames whose sof is sent from now on must be shown
   task automatic require_frames_from_now();
-    required_after = link_cycle + GEN_LINE_PERIOD;
+    required_after = link_cycle + source_line_period;
     required_from_index = expected_count;
   endtask
 
@@ -1141,6 +1183,9 @@ module hdbtrx_tb;
     wait_link(case_frame_cycles());
     read_counters(crc_errors, framing_errors, overruns, restarts, packets, events);
     check_all_required_shown();
+
+    // The final restart flushes the read pointer onto the write pointer
+    expect_register(REG_FILL, 16'h0000, "FILL after the restart that ends the case");
     if (expect_crc_errors >= 0 && crc_errors != expect_crc_errors)
       fail($sformatf("CRC_ERRORS %0d, expected %0d", crc_errors, expect_crc_errors));
     if (expect_framing_errors >= 0 && framing_errors != expect_framing_errors)
@@ -1202,6 +1247,65 @@ module hdbtrx_tb;
     end
   endtask
 
+  // A 4:2:0 line without chroma sent with no idle cycles, so every payload word but the first
+  // collides with the one ahead of it (the CRC words carry no pixel)
+  localparam int FLOOD_WORDS = 4095;
+
+  task automatic send_overrun_packet();
+    logic [31:0] crc;
+    crc = 32'hFFFFFFFF;
+    repeat (16) send_word(1'b0, 16'h0000);
+    send_checked({4'h1, 12'(FLOOD_WORDS)}, crc);
+    send_checked(16'h0001, crc);
+    for (int i = 0; i < FLOOD_WORDS; i++)
+      send_checked(16'($urandom()), crc);
+    send_crc(crc);
+    last_video_ok_cycle = link_cycle;
+    send_word(1'b0, 16'h0000);
+  endtask
+
+  // OVERRUNS counts to 0xFFFF and stays there
+  task automatic test_overrun_saturation();
+    logic [15:0] value;
+    spi_write(REG_OVERRUNS, 16'h0000);
+    repeat (16) send_overrun_packet();
+    wait_link(32);
+    expect_register(REG_OVERRUNS, 16'(16 * (FLOOD_WORDS - 1)),
+                    "OVERRUNS after 16 packets of back-to-back two-pixel words, each payload word behind another counted");
+    send_overrun_packet();
+    wait_link(32);
+    expect_register(REG_OVERRUNS, 16'hFFFF, "OVERRUNS saturated");
+    spi_read(REG_CRC_ERRORS, value);
+    if (value !== 16'h0000)
+      fail($sformatf("CRC_ERRORS %0d after packets with good CRCs", value));
+  endtask
+
+  // Bits 2 and 3 of the back-channel fall 65,536 cycles after their last event
+  localparam int WINDOW_CYCLES = 65536;
+  localparam int WINDOW_DELAY_MAX = 8;
+
+  task automatic check_window_fall(string what, longint event_cycle, longint fall_cycle, logic value);
+    longint delay;
+    delay = fall_cycle - event_cycle;
+    if (event_cycle < 0)
+      fail($sformatf("%s: no event seen", what));
+    else if (value !== 1'b0)
+      fail($sformatf("%s still %b %0d link cycles after the last event", what, value, link_cycle - event_cycle));
+    else if (fall_cycle < event_cycle || delay < WINDOW_CYCLES || delay > WINDOW_CYCLES + WINDOW_DELAY_MAX)
+      fail($sformatf("%s fell %0d link cycles after the last event, expected %0d", what, delay, WINDOW_CYCLES));
+  endtask
+
+  task automatic test_backchannel_windows();
+    longint last_event;
+    last_event = last_video_ok_cycle > last_crc_error_cycle ? last_video_ok_cycle : last_crc_error_cycle;
+    while (link_cycle < last_event + WINDOW_CYCLES + 64)
+      @(posedge phy_rx_clk);
+    check_window_fall("back-channel bit 3 (video present)", last_video_ok_cycle, video_window_fall_cycle, phy_bc_data[3]);
+    check_window_fall("back-channel bit 2 (CRC error)", last_crc_error_cycle, crc_window_fall_cycle, phy_bc_data[2]);
+    $display("back-channel: bit 3 fell %0d and bit 2 %0d link cycles after their last events",
+             video_window_fall_cycle - last_video_ok_cycle, crc_window_fall_cycle - last_crc_error_cycle);
+  endtask
+
   // Register map
   function automatic logic [15:0] register_pattern(int address, bit inverted);
     logic [15:0] value;
@@ -1235,9 +1339,10 @@ module hdbtrx_tb;
     expect_register(REG_FREQ_WORD_LO, 16'h0000, "FREQ_WORD_LO after reset");
     expect_register(REG_PHASE_ERROR, 16'h0000, "PHASE_ERROR after reset");
     expect_register(REG_FILL, 16'h0000, "FILL after reset");
+    // pixel side in reset, and its count standing still, so the clock reads as stopped
     spi_read(REG_STATUS, value);
-    if (value[15:5] != 0 || value[STATUS_LOCKED] || value[STATUS_ACQUIRED] || value[STATUS_FIFO_RUNNING] || !value[STATUS_PIX_IN_RESET])
-      fail($sformatf("STATUS 0x%04h after reset with both soft resets set", value));
+    if (value !== 16'h0014)
+      fail($sformatf("STATUS 0x%04h after reset with both soft resets set, expected 0x0014", value));
 
     // every RW register takes both patterns; reading all addresses in between finds aliases
     for (int pass = 0; pass < 2; pass++) begin
@@ -1565,6 +1670,89 @@ module hdbtrx_tb;
     $display("dpll: %0d frequency words, %0d fields shown", syn_word_count, delivered_fields);
   endtask
 
+  // FIFO overflow with the pixel clock stopped. Frames of 1536 words are larger than the FIFO, and
+  // the long horizontal blanking leaves room for two SPI reads while no pixel reaches the write side.
+  localparam int BIG_H_ACTIVE = 1024;
+  localparam int BIG_H_FRONT = 64;
+  localparam int BIG_H_SYNC = 64;
+  localparam int BIG_H_BACK = 448;
+  localparam int BIG_LINE_PERIOD = 2155;
+  localparam int BIG_START_FILL = 64;
+  localparam int BIG_FRAME_CYCLES = GEN_V_TOTAL * BIG_LINE_PERIOD;
+  localparam int BIG_LINE_WORDS = BIG_H_ACTIVE / 4;
+  localparam int QUIET_OFFSET = 1650;
+
+  task automatic wait_source_line(int line, int offset);
+    while (source_line != line)
+      @(posedge phy_rx_clk);
+    while (link_cycle < source_line_cycle + offset)
+      @(posedge phy_rx_clk);
+  endtask
+
+  task automatic test_overflow();
+    logic [15:0] value;
+    logic [15:0] restarts_before;
+    int expected_fill;
+    string fills;
+
+    // timing registers change only in pixel reset
+    stop_requiring_frames();
+    set_pix_reset();
+    spi_write(REG_H_ACTIVE, 16'(BIG_H_ACTIVE));
+    spi_write(REG_H_FRONT, 16'(BIG_H_FRONT));
+    spi_write(REG_H_SYNC, 16'(BIG_H_SYNC));
+    spi_write(REG_H_BACK, 16'(BIG_H_BACK));
+    spi_write(REG_START_FILL, 16'(BIG_START_FILL));
+    source_h_active = BIG_H_ACTIVE;
+    source_line_period = BIG_LINE_PERIOD;
+    clear_pix_reset();
+    require_frames_from_now();
+    start_source(0);
+    wait_shown(1, 4 * BIG_FRAME_CYCLES, "large frames before the overflow");
+
+    spi_write(REG_EVENTS, 16'h01FF);
+    spi_read(REG_RESTARTS, restarts_before);
+
+    // Stopped two lines into vertical blanking, the raster has read every word of the frame
+    wait_source_line(source_v_active + 2, 0);
+    stop_requiring_frames();
+    pix_clock_on = 1'b0;
+    wait_link(100);
+    expect_register(REG_FILL, 16'h0000, "FILL with the pixel clock stopped after a whole frame was read");
+
+    // Each line of the next frame adds its words until the FIFO holds 1024, and the next word overflows
+    for (int line = 0; line < source_v_active; line++) begin
+      wait_source_line(line, QUIET_OFFSET);
+      expected_fill = (line + 1) * BIG_LINE_WORDS;
+      if (expected_fill > 1024)
+        expected_fill = 1024;
+      spi_read(REG_FILL, value);
+      fills = $sformatf("%s %0d", fills, value);
+      if (value > 16'd1024)
+        fail($sformatf("FILL reads %0d, more than the 1024 words of the FIFO", value));
+      else if (value != 16'(expected_fill))
+        fail($sformatf("FILL reads %0d after %0d lines written with the pixel clock stopped, expected %0d",
+                       value, line + 1, expected_fill));
+      spi_read(REG_EVENTS, value);
+      if (value[EVENT_OVERFLOW] !== ((line + 1) * BIG_LINE_WORDS > 1024))
+        fail($sformatf("EVENTS 0x%03h after %0d lines written with the pixel clock stopped, overflow expected %0d",
+                       value, line + 1, (line + 1) * BIG_LINE_WORDS > 1024));
+    end
+    spi_read(REG_STATUS, value);
+    if (value[STATUS_FIFO_RUNNING] || !value[STATUS_CLOCK_STOPPED])
+      fail($sformatf("STATUS 0x%02h after an overflow with the pixel clock stopped", value));
+    expect_register(REG_RESTARTS, restarts_before + 16'd1, "RESTARTS after an overflow");
+
+    // the picture comes back pixel for pixel with the clock
+    pix_clock_on = 1'b1;
+    require_frames_from_now();
+    wait_shown(2, 6 * BIG_FRAME_CYCLES, "after an overflow");
+    stop_source();
+    wait_required(4 * BIG_FRAME_CYCLES, "end of large frames");
+    check_all_required_shown();
+    $display("overflow: FILL by line%s, %0d fields shown", fills, delivered_fields);
+  endtask
+
   // Resets
   task automatic random_traffic(int cycles);
     for (int i = 0; i < cycles; i++) begin
@@ -1743,11 +1931,22 @@ module hdbtrx_tb;
         start_watchdog(2500.0);
         run_case("workload_420", 1'b1, 1'b1);
       end
-      "p720_422", "i1080_rgb", "i1080_rgb_f2", "ycc444", "p1080_rgb": begin
+      "p720_422", "i1080_rgb", "i1080_rgb_f2", "p1080_rgb": begin
         start_watchdog(2500.0);
         run_case(test_name, 1'b1, 1'b0);
       end
-      "errors_420", "framing_422": begin
+      "ycc444": begin
+        start_watchdog(2500.0);
+        run_case("ycc444", 1'b1, 1'b0);
+        run_case("i1080_420", 1'b1, 1'b0);
+      end
+      "errors_420": begin
+        start_watchdog(2500.0);
+        run_case(test_name, 1'b0, 1'b0);
+        test_overrun_saturation();
+        test_backchannel_windows();
+      end
+      "framing_422": begin
         start_watchdog(1000.0);
         run_case(test_name, 1'b0, 1'b0);
       end
@@ -1761,8 +1960,9 @@ module hdbtrx_tb;
         test_mbist();
       end
       "dpll": begin
-        start_watchdog(4000.0);
+        start_watchdog(6000.0);
         test_dpll();
+        test_overflow();
       end
       "resets": begin
         start_watchdog(9000.0);
