@@ -54,3 +54,12 @@ synthesized logic cells without ABC's buffers, pads and macros.
      - n/a
      - n/a
      - `mutation baseline <2026-12-24-mutation-baseline.rst>`_
+   * - function-2
+     - bench, coverage, mutants
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `mutation baseline <2026-12-24-mutation-baseline.rst>`_
