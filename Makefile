@@ -109,3 +109,6 @@ ci: ci-function ci-flow
 
 clean-flow:
 	rm -rf $(OUT_DIR)
+
+# Scan insertion
+include flow/scan.mk

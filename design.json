@@ -25,6 +25,7 @@
     "rtl/march_sequencer.sv",
     "rtl/mbist.sv",
     "rtl/jtag_tap.sv",
+    "rtl/scan_out_mux.sv",
     "rtl/hdbtrx_core.sv",
     "rtl/hdbtrx_chip.sv"
   ],

@@ -6,7 +6,6 @@ set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set core [$block getCoreArea]
 set failures 0
-set skipped 0
 
 proc verdict {ok item detail} {
     puts [format "%-4s %-28s %s" [expr {$ok ? "PASS" : "FAIL"}] $item $detail]
@@ -297,79 +296,84 @@ foreach net [$block getNets] {
 }
 verdict [expr {[llength $stray] == 0}] "signal wires" "[llength $stray] nets above Metal5 [lrange $stray 0 4]"
 
-# Scan chains, traced from the scan-in pads through SCD pins and lockup latches
-proc next_in_chain {inst} {
-    set stitched {}
-    set buffers {}
-    foreach term [$inst getITerms] {
-        if {![$term isOutputSignal]} continue
-        set net [$term getNet]
-        if {$net eq "NULL"} continue
-        foreach sink [$net getITerms] {
-            set master [[[$sink getInst] getMaster] getName]
-            set pin [[$sink getMTerm] getName]
-            if {([string match sg13g2_sdf* $master] && $pin eq "SCD") || ([string match sg13g2_dll* $master] && $pin eq "D")} {
-                lappend stitched [$sink getInst]
-            } elseif {[string match sg13g2_buf_* $master]} {
-                lappend buffers [$sink getInst]
-            }
-        }
-    }
-    return [concat $stitched $buffers]
+# Scan chains, traced from the scan-in pads to the scan-out mux bits
+source flow/scan_common.tcl
+
+proc first_stage {inst} {
+    return [regexp {stage_reg\\?\[0\\?\]} [$inst getName]]
 }
 
 set scan_flops 0
+set plain {}
 foreach inst [$block getInsts] {
-    if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} { incr scan_flops }
-}
-if {$scan_flops == 0} {
-    # Scan is not inserted before the first full pass. The item is then printed as SKIP and
-    # counted, so the summary never reads as a pass on chains.
-    set required [expr {[info exists ::env(SCAN_REQUIRED)] && $::env(SCAN_REQUIRED)}]
-    if {$required} {
-        verdict 0 "scan chains" "not inserted"
-    } else {
-        puts [format "%-4s %-28s %s" SKIP "scan chains" "not inserted yet, SCAN_REQUIRED=1 makes this a failure"]
-        incr ::skipped
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_sdfrbpq_* $master]} {
+        incr scan_flops
+    } elseif {[string match sg13g2_df* $master] && ![string match tck* [clock_domain $inst CLK]]} {
+        lappend plain [$inst getName]
     }
-} else {
-    set lengths {}
-    set worst_hop 0.0
-    for {set bit 0} {$bit < $scan_chains} {incr bit} {
-        set current [$block findInst u_pad_phy_rx_data_$bit]
-        set length 0
-        set last_flop ""
-        set seen {}
-        while {1} {
-            set next [lindex [next_in_chain $current] 0]
-            if {$next eq "" || $next in $seen} break
-            lappend seen $next
-            if {[string match sg13g2_sdf* [[$next getMaster] getName]]} {
-                incr length
-                if {$last_flop ne ""} {
-                    lassign [$last_flop getLocation] x0 y0
-                    lassign [$next getLocation] x1 y1
-                    set worst_hop [expr {max($worst_hop, (abs($x1 - $x0) + abs($y1 - $y0)) / $dbu)}]
-                }
-                set last_flop $next
-            }
-            set current $next
+}
+verdict [expr {$scan_flops > 0 && [llength $plain] == 0}] "full scan" \
+    "$scan_flops scan flops, [llength $plain] plain flops off tck [lrange $plain 0 4]"
+
+set lengths {}
+set worst_hop 0.0
+set latches 0
+set missing_lockups {}
+set needless_lockups {}
+set broken {}
+set bad_ends {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    lassign [trace_chain $chain] cells end
+    if {$end ne "u_core.u_scan_out_mux.u_bit$chain"} {
+        lappend broken "$chain ($end)"
+    }
+    set length 0
+    set last_flop ""
+    set latch ""
+    foreach inst $cells {
+        if {[string match sg13g2_dllrq_* [[$inst getMaster] getName]]} {
+            incr latches
+            set latch $inst
+            continue
         }
-        lappend lengths $length
+        incr length
+        if {$last_flop ne ""} {
+            lassign [$last_flop getLocation] x0 y0
+            lassign [$inst getLocation] x1 y1
+            set worst_hop [expr {max($worst_hop, (abs($x1 - $x0) + abs($y1 - $y0)) / $dbu)}]
+
+            # A lockup latch at every change of domain, open on the launching clock
+            set launch [clock_domain $last_flop CLK]
+            if {$launch ne [clock_domain $inst CLK]} {
+                if {$latch eq "" || [clock_domain $latch GATE_N] ne $launch} {
+                    lappend missing_lockups [$inst getName]
+                }
+            } elseif {$latch ne ""} {
+                lappend needless_lockups [$latch getName]
+            }
+        }
+        set latch ""
+        set last_flop $inst
     }
-    set total [tcl::mathop::+ {*}$lengths]
-    set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
-    verdict [expr {$total == $scan_flops}] "scan chain coverage" "$total of $scan_flops scan flops on chains $lengths"
-    verdict [expr {$spread <= $scan_balance}] "scan chain balance" "lengths differ by $spread, at most $scan_balance"
-    verdict [expr {$worst_hop <= $max_scan_hop}] "scan chain hops" "longest [format %.1f $worst_hop] um, at most $max_scan_hop"
+    if {$last_flop ne "" && [first_stage $last_flop]} {
+        lappend bad_ends [$last_flop getName]
+    }
+    lappend lengths $length
 }
+set total [tcl::mathop::+ {*}$lengths]
+set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
+verdict [expr {[llength $broken] == 0}] "scan chain ends" "chains not reaching their scan-out mux bit: [join $broken {, }]"
+verdict [expr {$total == $scan_flops}] "scan chain coverage" "$total of $scan_flops scan flops on chains $lengths"
+verdict [expr {$spread <= $scan_balance}] "scan chain balance" "lengths differ by $spread, at most $scan_balance"
+verdict [expr {$worst_hop <= $max_scan_hop}] "scan chain hops" "longest [format %.1f $worst_hop] um, at most $max_scan_hop"
+verdict [expr {[llength $missing_lockups] == 0 && [llength $needless_lockups] == 0}] "scan lockup latches" \
+    "$latches latches, [llength $missing_lockups] domain changes without one [lrange $missing_lockups 0 2],\
+ [llength $needless_lockups] without a change"
+verdict [expr {[llength $bad_ends] == 0}] "scan chain last flops" "synchronizer first stages at chain ends: $bad_ends"
 
 if {$failures} {
     puts "check_floorplan: $failures failures"
     exit 1
 }
-if {$skipped} {
-    puts "check_floorplan: passed, $skipped items skipped"
-} else {
-    puts "check_floorplan: all passed"
-}
+puts "check_floorplan: all passed"

@@ -52,4 +52,7 @@ remove_buffers
 repair_tie_fanout -separation 0 [lindex $tie_low 0]/[lindex $tie_low 1]
 repair_tie_fanout -separation 0 [lindex $tie_high 0]/[lindex $tie_high 1]
 
+# Scan flops, which must be in before the power grid
+source flow/scan_swap.tcl
+
 write_db $out_dir/floorplan.odb

@@ -72,6 +72,9 @@ puts "fixed $phy_flops PHY flops"
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
 global_placement -density $place_density -timing_driven -pad_left 1 -pad_right 1
 
+# Scan chains, ordered by the placement
+source flow/scan_stitch.tcl
+
 # Electrical repair
 estimate_parasitics -placement
 repair_design

@@ -127,6 +127,38 @@ set sram_strap_pitch 20.0
 set place_density 0.60
 set phy_flop_offset 6.0
 
+# Clock tree
+#
+# The liberty fanout limit of 8 covers clock nets too, which sets the
+# cluster size. Every forwarded-clock data output gets one delay gate.
+set clock_root_buffer sg13g2_buf_16
+set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_cluster_size 8
+set clock_cluster_diameter 60
+set clock_buffer_distance 150
+set bc_data_delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1}
+set pixel_delay_cell sg13g2_dlygate4sd1_1
+
+# Timing repair
+#
+# The fanout limit of the liberty holds on data nets too. The slew margin
+# lets repair reach the long mode-pin nets that cross the die.
+set max_fanout 8
+set bist_buffer_cell sg13g2_buf_4
+set slew_margin 20
+set setup_margin 0.3
+set hold_margin 0.06
+
 # Routing
+#
+# Global-route derating by layer, heaviest on Metal2 and Metal3
 set min_routing_layer Metal2
 set max_routing_layer Metal5
+set routing_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set route_iterations 64
+set antenna_diode sg13g2_antennanp
+set antenna_margin 20
+set antenna_rounds 3
+
+# Finishing
+set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

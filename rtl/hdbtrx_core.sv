@@ -629,9 +629,16 @@ module hdbtrx_core #(
         .pix_rgb            (pix_rgb)
     );
 
-    // The flow stitches the scan chain ends onto scan_out
+    // Tied low here, the flow connects each chain's last flop to its mux bit
     assign scan_out = '0;
-    assign pix_data = {pix_rgb[23:8], scan_mode ? scan_out : pix_rgb[7:0]};
+    assign pix_data[23:8] = pix_rgb[23:8];
+
+    scan_out_mux u_scan_out_mux (
+        .pixel_data (pix_rgb[7:0]),
+        .scan_out   (scan_out),
+        .scan_mode  (scan_mode),
+        .pad_data   (pix_data[7:0])
+    );
 
     // Pixel clock count for the DPLL
     logic [31:0] count_gray;

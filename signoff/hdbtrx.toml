@@ -142,3 +142,15 @@ reason = "raster timing, fill threshold and interlace bits are written only whil
 scheme = "other"
 from = ["trst_n"]
 reason = "IEEE 1149.1 test reset, released with TMS high so the TAP stays in Test-Logic-Reset"
+
+# Scan is stitched by the flow after global placement
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["phy_rx_data[0]", "phy_rx_data[1]", "phy_rx_data[2]", "phy_rx_data[3]", "phy_rx_data[4]", "phy_rx_data[5]", "phy_rx_data[6]", "phy_rx_data[7]"]
+stage = "layout"
+reason = "the flow swaps in scan flops and stitches eight chains after global placement, with scan-in on phy_rx_data[7:0] and scan-out on pix_data[7:0] through the scan-out mux, which scan_mode selects"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain changes clock domain"
