@@ -68,6 +68,59 @@ foreach name $pads(west) {
 }
 puts "fixed $phy_flops PHY flops"
 
+# Back-channel window counters
+#
+# The counters take their events from the link receiver and drive only the
+# back-channel launch flops, so their flops are fixed on that path, in the
+# west band beside the supply pads that part the back-channel pads from the
+# receive pads. Left free, the placer pulls them 300 um north into the
+# receiver, and the launch flops then have no scan neighbour nearer than
+# 325 um. A placer fence would be the usual tool, but global_placement
+# counts the macros into the fence's free area and diverges (GPL-0304).
+set band_bottom [[$block getCoreArea] yMin]
+set band_top [[$block getCoreArea] yMax]
+foreach name $pads(west) {
+    set box [[$block findInst $name] getBBox]
+    if {[string match u_pad_phy_bc_* $name]} {
+        set band_bottom [expr {max($band_bottom, [$box yMax])}]
+    } elseif {[string match u_pad_phy_rx_* $name]} {
+        set band_top [expr {min($band_top, [$box yMin])}]
+    }
+}
+set band_rows {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] >= $band_bottom && [$box yMax] <= $band_top} {
+        lappend band_rows $row
+    }
+}
+set band_rows [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} $band_rows]
+
+set counter_flops {}
+foreach inst [$block getInsts] {
+    if {[string match u_core.u_backchannel.*_window* [$inst getName]]} {
+        lappend counter_flops $inst
+    }
+}
+set counter_flops [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $counter_flops]
+
+# Four flops a row, in rows spread evenly over the band, with rows between for the counter logic
+set per_row 4
+set row_step [expr {max(1, [llength $band_rows] * $per_row / [llength $counter_flops])}]
+set column_pitch [expr {round(($west_band - $phy_flop_offset) / $per_row * $dbu)}]
+set index 0
+foreach flop $counter_flops {
+    set row [lindex $band_rows [expr {($index / $per_row) * $row_step + $row_step / 2}]]
+    set site_width [[$row getSite] getWidth]
+    set x [expr {round($phy_flop_offset * $dbu) + ($index % $per_row) * $column_pitch}]
+    $flop setOrient [$row getOrient]
+    $flop setLocation [expr {$core_left + ($x / $site_width) * $site_width}] [[$row getBBox] yMin]
+    $flop setPlacementStatus FIRM
+    incr index
+}
+puts [format "fixed %d back-channel counter flops between y %.1f and %.1f um" $index \
+    [expr {$band_bottom / double($dbu)}] [expr {$band_top / double($dbu)}]]
+
 # Global placement
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
 global_placement -density $place_density -timing_driven -pad_left 1 -pad_right 1
