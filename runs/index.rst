@@ -63,3 +63,12 @@ synthesized logic cells without ABC's buffers, pads and macros.
      - n/a
      - n/a
      - `mutation baseline <2026-12-24-mutation-baseline.rst>`_
+   * - scan-stitch
+     - detailed placement, scan
+     - +0.395 / +2.230
+     - 0 (bc port -7.37)
+     - not run
+     - not run
+     - not run
+     - 29,802
+     - `scan <2026-12-24-scan.rst>`_
