@@ -62,7 +62,7 @@ proc scan_out_mux {chain} {
     return [$::block findInst u_core.u_scan_out_mux.u_bit$chain]
 }
 
-# Scan inputs fed from a net, through buffers only: SCD of a scan flop, D of a
+# Scan inputs fed from a net, through buffers and delay cells only: SCD of a scan flop, D of a
 # lockup latch, or A1 of a scan-out mux bit
 proc scan_sinks {net} {
     set found {}
@@ -78,7 +78,8 @@ proc scan_sinks {net} {
                 ([string match sg13g2_dllrq_* $master] && $pin eq "D") ||
                 ([string match *u_scan_out_mux.u_bit* [$inst getName]] && $pin eq "A1")} {
                 lappend found $term
-            } elseif {[string match sg13g2_buf_* $master] && $pin eq "A"} {
+            } elseif {([string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]) && $pin eq "A"} {
+                # Hold repair puts delay cells on shift paths
                 lappend nets [[$inst findITerm X] getNet]
             }
         }
