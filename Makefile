@@ -24,7 +24,7 @@ export OUT_DIR DESIGN_TOP DESIGN_FILES NUM_CORES
 OPENROAD := timeout 3600 openroad -exit -no_init -threads $(NUM_CORES)
 
 .PHONY: synth floorplan macros pdn place detail_place flow image \
-	ci ci-function ci-flow xcheck check-placed check-floorplan check-floorplan-bad early clean-flow FORCE
+	ci ci-function ci-flow xcheck signoff-checks check-placed check-floorplan check-floorplan-bad early clean-flow FORCE
 
 # Stages
 #
@@ -110,5 +110,13 @@ ci: ci-function ci-flow
 clean-flow:
 	rm -rf $(OUT_DIR)
 
-# Scan insertion
+# Scan insertion, the stages after placement and the hand-off views
 include flow/scan.mk
+include flow/backend.mk
+include flow/views.mk
+
+# The project's own checks on the final layout, run by make signoff after the sign-off command
+signoff-checks: xcheck
+	$(MAKE) scan-sim SCAN_DB=$(OUT_DIR)/final.odb SCAN_NETLIST=$(OUT_DIR)/final.v
+	FINAL_LAYOUT=1 PLACED_DB=$(OUT_DIR)/final.odb SETTINGS=flow/settings.tcl $(OPENROAD) flow/check_floorplan.tcl 2>&1 \
+		| tee $(LOG_DIR)/check_floorplan_final.log

@@ -63,7 +63,14 @@ foreach inst [$block getInsts] {
     set used [expr {$used + $area}]
 }
 set measured [expr {$used / $core_area}]
-verdict [expr {abs($measured - $expected) <= $utilization_tolerance}] "utilization at placement" \
+set stage "at placement"
+
+# On the routed layout the tree, repair and hold buffers are in, so the figure is the final one
+if {[info exists ::env(FINAL_LAYOUT)] && $::env(FINAL_LAYOUT)} {
+    set expected $final_utilization
+    set stage "on the final layout"
+}
+verdict [expr {abs($measured - $expected) <= $utilization_tolerance}] "utilization $stage" \
     [format "%.1f%% against %.1f%% expected (tolerance %.0f points)" [expr {100 * $measured}] \
         [expr {100 * $expected}] [expr {100 * $utilization_tolerance}]]
 

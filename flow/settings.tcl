@@ -130,7 +130,8 @@ set phy_flop_offset 6.0
 # Clock tree
 #
 # The liberty fanout limit of 8 covers clock nets too, which sets the
-# cluster size. Every forwarded-clock data output gets one delay gate.
+# cluster size. The back-channel bits pass a chain of delay gates and the
+# pixel outputs one each, ahead of their pads.
 set clock_root_buffer sg13g2_buf_16
 set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_cluster_size 8
@@ -142,12 +143,15 @@ set pixel_delay_cell sg13g2_dlygate4sd1_1
 # Timing repair
 #
 # The fanout limit of the liberty holds on data nets too. The slew margin
-# lets repair reach the long mode-pin nets that cross the die.
+# lets repair reach the long mode-pin nets that cross the die. The liberty
+# allows 2.5 ns of slew, so repair works to 1 ns instead, which keeps small
+# gates off long nets that the routed extraction finds slower than estimated.
 set max_fanout 8
+set repair_max_slew 1.0
 set bist_buffer_cell sg13g2_buf_4
 set slew_margin 20
 set setup_margin 0.3
-set hold_margin 0.06
+set hold_margin 0.1
 
 # Routing
 #

@@ -4,10 +4,20 @@ patience = 4
 
 [files]
 synth = "build/hdbtrx/synth.v"
-odb = "build/hdbtrx/detail_place.odb"
+odb = "build/hdbtrx/final.odb"
 gds = "build/hdbtrx/final.gds"
 
 # Pads have their own Liberty beside the core cells
+# The core grid is fed only at the ten core supply pads, on TopMetal2 next to each pad
+[power]
+sources.VDD = [["TopMetal2", 300.0, 746.0], ["TopMetal2", 2380.0, 904.0], ["TopMetal2", 704.0, 2380.0], ["TopMetal2", 1592.0, 2380.0], ["TopMetal2", 1892.0, 300.0]]
+sources.VSS = [["TopMetal2", 310.0, 772.65], ["TopMetal2", 2370.0, 930.65], ["TopMetal2", 730.65, 2370.0], ["TopMetal2", 1618.65, 2370.0], ["TopMetal2", 1918.65, 310.0]]
+
+# The 10 pF board load lies above the output pads' own Liberty limits but inside their tables
+[[timing.macro_pin]]
+name = ["u_pad_phy_bc_clk/pad", "u_pad_phy_bc_data_*/pad", "u_pad_pix_clk_out/pad", "u_pad_pix_de/pad", "u_pad_pix_hsync/pad", "u_pad_pix_vsync/pad", "u_pad_pix_data_*/pad", "u_pad_spi_miso/pad", "u_pad_tdo/pad", "u_pad_syn_*/pad"]
+reason = "every output drives the board's 10 pF, which the pad tables cover up to 30 pF"
+
 [[corner]]
 name = "slow_1p08V_125C"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]

@@ -1,0 +1,30 @@
+# Filler cells, final database, netlist and parasitics
+source flow/setup.tcl
+read_db $out_dir/route.odb
+
+# Plain fillers only, because the decap cells break Metal1 spacing (M1.b)
+# next to some routed wires
+filler_placement $filler_cells
+check_placement
+global_connect
+
+write_db $out_dir/final.odb
+write_def $out_dir/final.def
+write_verilog $out_dir/final.v
+write_verilog -include_pwr_gnd $out_dir/final_power.v
+
+# Parasitics and timing of the routed layout
+set ::clock_tree_built 1
+read_sdc constraints/flow.sdc
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+write_spef $out_dir/final.spef
+read_spef $out_dir/final.spef
+set report_file $out_dir/reports/final_timing.rpt
+report_tns > $report_file
+report_wns >> $report_file
+report_worst_slack -min >> $report_file
+report_checks -path_delay max -corner slow -group_path_count 5 -format end >> $report_file
+report_checks -path_delay min -corner fast -group_path_count 5 -format end >> $report_file
+report_design_area >> $report_file
