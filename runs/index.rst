@@ -72,3 +72,12 @@ synthesized logic cells without ABC's buffers, pads and macros.
      - not run
      - 29,802
      - `scan <2026-12-24-scan.rst>`_
+   * - route-1
+     - GDS (seal ring, fill)
+     - +0.031 / +3.802 (nominal RC)
+     - 0
+     - +0.090 link, fast
+     - 0
+     - 0 router, density deck 2 global misses
+     - 29,802
+     - `first route <2026-12-24-first-route.rst>`_
