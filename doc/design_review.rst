@@ -152,8 +152,10 @@ Second review
      - Each capture cycle pulses only one of the two functional clocks, and in shift both
        are timed as one clock with a stated tester skew, so that the lockup latches are
        checked.
-     - Scan is inserted with the first full pass. The rule stands in the specification
-       and in the shift and capture constraints from then on.
+     - The rule stands in ``plan.rst``. The shift and capture constraints time the two
+       functional clocks together with 1.2 ns of uncertainty, so every lockup hop and
+       every path between the domains is checked in both modes. ``make scan-sim`` shifts
+       through all eight chains of the netlist.
    * - S6
      - The link soft reset cleared the DPLL, which the loop section said should hold.
      - medium
