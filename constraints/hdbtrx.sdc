@@ -148,9 +148,13 @@ set_max_delay 25.0 -ignore_clock_latency -from [get_ports trst_n]
 set_false_path -hold -from [get_ports trst_n]
 
 # The SPI inputs are oversampled by two-flop synchronizers on clk_link, so
-# they are bounded to one link period and have no hold check.
-set_max_delay 10.0 -ignore_clock_latency -from $spi_inputs
-set_false_path -hold -from $spi_inputs
+# in function they are bounded to one link period and have no hold check. In
+# the scan modes the tester drives them against the 40 ns scan clock, which
+# their 10 ns input delay already times.
+if {$functional} {
+    set_max_delay 10.0 -ignore_clock_latency -from $spi_inputs
+    set_false_path -hold -from $spi_inputs
+}
 
 # Clock domain crossings
 #

@@ -237,6 +237,15 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
+
+# Scan shift: the scan-in pins reach their first flops with no input delay
+# ahead of a full tree, so the shift paths get a hold pass of their own
+unset_case_analysis [get_ports {scan_mode scan_en bist_mode}]
+read_sdc constraints/shift.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
 check_placement -verbose
 
 # Reports

@@ -8,6 +8,20 @@ filler_placement $filler_cells
 check_placement
 global_connect
 
+# Cells that the tree stage kept out of repair are skipped by global_connect,
+# so their supply pins are joined here
+set block [ord::get_db_block]
+set supply_nets [dict create POWER [$block findNet VDD] GROUND [$block findNet VSS]]
+foreach inst [$block getInsts] {
+    if {![string match CORE* [[$inst getMaster] getType]]} continue
+    foreach term [$inst getITerms] {
+        set type [[$term getMTerm] getSigType]
+        if {[dict exists $supply_nets $type] && [$term getNet] eq "NULL"} {
+            $term connect [dict get $supply_nets $type]
+        }
+    }
+}
+
 write_db $out_dir/final.odb
 write_def $out_dir/final.def
 write_verilog $out_dir/final.v

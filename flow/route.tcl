@@ -40,6 +40,16 @@ repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/reports/congestion_mbist.rpt
+
+# Scan shift hold paths from the scan-in pins
+unset_case_analysis [get_ports {scan_mode scan_en bist_mode}]
+read_sdc constraints/shift.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+repair_timing -hold -hold_margin $hold_margin
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $out_dir/reports/congestion_shift.rpt
 unset_case_analysis [get_ports {scan_mode scan_en bist_mode}]
 read_sdc constraints/flow.sdc
 set_propagated_clock [all_clocks]

@@ -60,6 +60,15 @@ modes = ["shift", "capture"]
 from = ["rst_n", "trst_n", "u_core.u_regfile.control", "u_core.u_regfile.g_setting[*].value", "u_core.u_elastic_fifo.u_read_side.read_in_reset", "u_core.u_fifo_ram0.read_data", "u_core.u_fifo_ram1.read_data", "u_core.u_fifo_ram2.read_data", "u_core.u_mbist.u_fifo_sequencer.mem_read", "u_core.u_mbist.u_fifo_sequencer.mem_addr"]
 reason = "scan bypasses the reset synchronizers and holds trst_n low, the settings are static during a pattern, and each capture cycle pulses only one of the two functional clocks"
 
+# In the scan modes the chain ends reach pix_data[7:0] through the scan-out
+# mux, and the tester strobes them against the 40 ns scan clock
+[[crossing]]
+scheme = "other"
+modes = ["shift", "capture"]
+from = ["u_core.*"]
+to = ["pix_data"]
+reason = "scan-out: the last flop of each chain drives its pad through the scan-out mux, sampled by the tester on the scan clock"
+
 # Crossings in MBIST, where the FIFO read ports move onto clk_link
 [[crossing]]
 scheme = "static"
