@@ -81,3 +81,12 @@ synthesized logic cells without ABC's buffers, pads and macros.
      - 0 router, density deck 2 global misses
      - 29,802
      - `first route <2026-12-24-first-route.rst>`_
+   * - signoff-1
+     - GDS and every sign-off check
+     - func/mbist met; shift -1.845 setup, -1.101 hold
+     - see record
+     - -1.101 (shift)
+     - 0
+     - M1.b 187,801, M1.e 32,960, density 9 rules
+     - 29,777
+     - `first sign-off <2026-12-24-first-signoff.rst>`_
