@@ -41,10 +41,11 @@ was::
 
 Since this run, the SDC bounds the SPI inputs only in function, the tree and
 route stages repair hold in shift mode, the finish stage joins the late cells'
-supply pins, the scan-out paths have a crossing entry, and the rows are cut
-2 um around every macro so that no followpin crosses one. None of these has
+supply pins, and the scan-out paths have a crossing entry. Cutting the rows
+2 um around every macro, so that no followpin crosses one, left islands on the
+VSS grid (PSM-0069 in the placed-design check) and was reverted. None of these has
 been through a whole run yet, so each item stays on ``signoff/pending``. The
-density, slew, tri-state pad load and bond-pad layer items have no fix yet.
+row cut, density, slew, tri-state pad load and bond-pad layer items have no fix yet.
 
 RTL freeze
 ----------
