@@ -73,8 +73,4 @@ foreach wrapper $fifo_rams x [list $fifo_west $fifo_east $fifo_east] y [list $co
     place_macro_at [find_macro $wrapper] $x $y $fifo_orient
 }
 
-# Rows, and so the Metal1 followpins, stop 2 um short of every macro, because
-# a rail across a macro would short to its own Metal1
-cut_rows -halo_width_x 2.0 -halo_width_y 2.0
-
 write_db $out_dir/macros.odb
