@@ -110,13 +110,18 @@ ci: ci-function ci-flow
 clean-flow:
 	rm -rf $(OUT_DIR)
 
-# Scan insertion, the stages after placement and the hand-off views
+# Scan insertion, the stages after placement, the hand-off views and the
+# tests on the final netlist. Each fragment adds its checks to OWN_CHECKS.
+OWN_CHECKS :=
 include flow/scan.mk
 include flow/backend.mk
 include flow/views.mk
+include flow/gate_scan.mk
+include flow/gate_mbist.mk
+include flow/top_layer.mk
 
 # The project's own checks on the final layout, run by make signoff after the sign-off command
-signoff-checks: xcheck
+signoff-checks: xcheck $(OWN_CHECKS)
 	$(MAKE) scan-sim SCAN_DB=$(OUT_DIR)/final.odb SCAN_NETLIST=$(OUT_DIR)/final.v
 	FINAL_LAYOUT=1 PLACED_DB=$(OUT_DIR)/final.odb SETTINGS=flow/settings.tcl $(OPENROAD) flow/check_floorplan.tcl 2>&1 \
 		| tee $(LOG_DIR)/check_floorplan_final.log

@@ -71,6 +71,10 @@ switch $sdc_mode {
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 10.0 [all_outputs]
 
+# The tri-state pads' tables end at 10 pF with their own 0.35 pF pin, so
+# the board may load spi_miso and tdo with 9 pF at most
+set_load 9.0 [get_ports {spi_miso tdo}]
+
 # PHY receive and back-channel
 set phy_inputs [get_ports {phy_rx_data[*] phy_rx_dv}]
 set phy_outputs [get_ports {phy_bc_data[*]}]

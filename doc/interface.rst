@@ -12,7 +12,8 @@ stated, and a link cycle is 10 ns.
 Ports
 =====
 
-Every output drives a 10 pF board load. In the ``shift`` and ``capture`` modes
+Every output drives a 10 pF board load, except the two tri-state outputs
+(``spi_miso`` and ``tdo``), which drive 9 pF at most. In the ``shift`` and ``capture`` modes
 every port except the JTAG ports has 10 ns of input and output delay on the
 40 ns scan clocks.
 

@@ -51,7 +51,7 @@ $(OUT_DIR)/final.gds: $(OUT_DIR)/gds.hash
 		2>&1 | tee $(LOG_DIR)/fill.log
 	$(KLAYOUT_ENV) timeout 3600 klayout -n sg13g2 -zz \
 		-r $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts/filler.py \
-		-rd output_file=$(OUT_DIR)/final.gds -rd no_activ $(OUT_DIR)/filled.gds 2>&1 | tee -a $(LOG_DIR)/fill.log
+		-rd output_file=$(OUT_DIR)/final.gds -rd no_activ -rd no_metal $(OUT_DIR)/filled.gds 2>&1 | tee -a $(LOG_DIR)/fill.log
 
 # Clock insertion, port-register skew, forwarded clocks and the FIFO read
 # clock on the routed layout, one corner a session
@@ -68,6 +68,6 @@ $(OUT_DIR)/reports/clock_%.rpt: $(OUT_DIR)/final.odb flow/clock_report.tcl $(SDC
 # Both parts always run, and the target fails if either does.
 signoff: gds clock-report views
 	status=0; \
-	timeout 36000 signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) || status=1; \
+	timeout 36000 signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --record || status=1; \
 	$(MAKE) signoff-checks || status=1; \
 	exit $$status

@@ -211,6 +211,8 @@ foreach macro [$block getInsts] {
             lappend pins $term
         }
     }
+    # Pins that already have an input buffer of the placement stage
+    if {![llength $pins]} continue
     set pin_box [[lindex $pins 0] getBBox]
     add_cell [$macro getName]_bist_buffer $bist_buffer_cell $bist_net $pins [list [$pin_box xMin] [$pin_box yMin]]
 }

@@ -6,20 +6,34 @@ read_db $out_dir/route.odb
 # next to some routed wires
 filler_placement $filler_cells
 check_placement
-global_connect
 
-# Cells that the tree stage kept out of repair are skipped by global_connect,
-# so their supply pins are joined here
+# global_connect skips dont_touch cells (the delay cells of the tree stage),
+# so their flag is lifted while the supplies are joined
 set block [ord::get_db_block]
-set supply_nets [dict create POWER [$block findNet VDD] GROUND [$block findNet VSS]]
+set untouchable {}
 foreach inst [$block getInsts] {
-    if {![string match CORE* [[$inst getMaster] getType]]} continue
+    if {[$inst isDoNotTouch]} {
+        lappend untouchable $inst
+        $inst setDoNotTouch 0
+    }
+}
+global_connect
+foreach inst $untouchable {
+    $inst setDoNotTouch 1
+}
+
+# Every supply pin on a net
+set floating 0
+foreach inst [$block getInsts] {
     foreach term [$inst getITerms] {
-        set type [[$term getMTerm] getSigType]
-        if {[dict exists $supply_nets $type] && [$term getNet] eq "NULL"} {
-            $term connect [dict get $supply_nets $type]
+        if {[[$term getMTerm] getSigType] in {POWER GROUND} && [$term getNet] eq "NULL"} {
+            puts "supply pin on no net: [$inst getName]/[[$term getMTerm] getName]"
+            incr floating
         }
     }
+}
+if {$floating} {
+    error "$floating supply pins on no net"
 }
 
 write_db $out_dir/final.odb

@@ -73,4 +73,20 @@ foreach wrapper $fifo_rams x [list $fifo_west $fifo_east $fifo_east] y [list $co
     place_macro_at [find_macro $wrapper] $x $y $fifo_orient
 }
 
+# Rows stop 2 um short of every macro, because a Metal1 rail across a macro
+# would short to its own Metal1. A segment narrower than one strap pitch and
+# a strap can miss the straps of one supply and would leave its rails
+# floating, so it goes. Such segments lie in the gaps between the macros,
+# under their halos, where no cell may be placed anyway.
+cut_rows -halo_width_x 2.0 -halo_width_y 2.0
+set shortest_row [expr {round(($strap_pitch + $strap_width) * $dbu)}]
+set removed_rows 0
+foreach row [$block getRows] {
+    if {[[$row getBBox] dx] < $shortest_row} {
+        odb::dbRow_destroy $row
+        incr removed_rows
+    }
+}
+puts "removed $removed_rows row segments shorter than [expr {$shortest_row / double($dbu)}] um"
+
 write_db $out_dir/macros.odb

@@ -42,4 +42,8 @@ add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 
 pdngen
 
+# Every rail, strap and ring of each supply must reach the pads
+check_power_grid -net VDD
+check_power_grid -net VSS
+
 write_db $out_dir/pdn.odb

@@ -128,6 +128,62 @@ global_placement -density $place_density -timing_driven -pad_left 1 -pad_right 1
 # Scan chains, ordered by the placement
 source flow/scan_stitch.tcl
 
+# SRAM input buffers
+#
+# An SRAM input pin allows only 0.6 ns of slew at the slow corner. Where its
+# driver sits far away, the route runs around a macro and the placement
+# estimate misses the detour, so such pins get a buffer of their own at the
+# pin edge. One buffer serves all pins of a macro on one net.
+set sram_buffer_count 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set pin_edge [macro_pin_edge $inst]
+    set groups [dict create]
+    foreach term [$inst getITerms] {
+        set net [$term getNet]
+        if {![$term isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} continue
+        if {[string match *CLK [[$term getMTerm] getName]]} continue
+        dict lappend groups [$net getName] $term
+    }
+    dict for {net_name terms} $groups {
+        set net [$block findNet $net_name]
+        lassign [[$net getFirstOutput] getAvgXY] found driver_x driver_y
+        set x 0
+        set y 0
+        foreach term $terms {
+            lassign [$term getAvgXY] found term_x term_y
+            incr x $term_x
+            incr y $term_y
+        }
+        set x [expr {$x / [llength $terms]}]
+        set y [expr {$y / [llength $terms]}]
+        if {abs($x - $driver_x) + abs($y - $driver_y) < $sram_buffer_reach * $dbu} continue
+        set step [expr {round(($pin_halo + 1.0) * $dbu)}]
+        set box [$inst getBBox]
+        switch $pin_edge {
+            bottom { set y [expr {[$box yMin] - $step}] }
+            top { set y [expr {[$box yMax] + $step}] }
+            left { set x [expr {[$box xMin] - $step}] }
+            right { set x [expr {[$box xMax] + $step}] }
+        }
+        set name sram_input_buffer_$sram_buffer_count
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_input_buffer] $name]
+        set buffered [odb::dbNet_create $block ${name}_out]
+        foreach term $terms {
+            $term disconnect
+            $term connect $buffered
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $buffered
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        incr sram_buffer_count
+    }
+}
+puts "inserted $sram_buffer_count SRAM input buffers"
+
 # Electrical repair
 estimate_parasitics -placement
 repair_design

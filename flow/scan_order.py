@@ -13,6 +13,7 @@ DOMAIN_CHANGE = 1000.0
 NEIGHBOURS = 10
 GRID = 40.0
 GROUP_HOP = 250.0
+BALANCE = 4
 
 
 class Flops:
@@ -352,6 +353,12 @@ def assign(flops, pieces, ports):
     return {best[piece]: pieces[piece] for piece in range(chains)}
 
 
+def within_limits(flops, chains):
+    hops = [flops.distance(chain[k], chain[k + 1]) for chain in chains.values() for k in range(len(chain) - 1)]
+    lengths = [len(chain) for chain in chains.values()]
+    return max(hops) <= HOP_LIMIT and max(lengths) - min(lengths) <= BALANCE
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("flops", help="flop and port list written by scan_stitch.tcl")
@@ -375,8 +382,17 @@ def main():
             insert(path, part.order)
     improve(path, neighbours)
     fix_launches(flops, path)
-
     chains = assign(flops, cut(flops, path.order, args.chains), ports)
+
+    # A group can leave a pocket between macros only by a long hop. The order
+    # is then made over all flops at once, where a domain change costs only
+    # its lockup latch, which gives more latches but no long hop.
+    if not within_limits(flops, chains):
+        print("scan_order: grouped order breaks the hop or balance limit, ordering all domains together")
+        path = improve(Path(flops, initial_path(flops, list(range(len(flops.names))))), neighbours)
+        fix_launches(flops, path)
+        chains = assign(flops, cut(flops, path.order, args.chains), ports)
+
     with open(args.chains_out, "w") as out:
         for chain in sorted(chains):
             for flop in chains[chain]:

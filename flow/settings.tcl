@@ -126,6 +126,8 @@ set sram_strap_pitch 20.0
 # Placement
 set place_density 0.60
 set phy_flop_offset 6.0
+set sram_input_buffer sg13g2_buf_4
+set sram_buffer_reach 100.0
 
 # Clock tree
 #

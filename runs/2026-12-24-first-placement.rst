@@ -33,8 +33,9 @@ and repair (the derivation is in ``flow/settings.tcl``).
      - 48.6%
      - 48.8%
 
-Both internal clocks are inside the issue's bar (link no worse than -0.5 ns,
-pixel no worse than -0.67 ns), so no RTL path was changed for timing. The
+Both internal clocks are within 5% of their period at placement (link no
+worse than -0.5 ns, pixel no worse than -0.67 ns), the margin that we allow
+before the tree and routing, so no RTL path was changed for timing. The
 worst register paths on the link clock end in the chroma resampler's write
 data (``luma_wdata``, +1.24 ns at 8 taps, about 40 gate levels from the line
 index). The worst link ports are the 4 ns synthesizer and SPI outputs, after

@@ -97,6 +97,13 @@ name = ["tms", "tdi", "tdo"]
 input_ns = [0.0, 25.0]
 output_ns = [0.0, 25.0]
 
+# The kit's tri-state pads are characterized up to 10 pF, their own 0.35 pF
+# pin included, so the two tri-state outputs drive at most 9 pF of board.
+[[timing.port]]
+name = ["spi_miso", "tdo"]
+driver = "sg13g2_buf_4"
+load_ff = 9000.0
+
 [[timing.port]]
 name = ["*"]
 modes = ["shift", "capture"]
@@ -115,3 +122,9 @@ min = 1000
 [[goal]]
 figure = "bench_mbist_cycles"
 max = 20000
+
+# Outline at RTL freeze: a core of 1820 um square for 52% utilization on the
+# final layout, inside a 2680 um square die that the 25 west pads set.
+[[goal]]
+figure = "die_area_um2"
+max = 7182400

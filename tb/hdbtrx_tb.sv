@@ -880,6 +880,7 @@ module hdbtrx_tb;
 
   // Own traffic source (RGB, so the pixels pass unchanged)
   bit source_run = 1'b0;
+  bit source_abort = 1'b0;
   bit source_active = 1'b0;
   longint source_cycle = 0;
   logic [31:0] source_count_base = 32'h0;
@@ -963,7 +964,7 @@ module hdbtrx_tb;
     longint line_start;
     source_active = 1'b1;
     source_line = first_line;
-    while (source_run || source_line != 0) begin
+    while ((source_run || source_line != 0) && !source_abort) begin
       if (source_line == 0)
         source_tag++;
       line_start = source_cycle;
@@ -1521,6 +1522,38 @@ module hdbtrx_tb;
     else if (dr_capture_cycle - start_cycle > longint'(figure) + 400)
       fail($sformatf("second MBIST run done after %0d link cycles against %0d, so the MBIST_RUN during it restarted it",
                      dr_capture_cycle - start_cycle, figure));
+
+    // Three MBIST_RUN updates since the last trst_n leave the start toggle high, so trst_n counts as one more
+    pulse_trst_n();
+    start_cycle = link_cycle;
+    tap_move(1'b0);
+    expect_dr(32, 64'(IDCODE), "IDCODE after trst_n in MBIST mode");
+    load_instruction(4'b1001);
+    tap_shift_dr(16, 64'h0, status);
+    if (status[15:0] != 16'h0000)
+      fail($sformatf("MBIST_STATUS 0x%04h after trst_n with the start toggle high, expected 0 while the new run goes", status[15:0]));
+    seen_done = 1'b0;
+    while (!seen_done && link_cycle - start_cycle < 30000) begin
+      tap_shift_dr(16, 64'h0, status);
+      seen_done = (status[6:0] == 7'h7F);
+    end
+    if (!seen_done)
+      fail("MBIST run started by trst_n not done within 30000 link cycles");
+    else if (status[15:7] != 9'h000)
+      fail($sformatf("MBIST_STATUS 0x%04h after the run started by trst_n, expected 0x007F", status[15:0]));
+
+    // trst_n with the toggle low starts nothing
+    pulse_trst_n();
+    tap_move(1'b0);
+    load_instruction(4'b1001);
+    tap_shift_dr(16, 64'h0, status);
+    if (status[15:0] != 16'h007F)
+      fail($sformatf("MBIST_STATUS 0x%04h after trst_n with the start toggle low, expected 0x007F", status[15:0]));
+    wait_link(figure / 2);
+    tap_shift_dr(16, 64'h0, status);
+    if (status[15:0] != 16'h007F)
+      fail($sformatf("MBIST_STATUS 0x%04h %0d link cycles after trst_n with the start toggle low, expected 0x007F",
+                     status[15:0], figure / 2));
   endtask
 
   // DPLL and synthesizer port
@@ -1753,6 +1786,73 @@ module hdbtrx_tb;
     $display("overflow: FILL by line%s, %0d fields shown", fills, delivered_fields);
   endtask
 
+  // Scan-out on pix_data[7:0]. In RTL the chain ends are tied low, and in the netlist the chains end
+  // there, so both show 0 once zeros have been shifted in through phy_rx_data[7:0] for longer than
+  // a chain. The RTL keeps running its pixel path meanwhile, so the check is made while it shows video.
+  localparam int SCAN_FILL_WORDS = 640;
+  localparam int SCAN_FLUSH_CYCLES = 1000;
+  localparam int SCAN_CHECK_CYCLES = 600;
+
+  task automatic test_scan_out();
+    logic [15:0] value;
+    int lines;
+    int video_cycles;
+
+    // pixel clock stopped inside an active line of large frames
+    require_frames_from_now();
+    start_source(0);
+    wait_shown(1, 4 * BIG_FRAME_CYCLES, "large frames before scan");
+    stop_requiring_frames();
+    @(posedge pix_clk_out iff pix_de === 1'b1);
+    pix_clock_on = 1'b0;
+
+    // source stopped in line blanking once the FIFO holds enough for the whole check
+    value = 16'h0000;
+    lines = 0;
+    while (value < 16'(SCAN_FILL_WORDS) && lines < 2 * source_v_total) begin
+      wait_source_line((source_line + 1) % source_v_total, QUIET_OFFSET);
+      spi_read(REG_FILL, value);
+      lines++;
+    end
+    if (value < 16'(SCAN_FILL_WORDS))
+      fail($sformatf("FILL %0d with the pixel clock stopped, expected at least %0d", value, SCAN_FILL_WORDS));
+    source_abort = 1'b1;
+    wait (!source_active);
+    source_abort = 1'b0;
+
+    // In scan every setting register loads the SPI receive register, so we leave it at 0xFFFF.
+    // The raster then stays in its active line and reads the FIFO at one pixel a cycle.
+    spi_write(7'h7F, 16'hFFFF);
+    spi_mosi = 1'b1;
+
+    // shift zeros with both clocks running and the TAP held
+    monitor_on = 1'b0;
+    syn_monitor_on = 1'b0;
+    trst_n = 1'b0;
+    phy_rx_dv = 1'b0;
+    phy_rx_data = 16'h0000;
+    scan_en = 1'b1;
+    scan_mode = 1'b1;
+    pix_clock_on = 1'b1;
+    repeat (SCAN_FLUSH_CYCLES) @(posedge pix_clk_in);
+
+    video_cycles = 0;
+    for (int i = 0; i < SCAN_CHECK_CYCLES; i++) begin
+      @(negedge pix_clk_in);
+      if (pix_data[7:0] !== 8'h00)
+        fail($sformatf("pix_data[7:0] 0x%02h in scan shift after %0d pixel cycles of zeros, expected the scan-out 0",
+                       pix_data[7:0], SCAN_FLUSH_CYCLES + i));
+      if (pix_de === 1'b1)
+        video_cycles++;
+    end
+    $display("scan: pix_data[7:0] checked for %0d pixel cycles, pix_de high in %0d", SCAN_CHECK_CYCLES, video_cycles);
+
+    scan_mode = 1'b0;
+    scan_en = 1'b0;
+    spi_mosi = 1'b0;
+    trst_n = 1'b1;
+  endtask
+
   // Resets
   task automatic random_traffic(int cycles);
     for (int i = 0; i < cycles; i++) begin
@@ -1888,6 +1988,15 @@ module hdbtrx_tb;
     expect_register(REG_ID, 16'hDB01, "ID in the first cycle after rst_n");
     expect_register(REG_CTRL, 16'h0006, "CTRL after rst_n");
 
+    // what the traffic left in the link side is cleared
+    for (int address = int'(REG_EVENTS); address <= int'(REG_PACKETS); address++)
+      expect_register(7'(address), 16'h0000, "event or counter register after rst_n in mid-traffic");
+    expect_register(REG_FREQ_WORD_HI, 16'h0080, "FREQ_WORD_HI after rst_n in mid-traffic");
+    expect_register(REG_FREQ_WORD_LO, 16'h0000, "FREQ_WORD_LO after rst_n in mid-traffic");
+    expect_register(REG_PHASE_ERROR, 16'h0000, "PHASE_ERROR after rst_n in mid-traffic");
+    expect_register(REG_FILL, 16'h0000, "FILL after rst_n in mid-traffic");
+    expect_register(REG_STATUS, 16'h0014, "STATUS after rst_n in mid-traffic");
+
     // SPI is held in reset with rst_n
     stop_requiring_frames();
     rst_n = 1'b0;
@@ -1963,6 +2072,7 @@ module hdbtrx_tb;
         start_watchdog(6000.0);
         test_dpll();
         test_overflow();
+        test_scan_out();
       end
       "resets": begin
         start_watchdog(9000.0);

@@ -1,0 +1,363 @@
+========================
+hdbtrx integration notes
+========================
+
+hdbtrx is the video sink of an HDBaseT extender, a flat chip in IHP SG13G2
+with 86 pads and seven SRAMs. It takes the PHY's 16-bit stream on the 100 MHz
+link clock, rebuilds RGB video and drives an HDMI transmitter on a 24-bit pixel
+bus at 74.25 MHz, while a DPLL steers the board's pixel-clock synthesizer.
+Production test has eight scan chains, March C- MBIST and an IEEE 1149.1 TAP.
+Ports and registers are specified in ``interface.rst`` and the design in
+``plan.rst``.
+
+Supplies
+========
+
+The core runs on VDD and VSS at 1.2 V and the pad ring on IOVDD and IOVSS at
+3.3 V. Timing is checked with the core at 1.08, 1.2 and 1.32 V and the pads at
+3.0, 3.3 and 3.6 V, the kit Liberty views named in ``signoff/hdbtrx.toml``.
+Ten core supply pads in five pairs feed the core (``flow/settings.tcl``):
+
+=====  ====================================  ====================================
+Side   VDD                                   VSS
+=====  ====================================  ====================================
+West   ``u_pad_vdd_w``                       ``u_pad_vss_w``
+East   ``u_pad_vdd_e``                       ``u_pad_vss_e``
+North  ``u_pad_vdd_n0``, ``u_pad_vdd_n1``    ``u_pad_vss_n0``, ``u_pad_vss_n1``
+South  ``u_pad_vdd_s``                       ``u_pad_vss_s``
+=====  ====================================  ====================================
+
+The pad ring has four IOVDD and four IOVSS pads, two pairs on the east
+(``u_pad_iovdd_e0``, ``u_pad_iovss_e0``, ``u_pad_iovdd_e1``,
+``u_pad_iovss_e1``) and one pair each on the north (``u_pad_iovdd_n``,
+``u_pad_iovss_n``) and the south (``u_pad_iovdd_s``, ``u_pad_iovss_s``). Note
+that the west side has none. Its 23 signal pads, five of them 16 mA outputs,
+draw IOVDD and IOVSS through the abutted pad-ring rails.
+
+The core ring runs on TopMetal1 and TopMetal2 (5 um wide, 2 um apart, 4.5 um
+outside the core) and connects to the core supply pads. TopMetal1 and
+TopMetal2 straps of 2.2 um at a 75.6 um pitch cross the core, Metal1
+followpins carry the rows, and every SRAM gets Metal5 straps (2.0 um at a
+20 um pitch) across its Metal4 supply pins, joined to TopMetal1
+(``flow/pdn.tcl``). Route-1 found that the ring reaches the five VDD pads only
+through the pad ring's abutted rails. Sign-off feeds the grid for IR drop on
+TopMetal2 next to each of the ten core pads (``signoff/hdbtrx.toml``).
+
+Power and IR drop
+-----------------
+
+The IR limit is 2% per rail at 1.25 times the power of the sustained 1080p30
+4:2:0 bench run (``workload``). Static drop scales with current, so the limits
+file checks 1.6% per rail at the workload's own power, taken at the slow
+corner (``signoff/hdbtrx.limits.toml``).
+
+=====================================  =======  ============  =========
+Figure                                 Limit    Value         Run
+=====================================  =======  ============  =========
+Power on the ``workload`` run                   63.2 mW       signoff-1
+1.25 times the workload power                   79.0 mW       signoff-1
+Static IR drop on VDD                  1.6%     not measured  signoff-1
+Static IR drop on VSS                  1.6%     not measured  signoff-1
+=====================================  =======  ============  =========
+
+IR drop could not run in signoff-1 because 80 supply pins of late delay cells
+were on no net.
+
+Clocks
+======
+
+===============  =====================  ==================  ======================
+SDC clock        Pin                    Source              Period
+===============  =====================  ==================  ======================
+``clk_link``     ``phy_rx_clk``         PHY                 10 ns (100 MHz)
+``clk_pix``      ``pix_clk_in``         board synthesizer   13.468 ns (74.25 MHz)
+``tck``          ``tck``                JTAG master         100 ns (10 MHz)
+``clk_bc_fwd``   ``phy_bc_clk`` (out)   ``clk_link``        as ``clk_link``
+``clk_pix_fwd``  ``pix_clk_out`` (out)  ``clk_pix``         as ``clk_pix``
+===============  =====================  ==================  ======================
+
+The link clock runs everything from the receiver to the FIFO write side, and
+also SPI, the registers, the DPLL, the synthesizer port, the back-channel and
+MBIST. The pixel clock runs the FIFO read side, the raster and the pixel bus.
+The three input clocks are asynchronous to one another in function and MBIST.
+Every crossing goes through a synchronizer or a handshake, and
+``constraints/hdbtrx.sdc`` bounds it to one period of the receiving clock with
+no hold check. Setup uncertainty is 3% of the period (0.3, 0.404 and 3.0 ns),
+hold uncertainty 50 ps, and cells and nets are derated by 5%.
+
+The forwarded clocks leave through the same 16 mA pad type as their data. The
+clock tree drives ``phy_bc_clk`` from a copy of the buffer two levels above the
+back-channel flops and puts three delay gates in each ``phy_bc_data`` bit,
+because the pad falls about 0.65 ns faster than it rises at the fast corner
+(route-1). Each pixel output passes one delay gate (``flow/settings.tcl``).
+``pix_clk_out`` stops whenever ``pix_clk_in`` does.
+
+In shift and capture, ``phy_rx_clk`` and ``pix_clk_in`` are 40 ns (25 MHz)
+scan clocks from one tester clock. The SDC times them as a synchronous pair
+with 1.2 ns of setup uncertainty, and only ``tck`` stays asynchronous.
+
+Resets
+======
+
+``rst_n`` and ``trst_n`` are asynchronous pins. ``rst_n`` is synchronized into
+each domain and released on the second edge of that domain's clock. The soft
+resets are the CTRL bits link_reset and pix_reset, which reset to 1. The
+minimum lengths are derived in ``plan.rst`` (Resets).
+
+==================  ==============  =============================================
+Reset               Minimum         Clears
+==================  ==============  =============================================
+``rst_n``           200 ns low      every domain but the TAP, and loads the
+                                    register reset values
+CTRL.link_reset     one SPI write   receiver, datapath, FIFO write side, DPLL
+                    between set     acquisition (registers, counters, frequency
+                    and clear       word and integrator are kept)
+CTRL.pix_reset      as link_reset   FIFO read side, raster, pixel counter, pixel
+                                    outputs, FIFO read-data flops outside MBIST
+``trst_n``          100 ns low      TAP and the ``done_all`` synchronizer
+==================  ==============  =============================================
+
+A pulse of 200 ns spans at least three edges of every functional clock, and a
+soft reset made by two SPI writes always lasts more than 2.5 us. While
+``bist_mode`` is high the FIFO read-data flops follow ``rst_n`` alone, because
+MBIST reads the FIFO through them (``rtl/hdbtrx_core.sv``). At power-up the
+board should:
+
+#. Start ``phy_rx_clk`` and hold ``rst_n`` low for at least 200 ns. Hold
+   ``trst_n`` low as well, or clock ``tck`` five times with ``tms`` high. A
+   board without a JTAG master can keep ``trst_n`` low, which holds the TAP in
+   Test-Logic-Reset with ``tdo`` released.
+#. Release ``rst_n``. The synthesizer has no word until now, so there is no
+   pixel clock yet. The reset value of FREQ_NOMINAL goes out in the first
+   link cycle after release, and the synthesizer latches it about 2 us later
+   (``plan.rst``, DPLL).
+#. Program CTRL.format and, while pix_reset is still 1, the timing registers,
+   SYNC_POL and START_FILL. The first SPI frame must begin with ``spi_cs_n``
+   falling after ``rst_n`` has risen.
+#. Clear link_reset and pix_reset. The receiver takes its first header after
+   16 idle link cycles, and the raster starts at the next frame start.
+
+Mode pins
+=========
+
+The mode pins are static, and each mode's SDC (``constraints/func.sdc`` and
+the others) holds them by case analysis.
+
+=======  =========  =======  =========  ==============  ==============  =======
+Mode     scan_mode  scan_en  bist_mode  phy_rx_clk      pix_clk_in      tck
+=======  =========  =======  =========  ==============  ==============  =======
+func     0          0        0          100 MHz         74.25 MHz       10 MHz
+mbist    0          0        1          100 MHz         not needed      10 MHz
+shift    1          1        0          25 MHz          25 MHz          stopped
+capture  1          0        0          pulsed alone    pulsed alone    stopped
+=======  =========  =======  =========  ==============  ==============  =======
+
+In MBIST mode ``u_fifo_rclk_mux`` moves the FIFO read ports onto the link
+clock, so MBIST uses no pixel-clock flop. While ``scan_mode`` is 1 every clock
+gate is open, the reset synchronizers pass the pin reset straight to the flops
+and the soft resets are masked.
+
+Board loads and port timing
+===========================
+
+Every input is assumed to be driven by an ``sg13g2_buf_4``. ``spi_miso`` and
+``tdo`` are loaded with 9 pF and every other output with 10 pF, because the
+kit's tri-state pads are characterized to 10 pF including their own 0.35 pF
+pin. The port budgets in function and MBIST come from
+``constraints/hdbtrx.sdc``:
+
+============  ==============================  =========================  =============
+Interface     Ports                           Reference                  Max delay
+============  ==============================  =========================  =============
+PHY receive   ``phy_rx_data``, ``phy_rx_dv``  ``phy_rx_clk`` pin         in 6.5 ns
+Back-channel  ``phy_bc_data``                 ``phy_bc_clk`` pin         out 6.5 ns
+Pixel bus     ``pix_data``, ``pix_de``,       ``pix_clk_out`` pin        out 6.0 ns
+              ``pix_hsync``, ``pix_vsync``
+SPI           ``spi_*``                       mean ``clk_link`` arrival  in, out 4 ns
+Synthesizer   ``syn_*``                       mean ``clk_link`` arrival  out 4 ns
+JTAG          ``tms``, ``tdi``, ``tdo``       ``tck``, every mode        in, out 25 ns
+============  ==============================  =========================  =============
+
+Every minimum delay is 0. The PHY data sheet leaves 3.5 ns of the 10 ns link
+cycle inside the die for the pad and the capture or launch flop. The SPI
+inputs are oversampled, so they also carry a 10 ns maximum delay into their
+synchronizers. ``rst_n`` is bounded to 10 ns and ``trst_n`` to 25 ns, neither
+with a hold check. In shift and capture every port except JTAG has 10 ns of
+input and output delay on the 40 ns scan clocks.
+
+Timing margins
+--------------
+
+Route-1 was timed with nominal RC. Sign-off extracts with 12% more RC at the
+slow corner and met function and MBIST at every corner in signoff-1, but its
+record gives no per-clock figure.
+
+============================================  ==========  =========  ===========
+Path group                                    Slow setup  Fast hold  Run
+============================================  ==========  =========  ===========
+``clk_link``, PHY receive inputs included     +0.031 ns   +0.090 ns  route-1
+Back-channel outputs against ``phy_bc_clk``   +0.488 ns   +0.208 ns  route-1
+Pixel bus against ``pix_clk_out``             +2.825 ns   +0.205 ns  route-1
+``clk_pix``                                   +3.802 ns   +0.118 ns  route-1
+SPI and synthesizer outputs, ideal clocks     +0.56 ns    not timed  place-taps8
+Function and MBIST, every corner              met         met        signoff-1
+============================================  ==========  =========  ===========
+
+The PHY receive window is the tightest spot. On a placement before scan, hold
+repair put seven delay gates on two bits, which then missed setup by 0.10 ns
+(route-1).
+
+Utilization
+-----------
+
+The target is 52% on the final layout, counting cells and macros over the core
+(``plan.rst``, Die and core size).
+
+=============================  ===========  ============
+Stage                          Utilization  Run
+=============================  ===========  ============
+Global placement, before scan  48.8%        place-taps8
+After scan stitching           50.3%        scan-stitch
+Final layout                   53%          route-1
+Final layout                   52.5%        signoff-1
+=============================  ===========  ============
+
+Scan on the tester
+==================
+
+Chain n runs from ``phy_rx_data[n]`` to ``pix_data[n]`` for n from 0 to 7. The
+last flop of each chain reaches its pad through ``u_scan_out_mux``, which
+``scan_mode`` selects (``flow/scan_stitch.tcl``). The 62 TAP flops are not on
+the chains. A lockup latch (``sg13g2_dllrq_1``) sits wherever a chain changes
+clock domain and adds no shift cycle.
+
+=========================  ============  ============
+Figure                     Value         Run
+=========================  ============  ============
+Scan flops                 4,260         scan-stitch
+Chain length               532 to 533    signoff-1
+Lockup latches             11            scan-stitch
+Longest hop                251.0 um      scan-stitch
+=========================  ============  ============
+
+To run scan:
+
+#. Hold ``scan_mode`` at 1, ``bist_mode`` at 0, ``trst_n`` low and ``tck``
+   stopped. Keep ``rst_n`` high, because in scan it reaches every flop's reset
+   directly.
+#. Shift with ``scan_en`` at 1, driving ``phy_rx_clk`` and ``pix_clk_in``
+   together from one 25 MHz tester clock. A load of the longest chain takes
+   533 cycles (21.3 us, signoff-1). Scan-out is strobed against
+   ``pix_clk_out``.
+#. Capture with ``scan_en`` at 0. Every capture cycle pulses exactly one of
+   ``phy_rx_clk`` and ``pix_clk_in``, and a pattern that needs both uses two
+   capture cycles. Pulsing both in one cycle is outside the specification,
+   because the result would then depend on the skew between the two trees.
+
+The shift simulation (``make scan-sim``) passed through all eight chains of the
+final netlist in signoff-1. No capture simulation or ATPG pattern set has been
+run yet, and shift and capture timing still fails (see Known misses).
+
+MBIST through the TAP
+=====================
+
+The TAP has a 4-bit instruction register that captures 0101 and no boundary
+register (``rtl/jtag_tap.sv``). Registers shift on the rising edge of ``tck``,
+least significant bit first, and ``tdo`` changes on the falling edge.
+
+=======================  ================  =====================================
+Code                     Instruction       Data register
+=======================  ================  =====================================
+0001                     IDCODE            32 bits, 0x1DB80001, after reset
+1000                     MBIST_RUN         BYPASS, run starts at Update-IR
+1001                     MBIST_STATUS      16 bits, {2'b00, fail, done}
+0000, 0010               EXTEST, SAMPLE/   BYPASS, no boundary register
+                         PRELOAD
+1111 and every other     BYPASS            1 bit
+=======================  ================  =====================================
+
+=========================================  =========  =========
+Macro                                      Done bit   Fail bit
+=========================================  =========  =========
+``u_lb_chroma0..2``                        0, 1, 2    7, 8, 9
+``u_lb_luma``                              3          10
+``u_fifo_ram0..2``                         4, 5, 6    11, 12, 13
+=========================================  =========  =========
+
+A run goes as follows:
+
+#. Raise ``bist_mode`` with ``scan_mode`` and ``scan_en`` low and
+   ``phy_rx_clk`` at 100 MHz, and release ``rst_n``. No register needs to be
+   written, because CTRL's reset value keeps the datapath and pixel side in
+   reset.
+#. Reset the TAP with ``trst_n`` or five ``tck`` cycles with ``tms`` high.
+#. Load MBIST_RUN (1000). The run starts at Update-IR.
+#. Wait. The limit is 20,000 link cycles (``signoff/hdbtrx.limits.toml``),
+   which is 200 us or 2,000 ``tck`` cycles. The bench measured 10,435 link
+   cycles from Update-IR to the status capture that shows done (signoff-1).
+#. Load MBIST_STATUS (1001), pass Capture-DR and shift out 16 bits. The
+   register reads 0x0000 until all seven macros are done. A pass reads
+   0x007F, and a fault in ``u_fifo_ram1``, for example, reads 0x107F.
+
+``bist_mode`` must stay high for the whole run, since dropping it aborts the
+run with done at 0. A ``trst_n`` pulse after an odd number of MBIST_RUN
+updates is taken as one more start, which clears the status, so the status
+should be read before the TAP is reset. No bench run injects a memory fault,
+so no fail bit has been seen set in simulation yet.
+
+Hand-off views
+==============
+
+``make views`` writes the views of the final database into
+``build/hdbtrx/views/`` and reads each one back into the tool that uses it,
+with the reports in ``build/hdbtrx/reports/`` (``flow/views.mk``). The corners
+are slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C, and the modes func,
+mbist, shift and capture.
+
+============================================  ==================================
+File                                          Contents
+============================================  ==================================
+``hdbtrx_chip.gds``, ``hdbtrx_chip.lef``      layout with seal ring and fill,
+                                              abstract
+``hdbtrx_chip.v``, ``hdbtrx_chip_power.v``    scan-inserted netlist, without and
+                                              with supply pins
+``hdbtrx_chip_pinout.csv``                    pinout
+``hdbtrx_chip_<corner>.spef``, ``.lib``       parasitics, function-mode timing
+``hdbtrx_chip_<mode>.sdc``                    constraints
+``scan_chains.json``, ``.txt``, ``.csv``      chains traced on the layout
+``tap_instructions.txt``                      TAP instructions and registers
+============================================  ==================================
+
+No run record lists the views yet.
+
+Known misses
+============
+
+The design is not signed off. Every item below stands in ``signoff/pending``
+with its figure from the run named.
+
+===========  =================================================  ===========  ===============
+Item         Figure                                             Run          Since the run
+===========  =================================================  ===========  ===============
+mutants      24 of 30 caught (80%, bar 85%)                     function-2,  open
+                                                                signoff-1
+slack        shift and capture setup -1.845 ns (SPI inputs),    signoff-1    fixed, not
+             hold -1.101 ns at 51 scan-in endpoints                          re-run
+crossings    4 scan-out paths in capture unlisted               signoff-1    fixed, not
+                                                                             re-run
+grid         80 supply pins of late delay cells on no net       signoff-1    fixed, not
+                                                                             re-run
+ir           could not run, because of the grid item            signoff-1    waits on grid
+electrical   54 SRAM input pins over their 0.595 ns slew        signoff-1    slew open,
+             limit (worst ``u_lb_chroma0`` A_ADDR[3] at                      pad load now
+             0.949 ns), ``spi_miso`` and ``tdo`` pads at                     9 pF, not
+             10.35 pF against 10 pF                                          re-run
+routing      68 bond-pad connections on TopMetal2, above the    signoff-1    open
+             Metal5 limit
+lvs          107,340 and 239,982 macro-edge faults from         signoff-1    open
+             Metal1 followpins across the SRAMs
+drc          M1.b 187,801, M1.e 32,960, global Activ 34.06%     signoff-1    open
+             (35%) and GatPoly 14.18% (15%), metal windows
+             over the SRAMs under 25%
+record       ``runs/signoff.csv`` not written                   signoff-1    open
+===========  =================================================  ===========  ===============

@@ -1,0 +1,1 @@
+# MBIST simulation of the RTL and the final netlist

@@ -1,0 +1,1 @@
+# Scan shift and capture simulation of the final netlist
