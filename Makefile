@@ -23,7 +23,7 @@ AREA_LIBS := $(KIT_LIB)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 export OUT_DIR DESIGN_TOP DESIGN_FILES NUM_CORES
 OPENROAD := timeout 3600 openroad -exit -no_init -threads $(NUM_CORES)
 
-.PHONY: synth floorplan macros pdn place detail_place flow image \
+.PHONY: synth floorplan macros pdn place detail_place flow image image-final \
 	ci ci-function ci-flow xcheck signoff-checks check-placed check-floorplan check-floorplan-bad early clean-flow FORCE
 
 # Stages
@@ -69,7 +69,15 @@ $(OUT_DIR)/%.odb: $(OUT_DIR)/%.hash
 image: $(OUT_DIR)/hdbtrx_placed.png
 
 $(OUT_DIR)/hdbtrx_placed.png: $(OUT_DIR)/detail_place.odb flow/image.tcl
-	QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/image.tcl 2>&1 | tee $(LOG_DIR)/image.log > /dev/null
+	IMAGE_DB=$< IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/image.tcl 2>&1 \
+		| tee $(LOG_DIR)/image.log > /dev/null
+
+# Picture of the routed chip
+image-final: $(OUT_DIR)/hdbtrx_routed.png
+
+$(OUT_DIR)/hdbtrx_routed.png: $(OUT_DIR)/final.odb flow/image.tcl
+	IMAGE_DB=$< IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/image.tcl 2>&1 \
+		| tee $(LOG_DIR)/image_final.log > /dev/null
 
 # Checks that CI runs on the placed design
 PLACED_DB := $(OUT_DIR)/detail_place.odb

@@ -133,7 +133,8 @@ print(f"Metal1 in filler cells: {bars.count()} tiles")
 # Metal2 to Metal5
 #
 # Squares of 2.0 um on a 2.6 um grid where they fit, then squares of 1.0 um
-# on a 1.42 um grid in what is left, each 0.42 um from any other metal of
+# on a 1.42 um grid in what is left, twice with the grid shifted by half a
+# pitch the second time, each 0.42 um from any other metal of
 # the layer (MxFil.b and Mx.b). The macros leave Metal5 free, so it is
 # filled over them as well.
 for number, name in ((10, "Metal2"), (30, "Metal3"), (50, "Metal4"), (67, "Metal5")):
@@ -141,6 +142,7 @@ for number, name in ((10, "Metal2"), (30, "Metal3"), (50, "Metal4"), (67, "Metal
     wires = routing(number)
     free = inside - keep_out.sized(um(1.0)) - wires.sized(um(0.42))
     rest = fill(f"{name} large", [(number, 22, (0, 0, 2.0, 2.0))], (2.6, 2.6), free)
-    fill(f"{name} small", [(number, 22, (0, 0, 1.0, 1.0))], (1.42, 1.42), rest)
+    rest = fill(f"{name} small", [(number, 22, (0, 0, 1.0, 1.0))], (1.42, 1.42), rest)
+    fill(f"{name} small offset", [(number, 22, (0, 0, 1.0, 1.0))], (1.42, 1.42), rest, origin=(0.71, 0.71))
 
 layout.write(output)

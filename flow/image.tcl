@@ -1,5 +1,5 @@
-# Picture of the placed chip
+# Picture of the placed or the routed chip
 source flow/setup.tcl
-read_db $out_dir/detail_place.odb
+read_db $::env(IMAGE_DB)
 save_image -width 900 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-    [file normalize $out_dir/hdbtrx_placed.png]
+    [file normalize $::env(IMAGE_FILE)]
