@@ -113,7 +113,7 @@ xcheck:
 ci-function:
 	timeout 3600 signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/ci/function
 
-ci: ci-function ci-flow
+ci: ci-function mbist-rtl ci-flow
 
 clean-flow:
 	rm -rf $(OUT_DIR)

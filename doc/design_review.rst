@@ -50,7 +50,7 @@ First review
      - high
      - The core is sized from the synthesized area with every flop as a scan flop plus
        20%.
-     - ``flow/check_floorplan.py`` in CI
+     - ``flow/check_floorplan.tcl`` in CI
    * - R5
      - Only three chroma lines fit in the line buffers, so a 4-tap filter has no fourth
        line on lines without chroma.
@@ -81,15 +81,16 @@ First review
      - medium
      - Done rises after the last comparison is registered, only done is synchronized and
        the fail bits are captured as data qualified by it.
-     - RTL assertion in ``march_sequencer``; ``mbist`` reads status through the TAP. A
-       memory fault cannot be injected from the chip's ports, so no bench run sees a fail
-       bit.
+     - RTL assertion in ``march_sequencer``; ``make mbist-rtl`` forces a stuck read-data
+       bit on ``u_lb_luma`` and on ``u_fifo_ram2`` only during the last read of the final
+       March element, and the first MBIST_STATUS capture that shows done also shows that
+       macro's fail bit and no other. The netlist version of the run is still open.
    * - R10
      - The stacked FIFO macros faced their pins into one 60 um channel.
      - medium
      - All three FIFO macros face up, and every pin edge faces open logic or a channel of
        at least 80 um.
-     - ``flow/check_floorplan.py`` in CI, global route
+     - ``flow/check_floorplan.tcl`` in CI, global route
    * - R11
      - ``cells = 64000`` admits three times the planned netlist.
      - low
