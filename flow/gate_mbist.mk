@@ -16,6 +16,7 @@ MBIST_NETLIST_RUNS := pass:none:-1 chroma1_last:last:1
 
 # RTL, a few seconds a run, fit for CI
 mbist-rtl: $(MBIST_SOURCES)
+	@mkdir -p $(GATE_MBIST_DIR)
 	MBIST_TIMEOUT=300 tests/mbist/run.sh rtl $(GATE_MBIST_DIR)/rtl $(MBIST_RTL_RUNS) 2>&1 \
 		| tee $(GATE_MBIST_DIR)/mbist_rtl.log
 
@@ -35,10 +36,12 @@ mbist-rtl-bad: $(MBIST_SOURCES)
 MBIST_NETLIST := MBIST_TIMEOUT=10800 tests/mbist/run.sh netlist
 
 mbist-netlist-slow: $(FINAL_NETLIST) $(FINAL_SDF_SLOW) $(MBIST_SOURCES)
+	@mkdir -p $(GATE_MBIST_DIR)
 	$(MBIST_NETLIST) $(GATE_MBIST_DIR)/netlist_slow $(FINAL_NETLIST) $(FINAL_SDF_SLOW) max $(MBIST_NETLIST_RUNS) 2>&1 \
 		| tee $(GATE_MBIST_DIR)/mbist_netlist_slow.log
 
 mbist-netlist-fast: $(FINAL_NETLIST) $(FINAL_SDF_FAST) $(MBIST_SOURCES)
+	@mkdir -p $(GATE_MBIST_DIR)
 	$(MBIST_NETLIST) $(GATE_MBIST_DIR)/netlist_fast $(FINAL_NETLIST) $(FINAL_SDF_FAST) min $(MBIST_NETLIST_RUNS) 2>&1 \
 		| tee $(GATE_MBIST_DIR)/mbist_netlist_fast.log
 
