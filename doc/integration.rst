@@ -54,14 +54,13 @@ corner (``signoff/hdbtrx.limits.toml``).
 =====================================  =======  ============  =========
 Figure                                 Limit    Value         Run
 =====================================  =======  ============  =========
-Power on the ``workload`` run                   63.2 mW       signoff-1
-1.25 times the workload power                   79.0 mW       signoff-1
-Static IR drop on VDD                  1.6%     not measured  signoff-1
-Static IR drop on VSS                  1.6%     not measured  signoff-1
+Power on the ``workload`` run                   63.4 mW       signoff-2
+1.25 times the workload power                   79.3 mW       signoff-2
+Static IR drop, worst rail             1.6%     0.50%         signoff-2
 =====================================  =======  ============  =========
 
-IR drop could not run in signoff-1 because 80 supply pins of late delay cells
-were on no net.
+The drop is 5.4 mV, with the ten core supply pads as the only sources. The
+pads' own current is left out of the analysis.
 
 Clocks
 ======
@@ -188,24 +187,20 @@ input and output delay on the 40 ns scan clocks.
 Timing margins
 --------------
 
-Route-1 was timed with nominal RC. Sign-off extracts with 12% more RC at the
-slow corner and met function and MBIST at every corner in signoff-1, but its
-record gives no per-clock figure.
+The figures are sign-off's own, with extracted parasitics and 5% OCV, in the
+func mode (mbist is within 12 ps).
 
 ============================================  ==========  =========  ===========
 Path group                                    Slow setup  Fast hold  Run
 ============================================  ==========  =========  ===========
-``clk_link``, PHY receive inputs included     +0.031 ns   +0.090 ns  route-1
-Back-channel outputs against ``phy_bc_clk``   +0.488 ns   +0.208 ns  route-1
-Pixel bus against ``pix_clk_out``             +2.825 ns   +0.205 ns  route-1
-``clk_pix``                                   +3.802 ns   +0.118 ns  route-1
-SPI and synthesizer outputs, ideal clocks     +0.56 ns    not timed  place-taps8
-Function and MBIST, every corner              met         met        signoff-1
+PHY receive inputs                            +0.086 ns   +0.140 ns  signoff-2
+Back-channel outputs against ``phy_bc_clk``   +0.464 ns   +0.217 ns  signoff-2
+Pixel bus against ``pix_clk_out``             +2.335 ns   +0.237 ns  signoff-2
+SPI and synthesizer ports                     +0.450 ns   +1.167 ns  signoff-2
+Register paths, every clock                   +1.572 ns   +0.100 ns  signoff-2
 ============================================  ==========  =========  ===========
 
-The PHY receive window is the tightest spot. On a placement before scan, hold
-repair put seven delay gates on two bits, which then missed setup by 0.10 ns
-(route-1).
+The PHY receive window is the tightest spot, with 86 ps left.
 
 Utilization
 -----------
@@ -220,6 +215,7 @@ Global placement, before scan  48.8%        place-taps8
 After scan stitching           50.3%        scan-stitch
 Final layout                   53%          route-1
 Final layout                   52.5%        signoff-1
+Final layout                   52.6%        signoff-2
 =============================  ===========  ============
 
 Scan on the tester
@@ -235,9 +231,9 @@ clock domain and adds no shift cycle.
 Figure                     Value         Run
 =========================  ============  ============
 Scan flops                 4,260         scan-stitch
-Chain length               532 to 533    signoff-1
-Lockup latches             11            scan-stitch
-Longest hop                251.0 um      scan-stitch
+Chain length               532 to 533    signoff-2
+Lockup latches             36            signoff-2
+Longest hop                268.6 um      signoff-2
 =========================  ============  ============
 
 To run scan:
@@ -247,7 +243,7 @@ To run scan:
    directly.
 #. Shift with ``scan_en`` at 1, driving ``phy_rx_clk`` and ``pix_clk_in``
    together from one 25 MHz tester clock. A load of the longest chain takes
-   533 cycles (21.3 us, signoff-1). Scan-out is strobed against
+   533 cycles (21.3 us, signoff-2). Scan-out is strobed against
    ``pix_clk_out``.
 #. Capture with ``scan_en`` at 0. Every capture cycle pulses exactly one of
    ``phy_rx_clk`` and ``pix_clk_in``, and a pattern that needs both uses two
@@ -255,8 +251,8 @@ To run scan:
    because the result would then depend on the skew between the two trees.
 
 The shift simulation (``make scan-sim``) passed through all eight chains of the
-final netlist in signoff-1. No capture simulation or ATPG pattern set has been
-run yet, and shift and capture timing still fails (see Known misses).
+final netlist in signoff-2. No capture simulation or ATPG pattern set has been
+run yet, and hold in shift and capture still fails (see Known misses).
 
 MBIST through the TAP
 =====================
@@ -328,7 +324,7 @@ File                                          Contents
 ``tap_instructions.txt``                      TAP instructions and registers
 ============================================  ==================================
 
-No run record lists the views yet.
+The views of signoff-2 were written by ``make views`` inside ``make signoff``.
 
 Known misses
 ============
@@ -336,28 +332,19 @@ Known misses
 The design is not signed off. Every item below stands in ``signoff/pending``
 with its figure from the run named.
 
-===========  =================================================  ===========  ===============
-Item         Figure                                             Run          Since the run
-===========  =================================================  ===========  ===============
-mutants      24 of 30 caught (80%, bar 85%)                     function-2,  open
-                                                                signoff-1
-slack        shift and capture setup -1.845 ns (SPI inputs),    signoff-1    fixed, not
-             hold -1.101 ns at 51 scan-in endpoints                          re-run
-crossings    4 scan-out paths in capture unlisted               signoff-1    fixed, not
-                                                                             re-run
-grid         80 supply pins of late delay cells on no net       signoff-1    fixed, not
-                                                                             re-run
-ir           could not run, because of the grid item            signoff-1    waits on grid
-electrical   54 SRAM input pins over their 0.595 ns slew        signoff-1    slew open,
-             limit (worst ``u_lb_chroma0`` A_ADDR[3] at                      pad load now
-             0.949 ns), ``spi_miso`` and ``tdo`` pads at                     9 pF, not
-             10.35 pF against 10 pF                                          re-run
-routing      68 bond-pad connections on TopMetal2, above the    signoff-1    open
-             Metal5 limit
-lvs          107,340 and 239,982 macro-edge faults from         signoff-1    open
-             Metal1 followpins across the SRAMs
-drc          M1.b 187,801, M1.e 32,960, global Activ 34.06%     signoff-1    open
-             (35%) and GatPoly 14.18% (15%), metal windows
-             over the SRAMs under 25%
-record       ``runs/signoff.csv`` not written                   signoff-1    open
-===========  =================================================  ===========  ===============
+===========  =================================================  ===========
+Item         Figure                                             Run
+===========  =================================================  ===========
+mutants      25 of 30 caught (83%, bar 85%)                     signoff-2
+slack        hold in shift and capture -1.801 ns at slow on     signoff-2
+             the SPI inputs, -0.21 to -0.37 ns on 50 first
+             stages of pixel-to-link synchronizers
+electrical   7 SRAM input pins over their 0.595 ns slew limit   signoff-2
+             (worst ``u_lb_chroma1`` A_BIST_MEN 0.810 ns), 4
+             SRAM read-data outputs over 64 fF (worst 69.4 fF)
+clocks       one clock pin at 243.6 ps against 150 ps at the    signoff-2
+             typical corner
+routing      68 bond-pad connections on TopMetal2, which the    signoff-2
+             Metal5 limit counts (a fault of the command for a
+             padded chip; ``flow/check_top_layer.tcl`` passes)
+===========  =================================================  ===========

@@ -1,7 +1,9 @@
 Runs
 ====
 
-One line per run that decided something. Timing is at the slow corner
+One line per run that decided something. ``runs/signoff.csv`` holds the
+figures of the last whole run, written by ``signoff run --record`` inside
+``make signoff``. Timing is at the slow corner
 (slow_1p08V_125C) with ideal clocks unless the record says otherwise. Cells are
 synthesized logic cells without ABC's buffers, pads and macros.
 
@@ -90,3 +92,30 @@ synthesized logic cells without ABC's buffers, pads and macros.
      - M1.b 187,801, M1.e 32,960, density 9 rules
      - 29,777
      - `first sign-off <2026-12-24-first-signoff.rst>`_
+   * - closure-1
+     - routed, with parts of sign-off
+     - func setup +0.101, shift hold -1.828
+     - 0 (func)
+     - +0.103 (func, fast)
+     - 0
+     - not run
+     - 29,777
+     - `closure <2026-12-24-closure.rst>`_
+   * - closure-2
+     - routed, floorplan and placed-design checks
+     - not signed off
+     - not run
+     - not run
+     - 0
+     - not run
+     - 29,777
+     - `closure <2026-12-24-closure.rst>`_
+   * - signoff-2
+     - GDS and every sign-off check
+     - +0.086 (PHY receive) / met
+     - 0 (func)
+     - -1.801 (shift), +0.100 (func, fast)
+     - 0
+     - 0
+     - 29,775
+     - `second sign-off <2026-12-24-second-signoff.rst>`_
