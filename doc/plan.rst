@@ -786,11 +786,16 @@ netlist by the flow, so the RTL ties the scan-out bus low.
 The link and pixel domains meet in capture through the FIFO pointers and
 handshakes. To keep capture timed, every capture cycle pulses exactly one of
 ``phy_rx_clk`` and ``pix_clk_in``, and patterns that need both use two capture
-cycles. In shift both pins are driven from one tester clock, so the shift
-constraints time them as one 40 ns clock with a tester skew of 1 ns, and every
-lockup latch hop is checked against it. A pattern that pulses both clocks in one
-capture cycle is outside this specification, because its result would depend on
-the skew between the two trees.
+cycles. In shift both pins are driven from one tester clock, so the shift and
+capture constraints time them as two 40 ns clocks from one source. The 1.2 ns
+of setup uncertainty covers a tester skew of 1 ns between the pins, and hold
+uses the specification's 50 ps, so a lockup latch (half a cycle) takes up the
+skew between the pins at every change of domain along a chain. Functional paths
+between the two domains, the synchronizer inputs among them, are timed as
+synchronous in both scan modes and get hold repair like any other path. A
+pattern that pulses both clocks in one capture cycle is outside this
+specification, because its result would depend on the skew between the two
+trees.
 
 MBIST
 -----
@@ -896,32 +901,32 @@ the clock tree, timing repair and hold buffers (each SRAM input needs up to
 
     core area = (M + 1.2 S) / 0.52
 
-.. list-table:: Core and die, from the architecture's estimate
+.. list-table:: Core and die, from the synthesized netlist
    :header-rows: 1
    :widths: 50 50
 
    * - Quantity
-     - Estimate
+     - Value
    * - Macros M (4 x 0.0797 + 3 x 0.2642 mm2)
      - 1.111 mm2
-   * - Cells with scan flops plus 20%, 1.2 S
-     - 0.89 mm2 (estimate)
-   * - Core area
-     - 3.85 mm2 (estimate)
-   * - Core side
-     - 1.96 mm (estimate)
+   * - Cells S with every flop at scan size (28,321 cells, 4,192 flops)
+     - 0.498 mm2
+   * - Core area, (M + 1.2 S) / 0.52
+     - 3.285 mm2
+   * - Core side, rounded up to 10 um
+     - 1820 um
    * - Die, core plus 2 x 420 um ring band
-     - 2.80 mm (estimate)
+     - 2660 um
    * - Die, pad-limited west side
-     - 2.68 mm
+     - 2680 um
 
-These figures are the architecture's estimate and are replaced by the measured
-synthesis area when it is final. The ring band is 140 um for the bond pad and
-seal ring, 180 um for the pad and 100 um of gap to the core. The west side
-holds 25 pads of 80 um with I/O fillers beside its supply pads between two
-180 um corners inside the 140 um band, which needs 2.68 mm. With the estimate
-the core sets the die. Utilization at placement is (M + S) / core area, about
-48% with the estimate, and our own check measures it on every layout.
+The ring band is 140 um for the bond pad and seal ring, 180 um for the pad and
+100 um of gap to the core. The west side holds 25 pads of 80 um with I/O
+fillers beside its supply pads between two 180 um corners inside the 140 um
+band, which needs 2680 um, so the west side sets the die (7.18 mm2). The
+architecture's early estimate (a 1.96 mm core and a 2.80 mm die) assumed more
+logic than synthesis produced. Utilization at placement is (M + S) / core
+area, 48.6%, and our own check measures it on every layout.
 
 Budgets and margins
 ===================

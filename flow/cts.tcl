@@ -115,6 +115,43 @@ foreach inst [$block getInsts] {
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Clock sinks far out on a tree net
+#
+# The tree builder can hang a register straight on an upper-level net that
+# runs hundreds of um to the leaf buffers beyond it (one port register of
+# the raster reached 0.77 ns of slew at the slow corner). Each clock pin
+# whose slew there exceeds clock_sink_slew gets a copy of its driver beside
+# it, which gives it the same number of levels as the leaves.
+set slow_sinks {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} continue
+    set driver [[$net getFirstOutput] getInst]
+    if {![string match clkbuf* [$driver getName]]} continue
+    foreach term [$net getITerms] {
+        if {![$term isInputSignal]} continue
+        set master [[$term getInst] getMaster]
+        if {[string match sg13g2_buf* [$master getName]] || [string match sg13g2_inv* [$master getName]]} continue
+        set pin [sta::find_pin [[$term getInst] getName]/[[$term getMTerm] getName]]
+        if {$pin eq "NULL"} continue
+        set slew [get_property $pin slew_max]
+        if {$slew > $clock_sink_slew} {
+            lappend slow_sinks [list $net $term $slew]
+        }
+    }
+}
+set sink_copies 0
+foreach sink $slow_sinks {
+    lassign $sink net term slew
+    set inst [$term getInst]
+    set driver [[$net getFirstOutput] getInst]
+    set copy [add_cell [$driver getName]_sink_[incr sink_copies] \
+        [[$driver getMaster] getName] $net [list $term] [$inst getLocation]]
+    puts [format "clock sink %s: %.3f ns of slew at slow, now driven by %s" \
+        [$inst getName] $slew [$copy getName]]
+}
+puts "clock sinks given a driver of their own: [llength $slow_sinks]"
+estimate_parasitics -placement
+
 # Back-channel clock
 #
 # The tree puts the output pad of phy_bc_clk on the early macro branch. We
@@ -241,10 +278,10 @@ repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 
 # Scan shift: the scan-in pins reach their first flops with no input delay
-# ahead of a full tree, so the shift paths get a hold pass of their own
-unset_case_analysis [get_ports {scan_mode scan_en bist_mode}]
-read_sdc constraints/shift.sdc
-set_propagated_clock [all_clocks]
+# ahead of a full tree, so the shift paths get a hold pass of their own. It
+# also delays the SPI inputs and the crossings between clk_link and clk_pix,
+# which the tester times as synchronous (see read_shift_constraints).
+read_shift_constraints
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
@@ -254,11 +291,9 @@ check_placement -verbose
 estimate_parasitics -placement
 set report_file $out_dir/reports/cts_timing.rpt
 set report [open $report_file w]
-foreach mode {mbist flow} {
+foreach mode {shift flow} {
     if {$mode eq "flow"} {
-        unset_case_analysis [get_ports {scan_mode scan_en bist_mode}]
-        read_sdc constraints/flow.sdc
-        set_propagated_clock [all_clocks]
+        read_flow_constraints
     }
     foreach corner {slow fast} {
         foreach clock [all_clocks] {

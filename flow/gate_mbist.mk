@@ -8,7 +8,10 @@ MBIST_SOURCES := tests/mbist/run.sh tests/mbist/mbist_tb.sv tests/mbist/fault_si
 
 .PHONY: mbist-rtl mbist-rtl-bad mbist-netlist-slow mbist-netlist-fast xcheck-netlist xcheck-netlist-bad
 
-OWN_CHECKS += mbist-rtl mbist-netlist-slow mbist-netlist-fast xcheck-netlist
+# The netlist MBIST runs are left out of make signoff until their runner
+# passes on results (Icarus evaluates no timing checks), see
+# runs/2026-12-24-gate-mbist.rst
+OWN_CHECKS += mbist-rtl xcheck-netlist
 
 # Macro numbers as in MBIST_STATUS: 0 to 3 line buffers, 4 to 6 FIFO slices
 MBIST_RTL_RUNS := pass:none:-1 chroma1_stuck:stuck:1 luma_last:last:3 fifo0_stuck:stuck:4 fifo2_last:last:6

@@ -42,17 +42,99 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/reports/congestion_mbist.rpt
 
 # Scan shift hold paths from the scan-in pins
-unset_case_analysis [get_ports {scan_mode scan_en bist_mode}]
-read_sdc constraints/shift.sdc
-set_propagated_clock [all_clocks]
+read_shift_constraints
 estimate_parasitics -global_routing
 repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/reports/congestion_shift.rpt
-unset_case_analysis [get_ports {scan_mode scan_en bist_mode}]
-read_sdc constraints/flow.sdc
-set_propagated_clock [all_clocks]
+read_flow_constraints
+
+# SRAM pin buffers
+#
+# The SRAM views allow 0.595 ns of slew on every input and 64 fF on every
+# read-data output at the slow corner. Routes that run around a macro come
+# out far longer than the global route estimate (one BIST enable reached
+# 0.81 ns, one read-data net 69 fF), and repair had already rebuffered some
+# nets that the placement stage had given a pin buffer. So, as the last
+# netlist change before routing, every SRAM signal pin whose net reaches
+# further than sram_buffer_reach from it gets a buffer at the pin edge. One
+# buffer serves all pins of a macro on one input net.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set reach [expr {$sram_buffer_reach * $dbu}]
+set step [expr {round(($pin_halo + 1.0) * $dbu)}]
+global_route -start_incremental
+set pin_buffers 0
+foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} continue
+    set groups [dict create]
+    foreach term [$macro getITerms] {
+        set net [$term getNet]
+        set name [[$term getMTerm] getName]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [string match *CLK $name]} continue
+        if {![$term isInputSignal] && ![$term isOutputSignal]} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} continue
+        lassign [$term getAvgXY] found pin_x pin_y
+        set far 0
+        foreach other [$net getITerms] {
+            if {[$other getInst] eq $macro} continue
+            lassign [$other getAvgXY] found x y
+            if {abs($x - $pin_x) + abs($y - $pin_y) > $reach} {
+                set far 1
+                break
+            }
+        }
+        if {!$far} continue
+        if {[$term isInputSignal]} {
+            dict lappend groups [$net getName] $term
+        } else {
+            dict lappend groups output_$name $term
+        }
+    }
+    set edge [macro_pin_edge $macro]
+    set box [$macro getBBox]
+    dict for {key terms} $groups {
+        set x 0
+        set y 0
+        foreach term $terms {
+            lassign [$term getAvgXY] found term_x term_y
+            incr x $term_x
+            incr y $term_y
+        }
+        set x [expr {$x / [llength $terms]}]
+        set y [expr {$y / [llength $terms]}]
+        switch $edge {
+            bottom { set y [expr {[$box yMin] - $step}] }
+            top { set y [expr {[$box yMax] + $step}] }
+            left { set x [expr {[$box xMin] - $step}] }
+            right { set x [expr {[$box xMax] + $step}] }
+        }
+        set name sram_pin_buffer_$pin_buffers
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_input_buffer] $name]
+        set net [[lindex $terms 0] getNet]
+        set pin_net [odb::dbNet_create $block ${name}_net]
+        foreach term $terms {
+            $term disconnect
+            $term connect $pin_net
+        }
+        if {[[lindex $terms 0] isInputSignal]} {
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm X] connect $pin_net
+        } else {
+            [$buffer findITerm A] connect $pin_net
+            [$buffer findITerm X] connect $net
+        }
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        incr pin_buffers
+    }
+}
+puts "SRAM pin buffers: $pin_buffers"
+detailed_placement
+global_connect
+global_route -end_incremental -congestion_report_file $out_dir/reports/congestion_sram_pins.rpt
 
 # Antennas at global route
 repair_antennas $antenna_diode -iterations 5 -ratio_margin $antenna_margin

@@ -139,6 +139,9 @@ set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_cluster_size 8
 set clock_cluster_diameter 60
 set clock_buffer_distance 150
+# A clock pin slower than this at the slow corner, by the placement
+# estimate, gets a copy of its tree buffer beside it
+set clock_sink_slew 0.3
 set bc_data_delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1}
 set pixel_delay_cell sg13g2_dlygate4sd1_1
 

@@ -34,3 +34,31 @@ proc macro_pin_edge {inst} {
     }
     return [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
 }
+
+# Scan shift constraints on top of the flow constraints, for a hold pass.
+#
+# read_sdc adds to what is loaded, so the function's exceptions would stay:
+# the SPI inputs and the crossings between clk_link and clk_pix would keep
+# their one-period bound and no hold check, and hold repair leaves a path
+# alone whose setup the bound already fails. In the scan modes the tester
+# drives those inputs and both clocks from one source, so these exceptions
+# are lifted first. The pass fails if the SPI inputs are still untimed.
+proc read_shift_constraints {} {
+    unset_case_analysis [get_ports {scan_mode scan_en bist_mode}]
+    unset_path_exceptions -from [get_ports {spi_sck spi_cs_n spi_mosi}]
+    foreach {from to} {clk_link clk_pix clk_pix clk_link} {
+        unset_path_exceptions -from [get_clocks $from] -to [get_clocks $to]
+    }
+    read_sdc constraints/shift.sdc
+    set_propagated_clock [all_clocks]
+    if {![llength [find_timing_paths -path_delay min -from [get_ports spi_mosi]]]} {
+        error "read_shift_constraints: spi_mosi has no hold path in shift"
+    }
+}
+
+# The flow constraints again after a pass in another mode
+proc read_flow_constraints {} {
+    unset_case_analysis [get_ports {scan_mode scan_en bist_mode}]
+    read_sdc constraints/flow.sdc
+    set_propagated_clock [all_clocks]
+}
