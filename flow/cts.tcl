@@ -215,7 +215,7 @@ puts [format "mbist read tap: link mean %.3f ns, mux subtree %.3f ns, tap %s at 
 
 # Legal placement of the new tree cells
 set_placement_padding -global -left 1 -right 1
-detailed_placement
+legalize
 estimate_parasitics -placement
 
 # Constraints again with the tree built, so the serial ports count from the
@@ -253,7 +253,7 @@ foreach macro [$block getInsts] {
     set pin_box [[lindex $pins 0] getBBox]
     add_cell [$macro getName]_bist_buffer $bist_buffer_cell $bist_net $pins [list [$pin_box xMin] [$pin_box yMin]]
 }
-detailed_placement
+legalize
 
 # Repair, both corners
 set_max_fanout $max_fanout [current_design]
@@ -265,7 +265,7 @@ set_case_analysis 0 [get_ports bist_mode]
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
-detailed_placement
+legalize
 estimate_parasitics -placement
 
 # MBIST moves the FIFO read ports onto clk_link, which adds hold paths that
@@ -275,7 +275,7 @@ read_sdc constraints/mbist.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin
-detailed_placement
+legalize
 
 # Scan shift: the scan-in pins reach their first flops with no input delay
 # ahead of a full tree, so the shift paths get a hold pass of their own. It
@@ -284,7 +284,7 @@ detailed_placement
 read_shift_constraints
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin
-detailed_placement
+legalize
 check_placement -verbose
 
 # Reports

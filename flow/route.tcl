@@ -28,7 +28,7 @@ estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental
-detailed_placement
+legalize
 global_route -end_incremental -congestion_report_file $out_dir/reports/congestion_repair.rpt
 
 # MBIST hold paths through the FIFO read clock mux
@@ -38,7 +38,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental
-detailed_placement
+legalize
 global_route -end_incremental -congestion_report_file $out_dir/reports/congestion_mbist.rpt
 
 # Scan shift hold paths from the scan-in pins
@@ -46,7 +46,7 @@ read_shift_constraints
 estimate_parasitics -global_routing
 repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental
-detailed_placement
+legalize
 global_route -end_incremental -congestion_report_file $out_dir/reports/congestion_shift.rpt
 read_flow_constraints
 
@@ -132,7 +132,7 @@ foreach macro [$block getInsts] {
     }
 }
 puts "SRAM pin buffers: $pin_buffers"
-detailed_placement
+legalize
 global_connect
 global_route -end_incremental -congestion_report_file $out_dir/reports/congestion_sram_pins.rpt
 

@@ -62,3 +62,28 @@ proc read_flow_constraints {} {
     read_sdc constraints/flow.sdc
     set_propagated_clock [all_clocks]
 }
+
+# Legal placement after a repair.
+#
+# Hold repair puts a delay cell on an input at the driver, which for the
+# SPI inputs is the pad's core pin below the FIFO macros. The nearest row is
+# then beyond the legalizer's default reach of 500 sites and 100 rows
+# (DPL-0036), so cells outside the core are moved to its edge and the reach
+# is raised to 1000 um across and 500 um up and down.
+proc legalize {} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] isBlock] || [[$inst getMaster] isPad]} continue
+        lassign [$inst getLocation] x y
+        set width [[$inst getMaster] getWidth]
+        set height [[$inst getMaster] getHeight]
+        set inside_x [expr {min(max($x, [$core xMin]), [$core xMax] - $width)}]
+        set inside_y [expr {min(max($y, [$core yMin]), [$core yMax] - $height)}]
+        if {$inside_x != $x || $inside_y != $y} {
+            puts "legalize: [$inst getName] moved into the core from $x $y"
+            $inst setLocation $inside_x $inside_y
+        }
+    }
+    detailed_placement -max_displacement {1000 500}
+}
