@@ -29,7 +29,7 @@ $(SDF_DIR)/final_%.sdf: $(FINAL_DB) flow/sdf.tcl flow/views_setup.tcl flow/setti
 # corner the minimum. An SDF run takes about 20 minutes, most of it in Icarus
 # reading the SDF and in 9 cycles a second of simulation, so the three runs
 # are started together and the capture set is kept to 8 patterns.
-GATE_SCAN_SOURCES := tests/scan/gate_scan.py tests/scan/scan_gate_tb.sv flow/scan_sim.py
+GATE_SCAN_SOURCES := tests/scan/gate_scan.py tests/gate_netlist.py tests/scan/scan_gate_tb.sv flow/scan_sim.py
 GATE_SCAN_RUN := timeout 3000 python3 tests/scan/gate_scan.py run --netlist $(FINAL_NETLIST) \
 	--chains $(SCAN_CHAINS) --shift --patterns $(CAPTURE_PATTERNS)
 SDF_DELAYS_slow := max

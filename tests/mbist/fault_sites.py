@@ -1,8 +1,8 @@
 #!/usr/bin/env python3
 """Write fault_sites.svh, the macro pins and read-data nets that mbist_tb watches and forces.
 
-On the RTL the read-data bit is forced on the macro's own DOUT port. On a flat netlist it is
-whatever net the macro's DOUT pin drives, found by the macro's flat instance name.
+On the RTL the read-data bit is forced on the macro's own DOUT port. On the plain-named copy of
+a flat netlist it is whatever net the macro's DOUT pin drives.
 """
 import argparse
 import re
@@ -30,14 +30,16 @@ def rtl_sites():
     return sites
 
 
-def netlist_sites(path, separator):
+def netlist_sites(path, names):
     text = open(path).read()
     sites = []
     for wrapper, port, depth in MACROS:
-        flat = separator.join(["u_core", wrapper, "u_macro"])
-        match = re.search(r"RM_IHPSG13_\w+\s+\\" + re.escape(flat) + r"\s+\((.*?)\);", text, re.S)
-        if not match:
+        flat = ".".join(["u_core", wrapper, "u_macro"])
+        if flat not in names:
             sys.exit(f"fault_sites: no instance {flat} in {path}")
+        match = re.search(r"RM_IHPSG13_\w+\s+" + re.escape(names[flat]) + r"\s+\((.*?)\);", text, re.S)
+        if not match:
+            sys.exit(f"fault_sites: no instance {names[flat]} in {path}")
         pins = match.group(1)
         dout = re.search(r"\." + port + r"_DOUT\(\{(.*?)\}\)", pins, re.S)
         if not dout:
@@ -47,7 +49,7 @@ def netlist_sites(path, separator):
             sys.exit(f"fault_sites: {flat}.{port}_DOUT has {len(nets)} nets, expected {WIDTH}")
         # The concatenation is MSB first, and an escaped name keeps its closing space
         nets = [("dut." + net + " ") if net.startswith("\\") else ("dut." + net) for net in reversed(nets)]
-        sites.append((f"dut.\\{flat} ", port, depth, nets))
+        sites.append((f"dut.{names[flat]}", port, depth, nets))
     return sites
 
 
@@ -67,6 +69,13 @@ def write(sites, path):
         lines.append(f"assign site_addresses[{index * 10 + 9}:{index * 10}] = {{{padding}{pin}ADDR}};")
     depths = ", ".join(f"11'd{depth}" for _, _, depth, _ in reversed(sites))
     lines.append(f"localparam logic [76:0] SITE_DEPTHS = {{{depths}}};")
+    lines.append("")
+
+    # Read data of every macro
+    lines.append(f"wire [{len(sites) * WIDTH - 1}:0] site_data;")
+    for index, (_, _, _, nets) in enumerate(sites):
+        for bit, net in enumerate(nets):
+            lines.append(f"assign site_data[{index * WIDTH + bit}] = {net};")
     lines.append("")
 
     # Stuck-at-1 on one read-data bit
@@ -89,12 +98,9 @@ def write(sites, path):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--netlist")
-    parser.add_argument("--separator", default=".", help="hierarchy separator inside flat names")
     parser.add_argument("output")
     args = parser.parse_args()
-    sites = netlist_sites(args.netlist, args.separator) if args.netlist else rtl_sites()
-    write(sites, args.output)
+    write(rtl_sites(), args.output)
 
 
 if __name__ == "__main__":

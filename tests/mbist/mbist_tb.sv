@@ -118,8 +118,9 @@ module mbist_tb;
     // Fault sites, written for the RTL or for the netlist
     `include "fault_sites.svh"
 
-    // Fault selection
+    // Fault selection. The expected macro is the faulted one unless given.
     int fault_macro = -1;
+    int expected_macro = -1;
     string fault_kind = "none";
     int fault_bit = 13;
     logic [6:0] expected_fail;
@@ -128,6 +129,46 @@ module mbist_tb;
         void'($value$plusargs("fault_macro=%d", fault_macro));
         void'($value$plusargs("fault_kind=%s", fault_kind));
         void'($value$plusargs("fault_bit=%d", fault_bit));
+        expected_macro = fault_macro;
+        void'($value$plusargs("expected_macro=%d", expected_macro));
+    end
+
+    // Falling TCK to TDO and each BIST clock to its read data, which show
+    // that the SDF took effect. The faulted macro is left out, because the
+    // force moves its read data at other times.
+    realtime least_delay = 0.0;
+    realtime least_read_delay = 0.0;
+    realtime tck_fall = 0.0;
+    realtime fastest_tdo = 1.0e9;
+    realtime fastest_read = 1.0e9;
+    realtime site_rise [7];
+
+    string sdf_file;
+
+    initial begin
+        void'($value$plusargs("least_delay=%f", least_delay));
+        void'($value$plusargs("least_read_delay=%f", least_read_delay));
+        if ($value$plusargs("sdf=%s", sdf_file)) begin
+            $sdf_annotate(sdf_file, dut);
+            $display("mbist_tb: read %s", sdf_file);
+        end
+    end
+
+    always @(negedge tck) tck_fall = $realtime;
+
+    always @(tdo) begin
+        if (tck_fall > 0.0 && $realtime - tck_fall < fastest_tdo) fastest_tdo = $realtime - tck_fall;
+    end
+
+    for (genvar macro = 0; macro < 7; macro++) begin : read_delay
+        initial site_rise[macro] = 0.0;
+
+        always @(posedge site_clocks[macro]) site_rise[macro] = $realtime;
+
+        always @(site_data[macro * 32 +: 32]) begin
+            if (macro != fault_macro && site_rise[macro] > 0.0 && $realtime - site_rise[macro] < fastest_read)
+                fastest_read = $realtime - site_rise[macro];
+        end
     end
 
     // Reads seen at the faulted macro's own BIST pins
@@ -185,11 +226,14 @@ module mbist_tb;
         if (fault_kind == "stuck" || fault_kind == "last") begin
             if (fault_macro < 0 || fault_macro > 6) begin
                 fail($sformatf("fault_kind %s needs fault_macro 0 to 6", fault_kind));
-            end else begin
-                expected_fail = 7'(1) << fault_macro;
             end
         end else if (fault_kind != "none") begin
             fail($sformatf("unknown fault_kind %s", fault_kind));
+        end
+        if (expected_macro > 6) begin
+            fail($sformatf("no macro %0d to expect", expected_macro));
+        end else if (expected_macro >= 0) begin
+            expected_fail = 7'(1) << expected_macro;
         end
 
         // Both resets at their minimum, bist_mode high throughout
@@ -249,6 +293,15 @@ module mbist_tb;
         end
         if (fault_kind == "stuck") begin
             fault_release(fault_macro, fault_bit);
+        end
+
+        $display("DELAY falling TCK to TDO %.3f ns, BIST clock to read data %.3f ns", fastest_tdo, fastest_read);
+        if (fastest_tdo < least_delay || fastest_read < least_read_delay) begin
+            fail($sformatf("delays below %.3f and %.3f ns, so the SDF did not take effect",
+                           least_delay, least_read_delay));
+        end
+        if (least_delay + least_read_delay > 0.0 && (fastest_tdo > 1.0e8 || fastest_read > 1.0e8)) begin
+            fail("no TDO or read-data change to time, so the SDF was not shown to take effect");
         end
 
         if (errors == 0) begin
