@@ -63,7 +63,7 @@ proc read_flow_constraints {} {
     set_propagated_clock [all_clocks]
 }
 
-# Legal placement after a repair.
+# Legal placement after a repair
 #
 # Hold repair puts a delay cell on an input at the driver, which for the
 # SPI inputs is the pad's core pin below the FIFO macros. The nearest row is
