@@ -290,12 +290,16 @@ if {$layers_ok} {
 }
 verdict $layers_ok "settings routing layers" "$min_routing_layer to $max_routing_layer, allowed Metal1 to Metal5"
 set stray {}
+set decoder [odb::dbWireDecoder]
+set drawn [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
+    $odb::dbWireDecoder_RECT]
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
-    foreach shape [$wire getShapes] {
-        if {![$shape isVia] && [[$shape getTechLayer] getName] ni $signal_layers} {
+    $decoder begin $wire
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {$opcode in $drawn && [[$decoder getLayer] getName] ni $signal_layers} {
             lappend stray [$net getName]
             break
         }
