@@ -84,7 +84,9 @@ First review
      - RTL assertion in ``march_sequencer``; ``make mbist-rtl`` forces a stuck read-data
        bit on ``u_lb_luma`` and on ``u_fifo_ram2`` only during the last read of the final
        March element, and the first MBIST_STATUS capture that shows done also shows that
-       macro's fail bit and no other. The netlist version of the run is still open.
+       macro's fail bit and no other. On the final netlist with SDF at slow and fast,
+       ``make mbist-netlist-slow`` and ``mbist-netlist-fast`` do the same for
+       ``u_lb_chroma1`` (0x017F).
    * - R10
      - The stacked FIFO macros faced their pins into one 60 um channel.
      - medium

@@ -54,12 +54,14 @@ corner (``signoff/hdbtrx.limits.toml``).
 =====================================  =======  ============  =========
 Figure                                 Limit    Value         Run
 =====================================  =======  ============  =========
-Power on the ``workload`` run                   63.4 mW       signoff-2
-1.25 times the workload power                   79.3 mW       signoff-2
-Static IR drop, worst rail             1.6%     0.50%         signoff-2
+Power on the ``workload`` run                   63.5 mW       signoff-4
+1.25 times the workload power                   79.3 mW       signoff-4
+Static IR drop, VDD                    1.6%     0.50%         signoff-4
+Static IR drop, VSS                    1.6%     0.48%         signoff-4
 =====================================  =======  ============  =========
 
-The drop is 5.4 mV, with the ten core supply pads as the only sources. The
+The worst drop is 5.45 mV on VDD, near the clock tree of the link registers
+in the north-west, with the ten core supply pads as the only sources. The
 pads' own current is left out of the analysis.
 
 Clocks
@@ -93,7 +95,9 @@ because the pad falls about 0.65 ns faster than it rises at the fast corner
 
 In shift and capture, ``phy_rx_clk`` and ``pix_clk_in`` are 40 ns (25 MHz)
 scan clocks from one tester clock. The SDC times them as a synchronous pair
-with 1.2 ns of setup uncertainty, and only ``tck`` stays asynchronous.
+with 1.2 ns of setup uncertainty, and only ``tck`` stays asynchronous. Paths
+between the two domains, the synchronizer inputs among them, have their hold
+checked and repaired in both scan modes.
 
 Resets
 ======
@@ -180,7 +184,9 @@ JTAG          ``tms``, ``tdi``, ``tdo``       ``tck``, every mode        in, out
 Every minimum delay is 0. The PHY data sheet leaves 3.5 ns of the 10 ns link
 cycle inside the die for the pad and the capture or launch flop. The SPI
 inputs are oversampled, so they also carry a 10 ns maximum delay into their
-synchronizers. ``rst_n`` is bounded to 10 ns and ``trst_n`` to 25 ns, neither
+synchronizers. That bound is missed by 0.97 ns at the slow corner, because
+the same inputs need about 2.5 ns of delay cells for hold in the scan modes
+(see Known misses). ``rst_n`` is bounded to 10 ns and ``trst_n`` to 25 ns, neither
 with a hold check. In shift and capture every port except JTAG has 10 ns of
 input and output delay on the 40 ns scan clocks.
 
@@ -190,17 +196,18 @@ Timing margins
 The figures are sign-off's own, with extracted parasitics and 5% OCV, in the
 func mode (mbist is within 12 ps).
 
-============================================  ==========  =========  ===========
-Path group                                    Slow setup  Fast hold  Run
-============================================  ==========  =========  ===========
-PHY receive inputs                            +0.086 ns   +0.140 ns  signoff-2
-Back-channel outputs against ``phy_bc_clk``   +0.464 ns   +0.217 ns  signoff-2
-Pixel bus against ``pix_clk_out``             +2.335 ns   +0.237 ns  signoff-2
-SPI and synthesizer ports                     +0.450 ns   +1.167 ns  signoff-2
-Register paths, every clock                   +1.572 ns   +0.100 ns  signoff-2
-============================================  ==========  =========  ===========
+============================================  ==========  ================  ===========
+Path group                                    Slow setup  Fast hold         Run
+============================================  ==========  ================  ===========
+PHY receive inputs                            +0.099 ns   at least +0.103   signoff-4
+Back-channel outputs against ``phy_bc_clk``   +0.463 ns   +0.218 ns         signoff-4
+Pixel bus against ``pix_clk_out``             +2.805 ns   +0.208 ns         signoff-4
+SPI and synthesizer outputs                   +0.416 ns   at least +0.207   signoff-4
+SPI inputs against their 10 ns bound          -0.971 ns   no hold check     signoff-4
+Register paths, every clock                   met         +0.102 ns         signoff-4
+============================================  ==========  ================  ===========
 
-The PHY receive window is the tightest spot, with 86 ps left.
+The PHY receive window is the tightest spot that meets, with 99 ps left.
 
 Utilization
 -----------
@@ -216,6 +223,7 @@ After scan stitching           50.3%        scan-stitch
 Final layout                   53%          route-1
 Final layout                   52.5%        signoff-1
 Final layout                   52.6%        signoff-2
+Final layout                   52.7%        signoff-4
 =============================  ===========  ============
 
 Scan on the tester
@@ -231,9 +239,9 @@ clock domain and adds no shift cycle.
 Figure                     Value         Run
 =========================  ============  ============
 Scan flops                 4,260         scan-stitch
-Chain length               532 to 533    signoff-2
-Lockup latches             36            signoff-2
-Longest hop                268.6 um      signoff-2
+Chain length               532 to 533    signoff-4
+Lockup latches             36            signoff-4
+Longest hop                268.6 um      signoff-4
 =========================  ============  ============
 
 To run scan:
@@ -243,16 +251,21 @@ To run scan:
    directly.
 #. Shift with ``scan_en`` at 1, driving ``phy_rx_clk`` and ``pix_clk_in``
    together from one 25 MHz tester clock. A load of the longest chain takes
-   533 cycles (21.3 us, signoff-2). Scan-out is strobed against
+   533 cycles (21.3 us). Scan-out is strobed against
    ``pix_clk_out``.
 #. Capture with ``scan_en`` at 0. Every capture cycle pulses exactly one of
    ``phy_rx_clk`` and ``pix_clk_in``, and a pattern that needs both uses two
    capture cycles. Pulsing both in one cycle is outside the specification,
    because the result would then depend on the skew between the two trees.
 
-The shift simulation (``make scan-sim``) passed through all eight chains of the
-final netlist in signoff-2. No capture simulation or ATPG pattern set has been
-run yet, and hold in shift and capture still fails (see Known misses).
+Timing in shift and capture meets at every corner (signoff-4). Two
+simulations of the final netlist run in ``make signoff``. ``make scan-sim``
+flushes all eight chains without delays. ``make scan-gate`` shifts a flush and
+a walking one through every chain with the layout's SDF at slow and fast, and
+runs eight random capture patterns, one functional clock per capture cycle,
+whose 4,805 strobes must equal a zero-delay run of the same netlist
+(``runs/2026-12-24-gate-scan.rst``). No ATPG tool is installed, so stuck-at
+coverage has not been measured and no production pattern set exists.
 
 MBIST through the TAP
 =====================
@@ -298,8 +311,13 @@ A run goes as follows:
 ``bist_mode`` must stay high for the whole run, since dropping it aborts the
 run with done at 0. A ``trst_n`` pulse after an odd number of MBIST_RUN
 updates is taken as one more start, which clears the status, so the status
-should be read before the TAP is reset. No bench run injects a memory fault,
-so no fail bit has been seen set in simulation yet.
+should be read before the TAP is reset. ``make mbist-rtl`` forces stuck bits
+on one line buffer and one FIFO macro, including faults that only the last
+read of the final element sees, and checks that only that macro's fail bit is
+set. ``make mbist-netlist-slow`` and ``mbist-netlist-fast`` run the fault-free
+case and one last-read fault on the final netlist with the layout's SDF
+(``runs/2026-12-24-gate-mbist.rst``). Icarus evaluates no timing checks, so
+setup and hold in MBIST rest on sign-off's timing of the mbist mode.
 
 Hand-off views
 ==============
@@ -324,7 +342,7 @@ File                                          Contents
 ``tap_instructions.txt``                      TAP instructions and registers
 ============================================  ==================================
 
-The views of signoff-2 were written by ``make views`` inside ``make signoff``.
+The views of signoff-4 were written by ``make views`` inside ``make signoff``.
 
 Known misses
 ============
@@ -335,16 +353,16 @@ with its figure from the run named.
 ===========  =================================================  ===========
 Item         Figure                                             Run
 ===========  =================================================  ===========
-mutants      25 of 30 caught (83%, bar 85%)                     signoff-2
-slack        hold in shift and capture -1.801 ns at slow on     signoff-2
-             the SPI inputs, -0.21 to -0.37 ns on 50 first
-             stages of pixel-to-link synchronizers
-electrical   7 SRAM input pins over their 0.595 ns slew limit   signoff-2
-             (worst ``u_lb_chroma1`` A_BIST_MEN 0.810 ns), 4
-             SRAM read-data outputs over 64 fF (worst 69.4 fF)
-clocks       one clock pin at 243.6 ps against 150 ps at the    signoff-2
-             typical corner
-routing      68 bond-pad connections on TopMetal2, which the    signoff-2
+slack        func and mbist setup -0.971 and -0.985 ns at slow  signoff-4
+             on ``spi_sck``, ``spi_mosi`` and ``spi_cs_n``
+             against their 10 ns bound; their delay cells give
+             the scan modes their hold
+mutants      24 of 30 caught (80%, bar 85%), 25 of 30 in        signoff-4
+             signoff-3
+routing      68 bond-pad connections on TopMetal2, which the    signoff-4
              Metal5 limit counts (a fault of the command for a
              padded chip; ``flow/check_top_layer.tcl`` passes)
 ===========  =================================================  ===========
+
+A ``trst_n`` pulse while the MBIST start toggle is high starts a new MBIST
+run (see MBIST through the TAP).

@@ -119,3 +119,48 @@ synthesized logic cells without ABC's buffers, pads and macros.
      - 0
      - 29,775
      - `second sign-off <2026-12-24-second-signoff.rst>`_
+   * - gate-scan
+     - scan shift and capture on signoff-1's netlist
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - 29,777
+     - `gate scan <2026-12-24-gate-scan.rst>`_
+   * - gate-mbist
+     - MBIST on signoff-2's netlist with SDF
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - 29,775
+     - `gate MBIST <2026-12-24-gate-mbist.rst>`_
+   * - signoff-3
+     - GDS and every sign-off check
+     - -0.971 (SPI inputs), PHY receive +0.099 / met
+     - -2.785 (func)
+     - +0.102 (every mode, fast)
+     - 0
+     - 0
+     - 29,775
+     - `third sign-off <2026-12-24-third-signoff.rst>`_
+   * - signoff-4
+     - as signoff-3, same layout
+     - -0.971 (SPI inputs, open) / met
+     - -2.785 (func)
+     - +0.102 (every mode, fast)
+     - 0
+     - 0
+     - 29,775
+     - `third sign-off <2026-12-24-third-signoff.rst>`_
+   * - release-1
+     - ``--release`` on signoff-3's build
+     - as signoff-3
+     - as signoff-3
+     - as signoff-3
+     - 0
+     - 0
+     - 29,775
+     - `third sign-off <2026-12-24-third-signoff.rst>`_
