@@ -155,8 +155,14 @@ set_false_path -hold -from [get_ports trst_n]
 # in function they are bounded to one link period and have no hold check. In
 # the scan modes the tester drives them against the 40 ns scan clock, which
 # their 10 ns input delay already times.
+#
+# Their input delay starts at the mean clock arrival, but the bound ignores
+# the latency at the capture edge, so the bound ends one period after that
+# same mean arrival. The flow loads two corners and takes the slow one.
 if {$functional} {
-    set_max_delay 10.0 -ignore_clock_latency -from $spi_inputs
+    set spi_corner [expr {[llength [sta::scenes]] > 1 ? "slow" : ""}]
+    set spi_bound [expr {10.0 + [mean_clock_arrival clk_link $spi_corner]}]
+    set_max_delay $spi_bound -ignore_clock_latency -from $spi_inputs
     set_false_path -hold -from $spi_inputs
 }
 
