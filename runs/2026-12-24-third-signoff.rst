@@ -130,6 +130,20 @@ fixed check, run by hand on the signoff-4 layout, passed every item
 (utilization 52.8%, 8 chains of 532 and 533, longest hop 268.4 um, 36 lockup
 latches, 0 nets above Metal5).
 
+Mutant draw of signoff-4
+------------------------
+
+signoff-4 caught 24 of 30 in the ``all`` group. Besides the five survivors of
+``runs/2026-12-24-mutants-2.rst`` it drew ``check_expect`` of
+``rtl/march_sequencer.sv`` without its reset. That register is read only by
+the comparators, and ``fail`` takes their result only while ``check_valid[1]``
+is high. ``check_valid`` keeps its reset and is cleared outside
+``bist_mode``, so it rises two cycles after the first ``mem_read``, and by
+then both stages of ``check_expect`` hold values shifted in from
+``mem_expect`` in those same two cycles. The reset value is never compared,
+so no port can show the mutant. This was found by reading the RTL, not by a
+proof.
+
 Release run
 -----------
 
