@@ -158,9 +158,9 @@ set_false_path -hold -from [get_ports trst_n]
 #
 # Their input delay starts at the mean clock arrival, but the bound ignores
 # the latency at the capture edge, so the bound ends one period after that
-# same mean arrival. The flow loads two corners and takes the slow one.
+# same mean arrival. A session with several corners takes the slow one.
 if {$functional} {
-    set spi_corner [expr {[llength [sta::scenes]] > 1 ? "slow" : ""}]
+    set spi_corner [expr {[llength [sta::scenes]] > 1 ? [lsearch -inline -glob [sta::scenes] slow*] : ""}]
     set spi_bound [expr {10.0 + [mean_clock_arrival clk_link $spi_corner]}]
     set_max_delay $spi_bound -ignore_clock_latency -from $spi_inputs
     set_false_path -hold -from $spi_inputs
