@@ -309,9 +309,9 @@ A run goes as follows:
    0x007F, and a fault in ``u_fifo_ram1``, for example, reads 0x107F.
 
 ``bist_mode`` must stay high for the whole run, since dropping it aborts the
-run with done at 0. A ``trst_n`` pulse after an odd number of MBIST_RUN
-updates is taken as one more start, which clears the status, so the status
-should be read before the TAP is reset. ``make mbist-rtl`` forces stuck bits
+run with done at 0. A ``trst_n`` pulse starts no run and leaves a run in
+progress going. After ``rst_n`` the status reads 0 until the next MBIST_RUN
+has completed. ``make mbist-rtl`` forces stuck bits
 on one line buffer and one FIFO macro, including faults that only the last
 read of the final element sees, and checks that only that macro's fail bit is
 set. ``make mbist-netlist-slow`` and ``mbist-netlist-fast`` run the fault-free
@@ -363,6 +363,3 @@ routing      68 bond-pad connections on TopMetal2, which the    signoff-4
              Metal5 limit counts (a fault of the command for a
              padded chip; ``flow/check_top_layer.tcl`` passes)
 ===========  =================================================  ===========
-
-A ``trst_n`` pulse while the MBIST start toggle is high starts a new MBIST
-run (see MBIST through the TAP).

@@ -764,10 +764,12 @@ Requests that meet
        run is kept.
    * - MBIST_STATUS captured during a run
      - Reads 0x0000.
-   * - trst_n in MBIST mode while an odd number of MBIST_RUN updates have been
-       made since the last TAP reset
-     - The link side takes the reset of the start toggle as one more
-       MBIST_RUN.
+   * - trst_n in MBIST mode, during a run or after one
+     - No run starts. A run in progress goes on, and the status of a completed
+       run is kept.
+   * - rst_n in MBIST mode while MBIST_RUN is still the instruction
+     - No run starts. The status reads 0 until the next MBIST_RUN has
+       completed.
    * - A frame start (sof) arrives while a FIFO restart handshake is in
        progress
      - The sof is ignored. Writing starts at the first sof after the

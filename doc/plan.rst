@@ -646,7 +646,7 @@ Clock-domain crossings
      - Gray code, two flops per bit
    * - MBIST start
      - tck to link
-     - toggle, synchronized, edge detected
+     - request level, two flops, rising edge detected
    * - MBIST done_all
      - link to tck
      - two flops, the done and fail bits captured as data qualified by it
@@ -716,10 +716,11 @@ A reset of one domain alone has these effects:
   until the next sof after the handshake. The DPLL holds, so the count's jump
   never reaches the loop.
 * ``trst_n`` resets the TAP alone and selects IDCODE. Traffic goes on. In
-  MBIST mode a ``trst_n`` pulse taken while the MBIST start toggle is 1
-  clears it, and the link side takes that edge as one more MBIST_RUN, which
-  starts a new run if none is going and clears the previous status. Status
-  should therefore be read before a TAP reset in MBIST mode.
+  MBIST mode a run in progress goes on and no new run starts, because the
+  link side starts MBIST only on a rising edge of the TAP's run request,
+  which ``trst_n`` can only lower. The request's synchronizer and edge
+  detector reset to 1, so a link reset while MBIST_RUN is still loaded starts
+  no run either.
 
 No port accepts a transfer while the logic behind it is in reset. While
 ``rst_dp_n`` is low, words on the PHY bus are ignored and counted nowhere.

@@ -114,9 +114,9 @@ dict for {name select} $selects {
     dict set registers $name [list [expr {$high + 1}] $value]
 }
 
-# MBIST start, taken at Update-IR
-lassign [match {state == UPDATE_IR && ir_shift == (\w+) && (\w+)\) begin\s*(\w+) <= !\3;} $tap "the MBIST start"] \
-    start_instruction start_qualifier start_toggle
+# MBIST run request, raised at Update-IR and lowered at Capture-IR
+lassign [match {state == CAPTURE_IR\) begin\s*(\w+) <= 1'b0;\s*end else if \(state == UPDATE_IR\) begin\s*\1 <= \(ir_shift == (\w+)\) && (\w+);} \
+    $tap "the MBIST run request"] start_request start_instruction start_qualifier
 if {![dict exists $instructions [lindex [localparam $tap $start_instruction] 1]]} {
     error "views_tap: $start_instruction is not an instruction"
 }
@@ -192,6 +192,7 @@ dict for {flop value} $trst_values {
     puts $out [format "    %-20s  %s" $flop $value]
 }
 puts $out "  [string map {_ -} $reset_state] reloads only the instruction."
+puts $out "  Capture-IR lowers $start_request, and a lowered request starts nothing."
 puts $out ""
 puts $out "Instructions"
 puts $out [format "  %-6s  %-14s  %-14s  %-6s  %s" code instruction register length action]
@@ -200,7 +201,7 @@ for {set code 0} {$code < (1 << $ir_length)} {incr code} {
     set register [expr {[dict exists $registers $name] ? $name : "BYPASS"}]
     set action ""
     if {$name eq $start_instruction} {
-        set action "Update-IR toggles $start_toggle (MBIST start) while $start_qualifier is 1"
+        set action "Update-IR raises $start_request while $start_qualifier is 1, and its rising edge starts MBIST"
     } elseif {$name eq $trst_instruction} {
         set action "reset instruction"
     }

@@ -804,31 +804,33 @@ module hdbtrx_core #(
     );
 
     // MBIST start and status across the TAP clock
-    logic       mbist_start_toggle;
-    logic       mbist_start_toggle_sync;
-    logic       mbist_start_toggle_seen;
+    logic       mbist_run_request;
+    logic       mbist_run_request_sync;
+    logic       mbist_run_request_seen;
     logic       mbist_start;
     logic [6:0] mbist_done;
     logic [6:0] mbist_fail;
     logic       mbist_done_all;
     logic       mbist_done_all_sync;
 
-    sync_bit u_mbist_start_sync (
+    // The request's synchronizer and edge detector reset to 1, so that a link reset
+    // while MBIST_RUN is still loaded starts no run.
+    sync_bit #(.STAGES(2), .RESET_VALUE(1'b1)) u_mbist_start_sync (
         .clk   (clk_link),
         .rst_n (rst_link_n),
-        .d     (mbist_start_toggle),
-        .q     (mbist_start_toggle_sync)
+        .d     (mbist_run_request),
+        .q     (mbist_run_request_sync)
     );
 
     always_ff @(posedge clk_link or negedge rst_link_n) begin
         if (!rst_link_n) begin
-            mbist_start_toggle_seen <= 1'b0;
+            mbist_run_request_seen <= 1'b1;
         end else begin
-            mbist_start_toggle_seen <= mbist_start_toggle_sync;
+            mbist_run_request_seen <= mbist_run_request_sync;
         end
     end
 
-    assign mbist_start = mbist_start_toggle_sync ^ mbist_start_toggle_seen;
+    assign mbist_start = mbist_run_request_sync && !mbist_run_request_seen;
 
     mbist u_mbist (
         .clk                     (clk_link),
@@ -871,7 +873,7 @@ module hdbtrx_core #(
         .tdo                 (tdo),
         .tdo_enable          (tdo_enable),
         .bist_mode           (bist_mode),
-        .mbist_start_toggle  (mbist_start_toggle),
+        .mbist_run_request   (mbist_run_request),
         .mbist_done_all_sync (mbist_done_all_sync),
         .mbist_done          (mbist_done),
         .mbist_fail          (mbist_fail)

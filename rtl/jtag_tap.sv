@@ -1,6 +1,6 @@
 // IEEE 1149.1 TAP with IDCODE, BYPASS and the two MBIST instructions, and no boundary register.
 // The instruction and data registers shift on the rising edge of TCK and TDO changes on the falling edge.
-// MBIST_RUN toggles mbist_start_toggle at Update-IR when bist_mode is high. MBIST_STATUS captures
+// MBIST_RUN raises mbist_run_request at Update-IR when bist_mode is high. MBIST_STATUS captures
 // the done and fail bits only once the synchronized done_all is high, else zeros, because the
 // fail bits are sampled as plain data and are only stable after done_all.
 module jtag_tap (
@@ -12,7 +12,7 @@ module jtag_tap (
     output logic       tdo_enable,
 
     input  logic       bist_mode,
-    output logic       mbist_start_toggle,
+    output logic       mbist_run_request,
     input  logic       mbist_done_all_sync,
     input  logic [6:0] mbist_done,
     input  logic [6:0] mbist_fail
@@ -103,14 +103,17 @@ module jtag_tap (
         end
     end
 
-    // MBIST start request
-    // A trst_n pulse while the toggle is high clears it, and the link side takes that edge as
-    // one more start. The run only begins in MBIST mode with the sequencers idle.
+    // MBIST run request
+    // The link side starts a run only on the rising edge of this level, so trst_n, which can
+    // only lower it, never starts one. Every IR scan lowers it at Capture-IR, and loading
+    // MBIST_RUN keeps it low for at least five TCK cycles, so that each MBIST_RUN gives a new edge.
     always_ff @(posedge tck or negedge trst_n) begin
         if (!trst_n) begin
-            mbist_start_toggle <= 1'b0;
-        end else if (state == UPDATE_IR && ir_shift == MBIST_RUN && bist_mode) begin
-            mbist_start_toggle <= !mbist_start_toggle;
+            mbist_run_request <= 1'b0;
+        end else if (state == CAPTURE_IR) begin
+            mbist_run_request <= 1'b0;
+        end else if (state == UPDATE_IR) begin
+            mbist_run_request <= (ir_shift == MBIST_RUN) && bist_mode;
         end
     end
 

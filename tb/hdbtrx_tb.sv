@@ -1523,37 +1523,62 @@ module hdbtrx_tb;
       fail($sformatf("second MBIST run done after %0d link cycles against %0d, so the MBIST_RUN during it restarted it",
                      dr_capture_cycle - start_cycle, figure));
 
-    // Three MBIST_RUN updates since the last trst_n leave the start toggle high, so trst_n counts as one more
+    // A TAP reset starts nothing, whatever MBIST_RUN updates came before it
     pulse_trst_n();
-    start_cycle = link_cycle;
     tap_move(1'b0);
     expect_dr(32, 64'(IDCODE), "IDCODE after trst_n in MBIST mode");
     load_instruction(4'b1001);
     tap_shift_dr(16, 64'h0, status);
-    if (status[15:0] != 16'h0000)
-      fail($sformatf("MBIST_STATUS 0x%04h after trst_n with the start toggle high, expected 0 while the new run goes", status[15:0]));
+    if (status[15:0] != 16'h007F)
+      fail($sformatf("MBIST_STATUS 0x%04h just after trst_n, expected 0x007F with no new run", status[15:0]));
+    wait_link(figure / 2);
+    tap_shift_dr(16, 64'h0, status);
+    if (status[15:0] != 16'h007F)
+      fail($sformatf("MBIST_STATUS 0x%04h %0d link cycles after trst_n, expected 0x007F with no new run",
+                     status[15:0], figure / 2));
+
+    // trst_n in the middle of a run leaves the run going
+    load_instruction(4'b1000);
+    start_cycle = update_ir_cycle;
+    wait_link(figure / 2);
+    pulse_trst_n();
+    tap_move(1'b0);
+    load_instruction(4'b1001);
     seen_done = 1'b0;
     while (!seen_done && link_cycle - start_cycle < 30000) begin
       tap_shift_dr(16, 64'h0, status);
       seen_done = (status[6:0] == 7'h7F);
     end
     if (!seen_done)
-      fail("MBIST run started by trst_n not done within 30000 link cycles");
-    else if (status[15:7] != 9'h000)
-      fail($sformatf("MBIST_STATUS 0x%04h after the run started by trst_n, expected 0x007F", status[15:0]));
+      fail("MBIST run with trst_n in its middle not done within 30000 link cycles");
+    else if (dr_capture_cycle - start_cycle > longint'(figure) + 400)
+      fail($sformatf("MBIST run with trst_n in its middle done after %0d link cycles against %0d",
+                     dr_capture_cycle - start_cycle, figure));
 
-    // trst_n with the toggle low starts nothing
-    pulse_trst_n();
-    tap_move(1'b0);
+    // A link reset right after a completed run, with MBIST_RUN still loaded, starts nothing
+    load_instruction(4'b1000);
+    wait_link(figure + 400);
+    pulse_rst_n();
+    wait_link(figure + 400);
     load_instruction(4'b1001);
     tap_shift_dr(16, 64'h0, status);
-    if (status[15:0] != 16'h007F)
-      fail($sformatf("MBIST_STATUS 0x%04h after trst_n with the start toggle low, expected 0x007F", status[15:0]));
-    wait_link(figure / 2);
-    tap_shift_dr(16, 64'h0, status);
-    if (status[15:0] != 16'h007F)
-      fail($sformatf("MBIST_STATUS 0x%04h %0d link cycles after trst_n with the start toggle low, expected 0x007F",
-                     status[15:0], figure / 2));
+    if (status[15:0] != 16'h0000)
+      fail($sformatf("MBIST_STATUS 0x%04h %0d link cycles after rst_n with MBIST_RUN loaded, expected 0 with no run",
+                     status[15:0], figure + 400));
+
+    // and the next MBIST_RUN starts a run as usual
+    load_instruction(4'b1000);
+    start_cycle = update_ir_cycle;
+    load_instruction(4'b1001);
+    seen_done = 1'b0;
+    while (!seen_done && link_cycle - start_cycle < 30000) begin
+      tap_shift_dr(16, 64'h0, status);
+      seen_done = (status[6:0] == 7'h7F);
+    end
+    if (!seen_done)
+      fail("MBIST run after rst_n not done within 30000 link cycles");
+    else if (status[15:7] != 9'h000)
+      fail($sformatf("MBIST_STATUS 0x%04h after the run that follows rst_n, expected 0x007F", status[15:0]));
   endtask
 
   // DPLL and synthesizer port
@@ -2065,7 +2090,7 @@ module hdbtrx_tb;
         test_tap();
       end
       "mbist": begin
-        start_watchdog(600.0);
+        start_watchdog(1200.0);
         test_mbist();
       end
       "dpll": begin
