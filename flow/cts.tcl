@@ -119,14 +119,21 @@ estimate_parasitics -placement
 #
 # The tree builder can hang a register straight on an upper-level net that
 # runs hundreds of um to the leaf buffers beyond it (one port register of
-# the raster reached 0.77 ns of slew at the slow corner). Each clock pin
-# whose slew there exceeds clock_sink_slew gets a copy of its driver beside
-# it, which gives it the same number of levels as the leaves.
-set slow_sinks {}
+# the raster reached 0.77 ns of slew at the slow corner). A leaf buffer that
+# legalization pushed off a macro can also end up far from its registers
+# (FIFO read data registers 660 um away reached 228 ps at typical once
+# routed, from an estimate of 0.185 ns at slow here). The estimate misses
+# the detours of such long leaf wires, so a register farther than
+# clock_sink_reach from its driver is held to clock_sink_reach_slew. Each
+# clock pin over its bound gets a copy of its driver, which it shares with
+# the other such pins of its net within clock_sink_group.
+set dbu [$block getDbUnitsPerMicron]
+set far_sinks [dict create]
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} continue
     set driver [[$net getFirstOutput] getInst]
     if {![string match clkbuf* [$driver getName]]} continue
+    lassign [[$net getFirstOutput] getAvgXY] found driver_x driver_y
     foreach term [$net getITerms] {
         if {![$term isInputSignal]} continue
         set master [[$term getInst] getMaster]
@@ -134,22 +141,52 @@ foreach net [$block getNets] {
         set pin [sta::find_pin [[$term getInst] getName]/[[$term getMTerm] getName]]
         if {$pin eq "NULL"} continue
         set slew [get_property $pin slew_max]
-        if {$slew > $clock_sink_slew} {
-            lappend slow_sinks [list $net $term $slew]
+        lassign [$term getAvgXY] found x y
+        set reach [expr {double(abs($x - $driver_x) + abs($y - $driver_y)) / $dbu}]
+        set register [regexp {^sg13g2_(s?df|dll|dlh)} [$master getName]]
+        if {$slew > $clock_sink_slew || ($register && $reach > $clock_sink_reach && $slew > $clock_sink_reach_slew)} {
+            dict lappend far_sinks [$net getName] [list $x $y $term $slew $reach]
         }
     }
 }
+
 set sink_copies 0
-foreach sink $slow_sinks {
-    lassign $sink net term slew
-    set inst [$term getInst]
+set sink_count 0
+dict for {net_name sinks} $far_sinks {
+    set net [$block findNet $net_name]
     set driver [[$net getFirstOutput] getInst]
-    set copy [add_cell [$driver getName]_sink_[incr sink_copies] \
-        [[$driver getMaster] getName] $net [list $term] [$inst getLocation]]
-    puts [format "clock sink %s: %.3f ns of slew at slow, now driven by %s" \
-        [$inst getName] $slew [$copy getName]]
+    while {[llength $sinks]} {
+        lassign [lindex $sinks 0] seed_x seed_y
+        set group {}
+        set rest {}
+        foreach sink $sinks {
+            lassign $sink x y
+            if {abs($x - $seed_x) + abs($y - $seed_y) <= $clock_sink_group * $dbu} {
+                lappend group $sink
+            } else {
+                lappend rest $sink
+            }
+        }
+        set sinks $rest
+
+        set sum_x 0
+        set sum_y 0
+        foreach sink $group {
+            incr sum_x [lindex $sink 0]
+            incr sum_y [lindex $sink 1]
+        }
+        set location [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+        set copy [add_cell [$driver getName]_sink_[incr sink_copies] [[$driver getMaster] getName] \
+            $net [lmap sink $group {lindex $sink 2}] $location]
+        foreach sink $group {
+            lassign $sink x y term slew reach
+            puts [format "clock sink %s: %.3f ns of slew at slow, %.0f um from %s, now driven by %s" \
+                [[$term getInst] getName] $slew $reach [$driver getName] [$copy getName]]
+            incr sink_count
+        }
+    }
 }
-puts "clock sinks given a driver of their own: [llength $slow_sinks]"
+puts "clock sinks given a nearer driver: $sink_count, by $sink_copies copies"
 estimate_parasitics -placement
 
 # Back-channel clock

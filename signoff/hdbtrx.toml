@@ -129,8 +129,13 @@ reason = "four-phase request and acknowledge levels"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.u_elastic_fifo.u_read_side.underflow_toggle", "u_core.u_elastic_fifo.u_read_side.frame_missing_toggle", "u_core.u_jtag_tap.mbist_start_toggle"]
+from = ["u_core.u_elastic_fifo.u_read_side.underflow_toggle", "u_core.u_elastic_fifo.u_read_side.frame_missing_toggle"]
 reason = "event toggles, edge-detected after the synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_jtag_tap.mbist_run_request"]
+reason = "MBIST run request level from the TAP, rising edge detected after the synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
