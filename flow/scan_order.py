@@ -2,7 +2,9 @@
 """Order the scan flops of the placed core into balanced chains."""
 
 import argparse
+import concurrent.futures
 import itertools
+import os
 import sys
 
 LONG_HOP = 200.0
@@ -72,14 +74,19 @@ def hilbert_index(order, x, y):
     return index
 
 
-def initial_path(flops, members):
+# The curve can be mirrored in x (bit 0) or y (bit 1), or turned (bit 2)
+def initial_path(flops, members, variant=0):
     order = 256
-    left, bottom = min(flops.x), min(flops.y)
-    span = max(max(flops.x) - left, max(flops.y) - bottom) + 1.0
+    x = [-v for v in flops.x] if variant & 1 else flops.x
+    y = [-v for v in flops.y] if variant & 2 else flops.y
+    if variant & 4:
+        x, y = y, x
+    left, bottom = min(x), min(y)
+    span = max(max(x) - left, max(y) - bottom) + 1.0
 
     def key(i):
-        gx = int((flops.x[i] - left) / span * order)
-        gy = int((flops.y[i] - bottom) / span * order)
+        gx = int((x[i] - left) / span * order)
+        gy = int((y[i] - bottom) / span * order)
         return hilbert_index(order, gx, gy)
 
     return sorted(members, key=key)
@@ -220,7 +227,9 @@ def local_moves(path, neighbours):
 
 
 # A hop still over LONG_HOP once the local moves are done gets one search over
-# the whole path, for a reversal or a move of the segment on either side of it
+# the whole path, for a reversal or a move of the segment on either side of it.
+# Those segments are short, or run to an end of the path, since a pocket that
+# the path enters last or leaves first can need its whole tail moved.
 def long_hop_moves(path, searched):
     flops = path.flops
     n = len(path.order)
@@ -231,7 +240,7 @@ def long_hop_moves(path, searched):
         searched.add((a, b))
         if any(path.try_reverse(min(j, k), max(j, k)) for j in range(-1, n) if j != k):
             return True
-        for length in range(1, 31):
+        for length in list(range(1, 31)) + [n - k - 1, k + 1]:
             starts = [i for i in (k + 1, k - length + 1) if 0 <= i and i + length <= n]
             if any(path.try_move(i, length, u) for i in starts for u in range(-1, n)):
                 return True
@@ -359,6 +368,17 @@ def within_limits(flops, chains):
     return max(hops) <= HOP_LIMIT and max(lengths) - min(lengths) <= BALANCE
 
 
+def longest_hop(flops, chains):
+    return max(flops.distance(chain[k], chain[k + 1]) for chain in chains.values() for k in range(len(chain) - 1))
+
+
+# One order over all flops, from one variant of the initial curve
+def order_all(flops, neighbours, ports, chains, variant):
+    path = improve(Path(flops, initial_path(flops, list(range(len(flops.names))), variant)), neighbours)
+    fix_launches(flops, path)
+    return assign(flops, cut(flops, path.order, chains), ports)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("flops", help="flop and port list written by scan_stitch.tcl")
@@ -387,11 +407,21 @@ def main():
     # A group can leave a pocket between macros only by a long hop. The order
     # is then made over all flops at once, where a domain change costs only
     # its lockup latch, which gives more latches but no long hop.
+    #
+    # The local search can still leave one long hop where the curve enters a
+    # pocket last, so the order is made from all eight variants of the curve,
+    # and the first variant within the limits is taken, else the one with the
+    # shortest longest hop.
     if not within_limits(flops, chains):
         print("scan_order: grouped order breaks the hop or balance limit, ordering all domains together")
-        path = improve(Path(flops, initial_path(flops, list(range(len(flops.names))))), neighbours)
-        fix_launches(flops, path)
-        chains = assign(flops, cut(flops, path.order, args.chains), ports)
+        jobs = int(os.environ.get("NUM_CORES", "4"))
+        with concurrent.futures.ProcessPoolExecutor(max_workers=jobs) as pool:
+            tries = list(pool.map(order_all, *zip(*[(flops, neighbours, ports, args.chains, variant)
+                                                    for variant in range(8)])))
+        for variant, found in enumerate(tries):
+            print(f"scan_order: curve variant {variant}, longest hop {longest_hop(flops, found):.1f} um")
+        fitting = [found for found in tries if within_limits(flops, found)]
+        chains = fitting[0] if fitting else min(tries, key=lambda found: longest_hop(flops, found))
 
     with open(args.chains_out, "w") as out:
         for chain in sorted(chains):
