@@ -164,3 +164,48 @@ synthesized logic cells without ABC's buffers, pads and macros.
      - 0
      - 29,775
      - `third sign-off <2026-12-24-third-signoff.rst>`_
+   * - signoff-5
+     - GDS; ``make views`` stopped on the SDC, then ``--only slack`` on its layout
+     - +0.096 (every mode) / met
+     - 0
+     - +0.101 (every mode, fast)
+     - 0
+     - not run
+     - 29,777
+     - `fourth closure <2026-12-24-fourth-closure.rst>`_
+   * - signoff-6
+     - GDS and every sign-off check
+     - +0.036 / met
+     - 0
+     - +0.105 (every mode, fast)
+     - 0
+     - 0
+     - 29,880
+     - `fourth closure <2026-12-24-fourth-closure.rst>`_
+   * - signoff-7
+     - GDS and every sign-off check
+     - +0.089 (PHY receive) / met
+     - 0
+     - +0.029 (every mode, fast)
+     - 0
+     - 0
+     - 29,880
+     - `fourth closure <2026-12-24-fourth-closure.rst>`_
+   * - signoff-8
+     - GDS and every sign-off check
+     - -0.030 (scan-in of chain 7, func and mbist) / met
+     - -0.030
+     - +0.094 (every mode, fast)
+     - 0
+     - 0
+     - 29,880
+     - `fourth closure <2026-12-24-fourth-closure.rst>`_
+   * - release-2
+     - ``--release`` on signoff-8's build
+     - as signoff-8
+     - as signoff-8
+     - as signoff-8
+     - 0
+     - 0
+     - 29,880
+     - `fourth closure <2026-12-24-fourth-closure.rst>`_
