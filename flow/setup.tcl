@@ -43,7 +43,42 @@ proc macro_pin_edge {inst} {
 # alone whose setup the bound already fails. In the scan modes the tester
 # drives those inputs and both clocks from one source, so these exceptions
 # are lifted first. The pass fails if the SPI inputs are still untimed.
+#
+# The PHY inputs are scan-ins too: each reaches its chain's first flop
+# through the SCD pin, whose setup check the Liberty makes in every mode. In
+# shift the clocks have 40 ns, so hold repair there, which keeps setup but
+# knows only the loaded mode, could string delay cells onto such a path
+# until it failed the function's budget (in an earlier whole run, six delay
+# cells and a buffer on phy_rx_data[7], -0.03 ns at slow in func). So for
+# each PHY input and each endpoint it reaches, the pass puts a set_max_delay
+# on that pair whose setup slack at the slow corner equals the one under the
+# flow constraints: a first value of 10 ns is measured, moved by the
+# difference, and measured again, and the pass fails on any pair that is
+# then more than 5 ps off. Hold in shift stays as shift.sdc sets it, and
+# read_flow_constraints takes the bounds off again.
+set phy_input_bounds {}
+
+# Worst setup slack at the slow corner for each PHY input and endpoint
+proc phy_input_setup_slacks {} {
+    set slacks [dict create]
+    foreach port [get_ports {phy_rx_data[*] phy_rx_dv}] {
+        foreach path [find_timing_paths -from $port -path_delay max -corner slow \
+                          -group_path_count 1000 -endpoint_path_count 1] {
+            set key [list $port [get_property $path endpoint]]
+            set slack [get_property $path slack]
+            if {![dict exists $slacks $key] || $slack < [dict get $slacks $key]} {
+                dict set slacks $key $slack
+            }
+        }
+    }
+    if {![dict size $slacks]} {
+        error "phy_input_setup_slacks: the PHY inputs have no setup path"
+    }
+    return $slacks
+}
+
 proc read_shift_constraints {} {
+    set functional [phy_input_setup_slacks]
     unset_case_analysis [get_ports {scan_mode scan_en bist_mode}]
     unset_path_exceptions -from [get_ports {spi_sck spi_cs_n spi_mosi}]
     foreach {from to} {clk_link clk_pix clk_pix clk_link} {
@@ -51,6 +86,30 @@ proc read_shift_constraints {} {
     }
     read_sdc constraints/shift.sdc
     set_propagated_clock [all_clocks]
+    dict for {key slack} $functional {
+        set_max_delay 10.0 -from [lindex $key 0] -to [lindex $key 1]
+    }
+    set trial [phy_input_setup_slacks]
+    set ::phy_input_bounds {}
+    dict for {key slack} $functional {
+        if {![dict exists $trial $key]} {
+            error "read_shift_constraints: no setup path in shift from [get_full_name [lindex $key 0]] to [get_full_name [lindex $key 1]]"
+        }
+        set_max_delay [expr {10.0 + $slack - [dict get $trial $key]}] -from [lindex $key 0] -to [lindex $key 1]
+        lappend ::phy_input_bounds $key
+    }
+    set worst_error 0.0
+    dict for {key slack} [phy_input_setup_slacks] {
+        if {![dict exists $functional $key]} {
+            error "read_shift_constraints: [get_full_name [lindex $key 0]] reaches [get_full_name [lindex $key 1]] in shift only"
+        }
+        set worst_error [expr {max($worst_error, abs($slack - [dict get $functional $key]))}]
+    }
+    if {$worst_error > 0.005} {
+        error [format "read_shift_constraints: a PHY input's setup slack is %.3f ns off the flow constraints' in shift" $worst_error]
+    }
+    puts [format "read_shift_constraints: %d PHY input paths bounded as in the function, within %.4f ns" \
+        [llength $::phy_input_bounds] $worst_error]
     if {![llength [find_timing_paths -path_delay min -from [get_ports spi_mosi]]]} {
         error "read_shift_constraints: spi_mosi has no hold path in shift"
     }
@@ -58,6 +117,10 @@ proc read_shift_constraints {} {
 
 # The flow constraints again after a pass in another mode
 proc read_flow_constraints {} {
+    foreach key $::phy_input_bounds {
+        unset_path_exceptions -from [lindex $key 0] -to [lindex $key 1]
+    }
+    set ::phy_input_bounds {}
     unset_case_analysis [get_ports {scan_mode scan_en bist_mode}]
     read_sdc constraints/flow.sdc
     set_propagated_clock [all_clocks]
