@@ -209,3 +209,30 @@ synthesized logic cells without ABC's buffers, pads and macros.
      - 0
      - 29,880
      - `fourth closure <2026-12-24-fourth-closure.rst>`_
+   * - signoff-9
+     - GDS and every sign-off check
+     - +0.042 / met (scan-in of chain 7 +0.069)
+     - 0
+     - +0.092 (every mode, fast)
+     - 0
+     - 0
+     - 29,880
+     - `fifth closure <2026-12-25-fifth-closure.rst>`_
+   * - signoff-10
+     - GDS and every sign-off check; SIGNOFF OPEN (mutants, routing)
+     - +0.042 / met
+     - 0
+     - +0.092 (every mode, fast)
+     - 0
+     - 0
+     - 29,880
+     - `fifth closure <2026-12-25-fifth-closure.rst>`_
+   * - release-3
+     - ``--release`` on signoff-10's build
+     - as signoff-10
+     - as signoff-10
+     - as signoff-10
+     - 0
+     - 0
+     - 29,880
+     - `fifth closure <2026-12-25-fifth-closure.rst>`_

@@ -1,16 +1,16 @@
 name,figure,value
 hdbtrx,bench_mbist_cycles,10435
 hdbtrx,bench_pixels_per_kcycle,1000
-hdbtrx,cell_area_um2,639583
+hdbtrx,cell_area_um2,639561
 hdbtrx,core_area_um2,3.30851e+06
 hdbtrx,die_area_um2,7.1824e+06
 hdbtrx,excepted_endpoints,19910
 hdbtrx,exceptions,22
-hdbtrx,hold_slack_ns,0.093801
-hdbtrx,max_delays_ns,213.299
+hdbtrx,hold_slack_ns,0.091932
+hdbtrx,max_delays_ns,213.308
 hdbtrx,period_ns,10
-hdbtrx,power_mw,63.5254
-hdbtrx,setup_slack_ns,-0.029727
+hdbtrx,power_mw,63.5298
+hdbtrx,setup_slack_ns,0.04188
 hdbtrx,synth_cells,37454
 hdbtrx,timed_endpoints,54748
-hdbtrx,wire_length_um,1.96208e+06
+hdbtrx,wire_length_um,1.96222e+06
