@@ -1307,6 +1307,131 @@ module hdbtrx_tb;
              video_window_fall_cycle - last_video_ok_cycle, crc_window_fall_cycle - last_crc_error_cycle);
   endtask
 
+  // Frame-start event with the pixel clock stopped. The write side sends each written sof's event
+  // by a four-phase request and acknowledge, and a new sof before that event has been acknowledged
+  // is a line-count correction (EVENTS.line_corrected). Each trial sends one 4:2:2 frame of
+  // EV_V_ACTIVE lines and the next frame's sof, and stops the pixel clock a given time after the
+  // first sof's header word. A stopped clock freezes the handshake where it stands, and a
+  // handshake only moves forward, so over rising stop times the trials must give one run of
+  // corrections and then only clean sofs. The clock stopped before the sof must give a correction,
+  // and the clock stopped long after it must not. A coarse sweep finds where the corrections end,
+  // and a fine one covers the 150 ns before that point and the 100 ns after it. START_FILL is above
+  // the FIFO's size, so the raster never starts and every trial ends in a restart: the
+  // correction's, or the read side's when it finds the second event away from its head.
+  //
+  // Every trial starts at the same phase of the pixel clock against the link clock, so that
+  // trials differ only in the stop time. At a phase where a pixel and a link edge on the
+  // handshake's path fall within the 0.1 ns alignment window of each other, the handshake can
+  // take one cycle more in one trial than in the next, and the sweep comes out of order on the
+  // RTL (seen at 8.0 ns in a scan of phases 0 to 13 ns in 0.5 ns steps). EV_PHASE_NS lies in the
+  // middle of a band, 3.5 to 5.5 ns in that scan, where the corrections end at the same stop time.
+  localparam int EV_H_ACTIVE = 16;
+  localparam int EV_V_ACTIVE = 4;
+  localparam real EV_COARSE_NS = 25.0;
+  localparam int EV_COARSE_TRIALS = 33;
+  localparam real EV_FINE_NS = 2.5;
+  localparam int EV_FINE_TRIALS = 101;
+  localparam real EV_FINE_BEFORE_NS = 150.0;
+  localparam int EV_SETTLE_CYCLES = 200;
+  localparam real EV_PHASE_WINDOW_NS = 0.1;
+  localparam real EV_PHASE_NS = 4.5;
+
+  task automatic send_event_test_line(int line);
+    logic [31:0] crc;
+    crc = 32'hFFFFFFFF;
+    send_checked({4'h1, 12'(EV_H_ACTIVE)}, crc);
+    send_checked({line == 0, 1'b0, 1'b0, 2'b00, 11'(line)}, crc);
+    for (int i = 0; i < EV_H_ACTIVE; i++)
+      send_checked(16'h8010 + 16'(i), crc);
+    send_crc(crc);
+    repeat (16) send_word(1'b0, 16'h0000);
+  endtask
+
+  // The pixel clock rises at (n + 0.5) * pix_period from time 0, and a stop and a restart keep
+  // that grid. Waiting for a link cycle at a set phase on it makes every trial's timing the same.
+  function automatic real pix_phase_ns(real time_ns);
+    return time_ns - $floor(time_ns / pix_period) * pix_period;
+  endfunction
+
+  task automatic event_stop_trial(real stop_ns, real phase_ns, output bit corrected);
+    logic [15:0] value;
+    spi_write(REG_EVENTS, 16'h01FF);
+    do
+      @(negedge phy_rx_clk);
+    while (!(pix_phase_ns($realtime + link_period) >= phase_ns && pix_phase_ns($realtime + link_period) < phase_ns + EV_PHASE_WINDOW_NS));
+    fork
+      begin
+        // the same falling edge on which send_word drives the first header word
+        @(negedge phy_rx_clk);
+        #(stop_ns);
+        pix_clock_on = 1'b0;
+      end
+    join_none
+    for (int line = 0; line < EV_V_ACTIVE; line++)
+      send_event_test_line(line);
+    send_event_test_line(0);
+    wait_link(40);
+    spi_read(REG_EVENTS, value);
+    corrected = value[EVENT_LINE_CORRECTED];
+    pix_clock_on = 1'b1;
+    wait_link(EV_SETTLE_CYCLES);
+  endtask
+
+  // Stops at first_ns, first_ns + step_ns, ...; returns the first clean stop time, or -1
+  task automatic event_stop_sweep(string name, real first_ns, real step_ns, int trials, real phase_ns, output real first_clean_ns);
+    bit corrected;
+    bit seen_clean;
+    string pattern;
+    seen_clean = 1'b0;
+    first_clean_ns = -1.0;
+    pattern = "";
+    for (int trial = 0; trial < trials; trial++) begin
+      event_stop_trial(first_ns + trial * step_ns, phase_ns, corrected);
+      pattern = {pattern, corrected ? "C" : "-"};
+      if (corrected && seen_clean)
+        fail($sformatf("%s sweep: sof corrected with the pixel clock stopped %.1f ns after the previous sof, though a stop at %.1f ns had left that event acknowledged",
+                       name, first_ns + trial * step_ns, first_clean_ns));
+      if (!corrected && !seen_clean) begin
+        seen_clean = 1'b1;
+        first_clean_ns = first_ns + trial * step_ns;
+      end
+    end
+    $display("event handshake, %s sweep from %.1f ns every %.1f ns (C corrected, - clean): %s", name, first_ns, step_ns, pattern);
+  endtask
+
+  task automatic test_event_clock_stop();
+    real coarse_clean_ns;
+    real fine_clean_ns;
+    real fine_first_ns;
+
+    stop_requiring_frames();
+    monitor_on = 1'b0;
+    set_pix_reset();
+    spi_write(REG_H_ACTIVE, 16'(EV_H_ACTIVE));
+    spi_write(REG_V_ACTIVE, 16'(EV_V_ACTIVE));
+    spi_write(REG_START_FILL, 16'h07FF);
+    clear_pix_reset();
+    if (reg_shadow[REG_CTRL][5:4] !== 2'd2)
+      fail($sformatf("event handshake test needs CTRL.format 4:2:2, CTRL is 0x%04h", reg_shadow[REG_CTRL]));
+    wait_link(EV_SETTLE_CYCLES);
+
+    event_stop_sweep("coarse", 0.0, EV_COARSE_NS, EV_COARSE_TRIALS, EV_PHASE_NS, coarse_clean_ns);
+    if (coarse_clean_ns < 0.0)
+      fail($sformatf("sof corrected with the pixel clock stopped %.1f ns after the previous sof", (EV_COARSE_TRIALS - 1) * EV_COARSE_NS));
+    else if (coarse_clean_ns == 0.0)
+      fail("sof not corrected with the pixel clock stopped before the previous sof, whose event cannot have been acknowledged");
+    else begin
+      fine_first_ns = coarse_clean_ns - EV_FINE_BEFORE_NS;
+      if (fine_first_ns < 0.0)
+        fine_first_ns = 0.0;
+      event_stop_sweep("fine", fine_first_ns, EV_FINE_NS, EV_FINE_TRIALS, EV_PHASE_NS, fine_clean_ns);
+      // the fine sweep spans the coarse sweep's last correction and first clean stop
+      if (fine_clean_ns < 0.0 || fine_clean_ns <= coarse_clean_ns - EV_COARSE_NS || fine_clean_ns > coarse_clean_ns)
+        fail($sformatf("fine sweep's first clean stop %.1f ns disagrees with the coarse sweep's %.1f ns", fine_clean_ns, coarse_clean_ns));
+      $display("event handshake: corrections end between %.1f and %.1f ns after the sof header", fine_clean_ns - EV_FINE_NS, fine_clean_ns);
+    end
+  endtask
+
   // Register map
   function automatic logic [15:0] register_pattern(int address, bit inverted);
     logic [15:0] value;
@@ -2081,8 +2206,9 @@ module hdbtrx_tb;
         test_backchannel_windows();
       end
       "framing_422": begin
-        start_watchdog(1000.0);
+        start_watchdog(3000.0);
         run_case(test_name, 1'b0, 1'b0);
+        test_event_clock_stop();
       end
       "registers": begin
         start_watchdog(4000.0);
