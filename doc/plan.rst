@@ -1015,7 +1015,12 @@ at the pixel bus.
        3 falling 65,536 cycles after their last event
    * - ``framing_422``
      - Length field error, stray words after video and timestamp packets,
-       framing count, resynchronisation
+       framing count, resynchronisation. Then the frame-start event with the
+       pixel clock stopped: one-field 4:2:2 frames, the clock stopped at a
+       swept time after the sof and the next sof sent while it is stopped.
+       A sof before the previous event has been acknowledged is a line-count
+       correction, and a stopped clock freezes the handshake, so the
+       corrections must end at one stop time and never come back
    * - ``registers``
      - Reset values, every RW register with two patterns, aliases, writes to
        read-only and unused addresses, CTRL masks. TAP: ``trst_n`` holds it,
@@ -1024,7 +1029,9 @@ at the pixel bus.
        ``bist_mode`` low
    * - ``mbist``
      - March C- on all seven macros, status zero until all are done, done
-       within the limit (``FIGURE mbist_cycles``, at most 20,000)
+       within the limit (``FIGURE mbist_cycles``, at most 20,000), a second
+       MBIST_RUN during a run, ``trst_n`` in MBIST mode after a run and in
+       the middle of one, ``rst_n`` with MBIST_RUN loaded
    * - ``dpll``
      - First word after ``rst_n`` without a pixel clock, resend every 65,536
        cycles, acquisition from a random source count, link soft reset keeps
@@ -1032,7 +1039,8 @@ at the pixel bus.
        stopped, link reset while the pixel clock is stopped is seen
        (RESTARTS), reacquire after a source count jump, FIFO overflow with
        the pixel clock stopped (FILL read line by line up to 1024, EVENTS
-       overflow, one restart, pixel-exact frames after the clock returns)
+       overflow, one restart, pixel-exact frames after the clock returns),
+       scan-out on ``pix_data[7:0]`` in scan shift while the RTL shows video
    * - ``resets``
      - Random state before the first reset, ``rst_n`` and ``trst_n`` together
        at their minimum, start at a random frame phase, ``trst_n`` alone in
@@ -1045,6 +1053,5 @@ at the pixel bus.
 These rules have no bench run yet: MBIST with a memory fault (including one
 that only the last read finds, which cannot be injected from the ports),
 horizontal filter sizes 4 and 6, SPI frames that are partial or too long, an
-SPI write meeting a hardware event or increment in the same cycle, a send to
-the synthesizer port while a frame is being sent, ``trst_n`` in MBIST mode, and
-the scan-out mux (every run holds ``scan_mode`` low).
+SPI write meeting a hardware event or increment in the same cycle, and a send
+to the synthesizer port while a frame is being sent.
