@@ -54,10 +54,10 @@ corner (``signoff/hdbtrx.limits.toml``).
 =====================================  =======  ============  =========
 Figure                                 Limit    Value         Run
 =====================================  =======  ============  =========
-Power on the ``workload`` run                   63.5 mW       signoff-10
-1.25 times the workload power                   79.4 mW       signoff-10
-Static IR drop, VDD                    1.6%     0.51%         signoff-10
-Static IR drop, VSS                    1.6%     0.47%         signoff-10
+Power on the ``workload`` run                   63.5 mW       signoff-11
+1.25 times the workload power                   79.4 mW       signoff-11
+Static IR drop, VDD                    1.6%     0.51%         signoff-11
+Static IR drop, VSS                    1.6%     0.47%         signoff-11
 =====================================  =======  ============  =========
 
 The worst drop is 5.46 mV on VDD, at a link clock buffer near (1136, 1666)
@@ -185,7 +185,7 @@ Every minimum delay is 0. The PHY data sheet leaves 3.5 ns of the 10 ns link
 cycle inside the die for the pad and the capture or launch flop. The SPI
 inputs are oversampled and have no hold check in function. Their bound into
 the synchronizers ends one link period after the mean clock arrival that
-their 4 ns input delay counts from (12.41 ns at slow in signoff-10), so the
+their 4 ns input delay counts from (12.41 ns at slow in signoff-11), so the
 pad, the wire and the delay cells that give them hold in the scan modes
 share the remaining 6 ns. ``rst_n`` is bounded to 10 ns and ``trst_n`` to
 25 ns, neither with a hold check. In shift and capture every port except JTAG has 10 ns of
@@ -200,17 +200,17 @@ func mode (mbist is within 10 ps).
 ============================================  ==========  ================  ===========
 Path group                                    Slow setup  Fast hold         Run
 ============================================  ==========  ================  ===========
-PHY receive inputs                            +0.042 ns   +0.428 ns         signoff-10
-Scan-in of chain 7 from ``phy_rx_data[7]``    +0.069 ns   +0.541 (shift)    signoff-10
-Back-channel outputs against ``phy_bc_clk``   +0.353 ns   +0.214 ns         signoff-10
-Pixel bus against ``pix_clk_out``             +2.723 ns   +0.269 ns         signoff-10
-SPI and synthesizer outputs                   +0.512 ns   +1.210 ns         signoff-10
-SPI inputs against their bound                +0.705 ns   no hold check     signoff-10
-Register paths, every clock                   met         +0.092 ns         signoff-10
+PHY receive inputs                            +0.042 ns   +0.428 ns         signoff-11
+Scan-in of chain 7 from ``phy_rx_data[7]``    +0.069 ns   +0.541 (shift)    signoff-11
+Back-channel outputs against ``phy_bc_clk``   +0.353 ns   +0.214 ns         signoff-11
+Pixel bus against ``pix_clk_out``             +2.723 ns   +0.269 ns         signoff-11
+SPI and synthesizer outputs                   +0.512 ns   +1.210 ns         signoff-11
+SPI inputs against their bound                +0.705 ns   no hold check     signoff-11
+Register paths, every clock                   met         +0.092 ns         signoff-11
 ============================================  ==========  ================  ===========
 
 Each figure is the worst endpoint of its group in sign-off's per-endpoint
-timing tables (``sta.tsv`` of each mode and corner) of signoff-10. The scan
+timing tables (``sta.tsv`` of each mode and corner) of signoff-11. The scan
 flops have no condition on their scan-in setup and hold checks, so the paths
 from the PHY inputs into the scan-in pins of the chains' first flops are
 timed in func and mbist as well, where ``scan_en`` is 0. The flow's hold
@@ -238,6 +238,7 @@ Final layout                   52.5%        signoff-1
 Final layout                   52.6%        signoff-2
 Final layout                   52.7%        signoff-4
 Final layout                   52.9%        signoff-10
+Final layout                   52.9%        signoff-11
 =============================  ===========  ============
 
 Scan on the tester
@@ -253,9 +254,9 @@ clock domain and adds no shift cycle.
 Figure                     Value         Run
 =========================  ============  ============
 Scan flops                 4,260         scan-stitch
-Chain length               532 to 533    signoff-10
-Lockup latches             25            signoff-10
-Longest hop                260.8 um      signoff-10
+Chain length               532 to 533    signoff-11
+Lockup latches             25            signoff-11
+Longest hop                260.8 um      signoff-11
 =========================  ============  ============
 
 To run scan:
@@ -272,7 +273,7 @@ To run scan:
    capture cycles. Pulsing both in one cycle is outside the specification,
    because the result would then depend on the skew between the two trees.
 
-Timing in shift and capture meets at every corner (signoff-10). Two
+Timing in shift and capture meets at every corner (signoff-11). Two
 simulations of the final netlist run in ``make signoff``. ``make scan-sim``
 flushes all eight chains without delays. ``make scan-gate`` shifts a flush and
 a walking one through every chain with the layout's SDF at slow and fast, and
@@ -356,7 +357,7 @@ File                                          Contents
 ``tap_instructions.txt``                      TAP instructions and registers
 ============================================  ==================================
 
-The views of signoff-10 were written by ``make views`` inside ``make signoff``.
+The views of signoff-11 were written by ``make views`` inside ``make signoff``.
 
 Known misses
 ============
@@ -367,9 +368,10 @@ with its figure from the run named.
 ===========  =================================================  ===========
 Item         Figure                                             Run
 ===========  =================================================  ===========
-mutants      24 of 30 caught (80%, bar 85%), 25 of 30 in        signoff-10
-             signoff-3
-routing      68 bond-pad connections on TopMetal2, which the    signoff-10
+mutants      25 of 30 caught (83.3%, bar 85%); the five left    signoff-11
+             change no port under legal inputs (see
+             ``runs/2026-12-25-event-handshake.rst``)
+routing      68 bond-pad connections on TopMetal2, which the    signoff-11
              Metal5 limit counts (a fault of the command for a
              padded chip; ``flow/check_top_layer.tcl`` passes)
 ===========  =================================================  ===========

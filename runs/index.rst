@@ -236,3 +236,30 @@ synthesized logic cells without ABC's buffers, pads and macros.
      - 0
      - 29,880
      - `fifth closure <2026-12-25-fifth-closure.rst>`_
+   * - function-3
+     - bench, coverage, mutants
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `event handshake <2026-12-25-event-handshake.rst>`_
+   * - gatesim-1
+     - gatesim on signoff-10's netlists with the new bench
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `event handshake <2026-12-25-event-handshake.rst>`_
+   * - signoff-11
+     - GDS and every sign-off check; SIGNOFF OPEN (mutants, routing)
+     - +0.042 / met
+     - 0
+     - +0.092 (every mode, fast)
+     - 0
+     - 0
+     - 29,880
+     - `event handshake <2026-12-25-event-handshake.rst>`_
