@@ -169,3 +169,16 @@ pads, none outside), the scan shift simulation and the scan capture
 simulations (0 of 4,805 strobes differ at slow and fast), and the floorplan
 and scan check (chains of 532 to 533 flops, longest hop 260.8 um, 25 lockup
 latches). ``make signoff`` ended without an error.
+
+release-4
+---------
+
+``signoff run signoff/hdbtrx.toml --release`` on signoff-11's build::
+
+    SIGNOFF FAIL hdbtrx (not signed off): 28 passed; failed: mutants, routing;
+    not applicable: frozen, rebuilt, levels, faults
+    PASS  record       17 of 17 items passed
+
+A release allows no open item, so the two pending items fail there, as in
+release-3. The record check compared the build with the ``runs/signoff.csv``
+that signoff-11 wrote.

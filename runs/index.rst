@@ -263,3 +263,12 @@ synthesized logic cells without ABC's buffers, pads and macros.
      - 0
      - 29,880
      - `event handshake <2026-12-25-event-handshake.rst>`_
+   * - release-4
+     - ``--release`` on signoff-11's build
+     - as signoff-11
+     - as signoff-11
+     - as signoff-11
+     - 0
+     - 0
+     - 29,880
+     - `event handshake <2026-12-25-event-handshake.rst>`_
