@@ -24,7 +24,7 @@ export OUT_DIR DESIGN_TOP DESIGN_FILES NUM_CORES
 OPENROAD := timeout 3600 openroad -exit -no_init -threads $(NUM_CORES)
 
 .PHONY: synth floorplan macros pdn place detail_place flow image image-final \
-	ci ci-function ci-flow xcheck signoff-checks check-placed check-floorplan check-floorplan-bad early clean-flow FORCE
+	ci ci-function ci-eco-function ci-flow xcheck signoff-checks check-placed check-floorplan check-floorplan-bad early clean-flow FORCE
 
 # Stages
 #
@@ -113,7 +113,11 @@ xcheck:
 ci-function:
 	timeout 3600 signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/ci/function
 
-ci: ci-function mbist-rtl ci-flow
+# The bench again on the RTL of release 1.1, patched in a copy
+ci-eco-function: eco-source
+	timeout 3600 signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench --out build/ci/eco_function
+
+ci: ci-function ci-eco-function mbist-rtl ci-flow
 
 clean-flow:
 	rm -rf $(OUT_DIR)
@@ -127,6 +131,7 @@ include flow/views.mk
 include flow/gate_scan.mk
 include flow/gate_mbist.mk
 include flow/top_layer.mk
+include eco/eco.mk
 
 # The project's own checks on the final layout, run by make signoff after the sign-off command
 signoff-checks: xcheck $(OWN_CHECKS)

@@ -412,7 +412,7 @@ Test-Logic-Reset.
      - Field
    * - 31:28
      - 0x1
-     - version
+     - version, on revision ties
    * - 27:12
      - 0xDB80
      - part number
@@ -422,6 +422,12 @@ Test-Logic-Reset.
    * - 0
      - 1
      - fixed
+
+From release 1.1 on, the IDCODE version field and ID[3:0] come from tie
+cells, one tie-high and one tie-low cell per bit with the bit's net on one of
+them. A metal-only revision can therefore set each bit either way without new
+base layers. Both fields read 0x1 in releases 1.0 and 1.1, and a metal
+revision raises both.
 
 MBIST_STATUS captures {2'b00, fail[6:0], done[6:0]}, bit 0 first out. Bit i of
 done and fail is macro i: 0 to 2 ``u_lb_chroma0..2``, 3 ``u_lb_luma``, 4 to 6
@@ -450,7 +456,7 @@ wraps, and the other counters saturate at 0xFFFF.
      - ID
      - RO
      - 0xDB01
-     - [15:0] chip identity
+     - [15:4] chip identity 0xDB0, [3:0] revision on revision ties
    * - 0x01
      - CTRL
      - RW

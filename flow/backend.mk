@@ -3,7 +3,7 @@
 ROUTE_CORES ?= 8
 KLAYOUT_ENV := PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 
-.PHONY: cts route final gds signoff clock-report
+.PHONY: cts route final gds signoff signoff-base clock-report
 
 cts: $(OUT_DIR)/cts.odb
 route: $(OUT_DIR)/route.odb
@@ -25,8 +25,13 @@ $(OUT_DIR)/route.odb: $(OUT_DIR)/route.hash
 	NUM_CORES=$(ROUTE_CORES) timeout 14400 openroad -exit -no_init -threads $(ROUTE_CORES) flow/route.tcl 2>&1 \
 		| tee $(LOG_DIR)/route.log > /dev/null
 
+# An ECO's database is made by its own stage, and the rules below only read it
+ifdef ECO_LAYOUT
+$(OUT_DIR)/final.odb: ;
+else
 $(OUT_DIR)/final.odb: $(OUT_DIR)/final.hash
 	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOG_DIR)/final.log > /dev/null
+endif
 
 $(OUT_DIR)/final.def $(OUT_DIR)/final.v: $(OUT_DIR)/final.odb
 
@@ -64,10 +69,18 @@ $(OUT_DIR)/reports/clock_%.rpt: $(OUT_DIR)/final.odb flow/clock_report.tcl $(SDC
 		$(OPENROAD) flow/clock_report.tcl > $@.log 2>&1
 	grep -v '^\[' $@.log > $@
 
-# Everything from a clean checkout to GDS, then sign-off and the project's own checks.
-# Both parts always run, and the target fails if either does.
-signoff: gds clock-report views
+# Everything from a clean checkout to the GDS of release 1.1, then sign-off
+# and the project's own checks. Both parts always run, and the target fails
+# if either does.
+signoff: eco-views
 	status=0; \
-	timeout 36000 signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --record || status=1; \
+	timeout 36000 signoff run $(ECO_SIGNOFF_CONFIG) -j $(NUM_CORES) --record || status=1; \
+	$(MAKE) eco-checks || status=1; \
+	exit $$status
+
+# The same for release 1.0 alone
+signoff-base: gds clock-report views
+	status=0; \
+	timeout 36000 signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) || status=1; \
 	$(MAKE) signoff-checks || status=1; \
 	exit $$status
