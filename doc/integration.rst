@@ -334,6 +334,26 @@ case and one last-read fault on the final netlist with the layout's SDF
 (``runs/2026-12-24-gate-mbist.rst``). Icarus evaluates no timing checks, so
 setup and hold in MBIST rest on sign-off's timing of the mbist mode.
 
+Revision, spare cells and decoupling
+====================================
+
+The revision shows in two places. The IDCODE version field (bits 31:28) and
+ID[3:0] read 0x1 in releases 1.0 and 1.1, so a board tells release 1.1 from
+1.0 by nothing it can read. From release 1.1 both fields sit on tie cells
+(``u_core.u_jtag_tap.u_revision`` and ``u_core.u_regfile.u_revision``), and a
+metal-only revision changes them by moving each bit's net to the bit's other
+tie cell. ``make revision-check`` reads both fields at the pins of the final
+netlist.
+
+Release 1.1 adds 55 spare clusters (``spare_*``) for metal-only fixes, each
+with nine gates, two flops with reset and three tie cells, and 106,149 decap
+cells (``ECO_DECAP_*``) in the free sites, 3.40 nF at the slow corner
+(``build/eco/reports/decap.txt``). ``eco/metal_change.tcl`` is the procedure
+for a later metal-only change. It moves pins of existing cells between nets,
+routes only those nets again and checks that no cell or place has changed.
+``make metal-trial`` ran it once, for the version field, on a copy
+(``runs/2026-12-25-metal-trial.rst``).
+
 Hand-off views
 ==============
 

@@ -863,7 +863,8 @@ instructions are IDCODE (0001, 32 bits, the reset instruction), MBIST_RUN
 (1000, BYPASS register, starts a run at Update-IR), MBIST_STATUS (1001, 16
 bits) and BYPASS (1111 and every unused code). IDCODE is 0x1DB80001, which is
 version 1, part number 0xDB80, a manufacturer field of 0 until one is
-assigned, and bit 0 set. The interface specification gives the register
+assigned, and bit 0 set. From release 1.1 the version field is on revision
+ties. The interface specification gives the register
 layouts.
 
 Floorplan
@@ -973,6 +974,115 @@ The static drop limit is 2% per rail at 1.25 times the power of sustained
 1080p30 4:2:0. Static drop scales with current, so that is 2% / 1.25 = 1.6% at
 the workload's own power (about 19 mV of the 1.2 V supply), which is the
 figure checked at sign-off with the workload's activity.
+
+Release 1.1 additions
+=====================
+
+Release 1.1 is release 1.0's layout with three additions for later
+metal-only changes: revision ties, spare cells and decoupling cells. They go
+in by an ECO on release 1.0's final database (``make eco``), because once the
+base layers are frozen none of them can be added. Every cell of release 1.0
+keeps its place, its master and its clock tree, and the RTL of release 1.0
+stays as it is. The RTL change is ``eco/revision.patch``, which make applies
+to a copy.
+
+Revision code
+-------------
+
+The IDCODE version field (bits 31:28) and the revision bits of the ID
+register (bits 3:0) come from ``revision_code``, a wrapper with one
+``sg13g2_tiehi`` and one ``sg13g2_tielo`` cell per bit. The bit's net sits on
+one of the two, so moving it to the other changes Metal1 to Metal5 and vias
+only. Both fields read 0x1, as in release 1.0.
+
+In release 1.0 synthesis folded both constants into the input logic of the
+registers that load them. The ECO therefore puts a ``sg13g2_mux2_1`` in front
+of the D pin of each of the eight registers, which takes the tie net while the
+bit loads and the old input otherwise. The load condition is decoded from
+existing registers: Capture-DR with IDCODE in the TAP (``state[7]`` of the
+one-hot state register, and every stored instruction bit low, since
+``instruction[0]`` is kept inverted), and a read of address 0 in the register
+file. Equivalence against the patched RTL proves the result.
+
+Spare cells
+-----------
+
+A small logic fix needs a few gates of each kind and now and then a flop. One
+cluster holds 11 cells: ``inv_1``, ``buf_4``, ``nand2_1``, ``nor2_1``,
+``and2_1``, ``or2_1``, ``xor2_1``, ``mux2_1``, ``a21oi_1`` and two
+``dfrbpq_1`` flops with reset. Their 24 inputs are tied low by three local
+``sg13g2_tielo`` cells of 8 loads each, the Liberty fanout limit, with the
+inputs of one cell on different tie cells. The outputs
+stay open, and the flops' clock pins are tied, so they are not on the clock
+tree.
+
+Clusters stand on a grid of 9 x 9 points, 202 um apart on the 1820 um core,
+which leaves every point within 143 um of a grid point. A point over a macro,
+its halo or its pin channel moves to the nearest free point at least 40 um
+from them, because the legalizer spreads a cluster over about 60 um, and a
+logic cell that is then still more than 150 um from every cluster gets a
+cluster of its own. The pin channels themselves stay free of spares, so their
+cells are further away.
+
+.. list-table:: Spare cells
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Quantity
+     - Value
+   * - Clusters
+     - 55
+   * - Spare cells
+     - 605 (2.0% of 29,880 logic cells, 1.7% of 36,508 core cells)
+   * - Tie cells for their inputs
+     - 165
+   * - Area of one cluster (11 cells and 3 ties)
+     - 214 um2
+   * - Area of all clusters
+     - 0.0118 mm2 (0.36% of the core)
+   * - Farthest logic cell outside the pin channels
+     - 151 um (one cell over 150 um, of 28,403)
+   * - Farthest logic cell in a pin channel
+     - 450 um (3,390 of 8,934 cells over 150 um)
+
+Decoupling cells
+----------------
+
+The free sites of the core take ``sg13g2_decap_8`` and ``sg13g2_decap_4``
+cells, and ``sg13g2_fill_2`` and ``sg13g2_fill_1`` close the gaps that no
+decap cell fits. A decap cell that would come within 0.21 um of a routed
+Metal1 shape is turned into a filler of its width, so no routed wire moves
+for it. The router then sees the decap cells when it routes the ECO's nets.
+
+The capacitance per cell is simulated by ``eco/decap_data.py`` from the
+kit's SPICE netlist of the standard cells with its ngspice models (PSP 103,
+corners ``mos_tt``, ``mos_ss`` and ``mos_ff``), as the small-signal
+capacitance from VDD to VSS at 1 MHz. Leakage is taken from the kit's
+Liberty.
+
+.. list-table:: Decap cells
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Cell
+     - Typical
+     - Slow
+     - Fast
+   * - ``sg13g2_decap_4``
+     - 17.9 fF, 0.40 nW
+     - 17.1 fF, 0.10 nW
+     - 18.6 fF, 1.47 nW
+   * - ``sg13g2_decap_8``
+     - 35.5 fF, 0.79 nW
+     - 33.8 fF, 0.20 nW
+     - 36.9 fF, 2.94 nW
+
+The core of release 1.0 draws 30.05 mW on the workload at the slow corner
+(63.53 mW less 33.48 mW in the pads), which is 27.8 mA at 1.08 V or 278 pC in
+each 10 ns link cycle. The decap cells' 3.4 nF at the slow corner give 184 pC
+for a 5% droop, two thirds of one cycle's charge, for 20 uW of leakage at
+slow (80 uW at typical). Static IR drop does not change, since decap cells
+store charge and carry no current.
 
 Test plan
 =========

@@ -300,29 +300,44 @@ while {1} {
     lappend clusters [list spare_extra[llength $clusters] {*}$point]
 }
 
+# Each input of a cell goes to a different tie net, the least loaded one
+# first. With two pins of one cell on a net, the router joined them by a
+# wire that a branch met in its middle, and the extraction then left the
+# branch unconnected.
 set spare_count 0
 set tie_count 0
 foreach cluster $clusters {
     lassign $cluster prefix x y
-    set inputs {}
+    set cells {}
+    set pins 0
+    set widest 0
     foreach {role master} $spare_cells {
         set inst [new_cell $master ${prefix}_$role $x $y]
         incr spare_count
-        foreach term [$inst getITerms] {
-            if {[$term isInputSignal]} {
-                lappend inputs $term
-            }
-        }
+        set inputs [lmap term [$inst getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]
+        lappend cells [list [llength $inputs] $inputs]
+        incr pins [llength $inputs]
+        set widest [expr {max($widest, [llength $inputs])}]
     }
-    for {set index 0} {$index < [llength $inputs]} {incr index $spare_tie_fanout} {
-        set number [expr {$index / $spare_tie_fanout}]
+    set ties [expr {max($widest, ($pins + $spare_tie_fanout - 1) / $spare_tie_fanout)}]
+    set loads [lrepeat $ties 0]
+    set nets {}
+    for {set number 0} {$number < $ties} {incr number} {
         set tie [new_cell $spare_tie ${prefix}_tie$number $x $y]
         set net [new_net ${prefix}_tie${number}_net]
         [$tie findITerm L_LO] connect $net
-        foreach term [lrange $inputs $index [expr {$index + $spare_tie_fanout - 1}]] {
-            $term connect $net
-        }
+        lappend nets $net
         incr tie_count
+    }
+    foreach cell [lsort -integer -decreasing -index 0 $cells] {
+        set order [lsort -integer -indices $loads]
+        foreach term [lindex $cell 1] number [lrange $order 0 [lindex $cell 0]-1] {
+            $term connect [lindex $nets $number]
+            lset loads $number [expr {[lindex $loads $number] + 1}]
+        }
+    }
+    if {[tcl::mathfunc::max {*}$loads] > $spare_tie_fanout} {
+        error "$prefix: a spare tie cell drives [tcl::mathfunc::max {*}$loads] inputs"
     }
 }
 note "spare clusters: [llength $clusters], spare cells: $spare_count, spare tie cells: $tie_count"
