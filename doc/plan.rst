@@ -1160,6 +1160,11 @@ at the pixel bus.
        mid-traffic with an SPI read right after, SPI ignored during ``rst_n``,
        and each reset at twelve cycle offsets around a frame start
 
+``tests/revision`` reads IDCODE over the TAP and ID over SPI at the pins of
+a final netlist and compares them with given values (``make
+revision-check`` in every ``make signoff`` from release 1.1 on, and the
+metal-only trial with the changed version).
+
 These rules have no bench run yet: MBIST with a memory fault (including one
 that only the last read finds, which cannot be injected from the ports),
 horizontal filter sizes 4 and 6, SPI frames that are partial or too long, an

@@ -61,7 +61,10 @@ ECO_MAKE = XCHECK_FILES="$(ECO_FILES)" MBIST_FILES="$(ECO_FILES)" $(MAKE) OUT_DI
 	DESIGN_JSON=$(ECO_DESIGN_JSON) GATE_SCAN_DIR=$(ECO_DIR)/gate_scan GATE_MBIST_DIR=$(ECO_DIR)/gate_mbist \
 	TOP_LAYER_DIR=$(ECO_DIR)/top_layer ECO_LAYOUT=1
 
+# The floorplan check sizes the core from release 1.0's synthesis, as the
+# floorplan was, so the ECO's folder gets that area report.
 eco-views: $(ECO_DIR)/final.odb eco-synth $(ECO_DIR)/reports/decap.txt $(ECO_DIR)/reports/rerouted_nets.txt
+	cp $(OUT_DIR)/reports/synth_area.txt $(ECO_DIR)/reports/synth_area.txt
 	$(ECO_MAKE) gds clock-report views
 
 # Decoupling added, against the core's charge per link cycle at release 1.0's

@@ -314,18 +314,26 @@ proc first_stage {inst} {
     return [regexp {stage_reg\\?\[0\\?\]} [$inst getName]]
 }
 
+# Spare flops have their clock pin on a tie cell and no function to test
 set scan_flops 0
 set plain {}
+set unclocked 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {[string match sg13g2_sdfrbpq_* $master]} {
         incr scan_flops
-    } elseif {[string match sg13g2_df* $master] && ![string match tck* [clock_domain $inst CLK]]} {
-        lappend plain [$inst getName]
+    } elseif {[string match sg13g2_df* $master]} {
+        set clock_net [[$inst findITerm CLK] getNet]
+        set clock_driver [expr {$clock_net eq "NULL" ? "" : [driver_of $clock_net]}]
+        if {$clock_driver ne "" && [string match sg13g2_tie* [[[$clock_driver getInst] getMaster] getName]]} {
+            incr unclocked
+        } elseif {![string match tck* [clock_domain $inst CLK]]} {
+            lappend plain [$inst getName]
+        }
     }
 }
 verdict [expr {$scan_flops > 0 && [llength $plain] == 0}] "full scan" \
-    "$scan_flops scan flops, [llength $plain] plain flops off tck [lrange $plain 0 4]"
+    "$scan_flops scan flops, [llength $plain] plain flops off tck [lrange $plain 0 4], $unclocked with a tied clock"
 
 set lengths {}
 set worst_hop 0.0
