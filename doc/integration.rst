@@ -54,10 +54,10 @@ corner (``signoff/hdbtrx.limits.toml``).
 =====================================  =======  ============  =========
 Figure                                 Limit    Value         Run
 =====================================  =======  ============  =========
-Power on the ``workload`` run                   63.5 mW       signoff-11
-1.25 times the workload power                   79.4 mW       signoff-11
-Static IR drop, VDD                    1.6%     0.51%         signoff-11
-Static IR drop, VSS                    1.6%     0.47%         signoff-11
+Power on the ``workload`` run                   63.6 mW       signoff-14
+1.25 times the workload power                   79.4 mW       signoff-14
+Static IR drop, VDD                    1.6%     0.47%         signoff-14
+Static IR drop, VSS                    1.6%     0.42%         signoff-14
 =====================================  =======  ============  =========
 
 The worst drop is 5.46 mV on VDD, at a link clock buffer near (1136, 1666)
@@ -200,17 +200,17 @@ func mode (mbist is within 10 ps).
 ============================================  ==========  ================  ===========
 Path group                                    Slow setup  Fast hold         Run
 ============================================  ==========  ================  ===========
-PHY receive inputs                            +0.042 ns   +0.428 ns         signoff-11
-Scan-in of chain 7 from ``phy_rx_data[7]``    +0.069 ns   +0.541 (shift)    signoff-11
-Back-channel outputs against ``phy_bc_clk``   +0.353 ns   +0.214 ns         signoff-11
-Pixel bus against ``pix_clk_out``             +2.723 ns   +0.269 ns         signoff-11
-SPI and synthesizer outputs                   +0.512 ns   +1.210 ns         signoff-11
-SPI inputs against their bound                +0.705 ns   no hold check     signoff-11
-Register paths, every clock                   met         +0.092 ns         signoff-11
+PHY receive inputs                            +0.044 ns   +0.428 ns         signoff-14
+Scan-in of chain 7 from ``phy_rx_data[7]``    +0.069 ns   +0.541 (shift)    signoff-14
+Back-channel outputs against ``phy_bc_clk``   +0.353 ns   +0.214 ns         signoff-14
+Pixel bus against ``pix_clk_out``             +2.723 ns   +0.269 ns         signoff-14
+SPI and synthesizer outputs                   +0.515 ns   +1.208 ns         signoff-14
+SPI inputs against their bound                +0.705 ns   no hold check     signoff-14
+Register paths, every clock                   met         +0.092 ns         signoff-14
 ============================================  ==========  ================  ===========
 
 Each figure is the worst endpoint of its group in sign-off's per-endpoint
-timing tables (``sta.tsv`` of each mode and corner) of signoff-11. The scan
+timing tables (``sta.tsv`` of each mode and corner) of signoff-14. The scan
 flops have no condition on their scan-in setup and hold checks, so the paths
 from the PHY inputs into the scan-in pins of the chains' first flops are
 timed in func and mbist as well, where ``scan_en`` is 0. The flow's hold
@@ -218,8 +218,8 @@ pass in shift now keeps each of them within its functional setup budget
 (``runs/2026-12-25-fifth-closure.rst``); the one of chain 7 was 30 ps short
 in signoff-8.
 
-The PHY receive window is the tightest functional spot, with 42 ps left for
-setup at slow. The port skew of the link registers is 0.450 ns against
+The PHY receive window is the tightest functional spot, with 44 ps left for
+setup at slow (42 ps in release 1.0). The port skew of the link registers is 0.450 ns against
 0.5 ns (mbist, slow).
 
 Utilization
@@ -239,6 +239,7 @@ Final layout                   52.6%        signoff-2
 Final layout                   52.7%        signoff-4
 Final layout                   52.9%        signoff-10
 Final layout                   52.9%        signoff-11
+Release 1.1                    53.3%        signoff-14
 =============================  ===========  ============
 
 Scan on the tester
@@ -254,9 +255,9 @@ clock domain and adds no shift cycle.
 Figure                     Value         Run
 =========================  ============  ============
 Scan flops                 4,260         scan-stitch
-Chain length               532 to 533    signoff-11
-Lockup latches             25            signoff-11
-Longest hop                260.8 um      signoff-11
+Chain length               532 to 533    signoff-14
+Lockup latches             25            signoff-14
+Longest hop                260.8 um      signoff-14
 =========================  ============  ============
 
 To run scan:
@@ -273,7 +274,7 @@ To run scan:
    capture cycles. Pulsing both in one cycle is outside the specification,
    because the result would then depend on the skew between the two trees.
 
-Timing in shift and capture meets at every corner (signoff-11). Two
+Timing in shift and capture meets at every corner (signoff-14). Two
 simulations of the final netlist run in ``make signoff``. ``make scan-sim``
 flushes all eight chains without delays. ``make scan-gate`` shifts a flush and
 a walking one through every chain with the layout's SDF at slow and fast, and
@@ -377,7 +378,8 @@ File                                          Contents
 ``tap_instructions.txt``                      TAP instructions and registers
 ============================================  ==================================
 
-The views of signoff-11 were written by ``make views`` inside ``make signoff``.
+The views of release 1.1 (signoff-14) were written into ``build/eco/views``
+inside ``make signoff``, by the same rules as ``make views`` for release 1.0.
 
 Known misses
 ============
@@ -388,10 +390,10 @@ with its figure from the run named.
 ===========  =================================================  ===========
 Item         Figure                                             Run
 ===========  =================================================  ===========
-mutants      25 of 30 caught (83.3%, bar 85%); the five left    signoff-11
+mutants      25 of 30 caught (83.3%, bar 85%); the five left    signoff-14
              change no port under legal inputs (see
              ``runs/2026-12-25-event-handshake.rst``)
-routing      68 bond-pad connections on TopMetal2, which the    signoff-11
+routing      68 bond-pad connections on TopMetal2, which the    signoff-14
              Metal5 limit counts (a fault of the command for a
              padded chip; ``flow/check_top_layer.tcl`` passes)
 ===========  =================================================  ===========

@@ -1,8 +1,11 @@
 Metal-only trial: IDCODE version 1 to 2
 =======================================
 
-One run of ``make metal-trial`` on the release 1.1 database of commit
-6a1bec5 (run metal-trial-1), in a scratch folder (``build/metal_trial``). The
+Two runs of ``make metal-trial``, each in a scratch folder
+(``build/metal_trial``): metal-trial-1 on the ECO database of commit 6a1bec5
+(eco-2), and metal-trial-2 on the release 1.1 database of commit abfa62b,
+whose DEF equals that of signoff-12 (digest 117cd664...). metal-trial-2 ran
+with ``ROUTE_CORES=4``. Both gave the same lines and figures below. The
 trial is not a release. It shows that ``eco/metal_change.tcl``, the procedure
 for a later metal-only change, can set a revision bit either way on the
 release 1.1 layout without touching the base layers.

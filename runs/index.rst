@@ -272,3 +272,93 @@ synthesized logic cells without ABC's buffers, pads and macros.
      - 0
      - 29,880
      - `event handshake <2026-12-25-event-handshake.rst>`_
+   * - base-rebuild-1
+     - release 1.0 rebuilt from ``git archive 521d652``, to the final DEF
+     - as signoff-11
+     - as signoff-11
+     - as signoff-11
+     - 0
+     - not run
+     - 29,880
+     - `release 1.1 <2026-12-25-release-1.1-eco.rst>`_
+   * - eco-1
+     - ECO on release 1.0; logic checks only
+     - not run
+     - not run
+     - not run
+     - 0
+     - not run
+     - 29,880
+     - `release 1.1 <2026-12-25-release-1.1-eco.rst>`_
+   * - eco-2
+     - ECO with the TAP decode fixed; every check but the function group
+     - +0.042 / met
+     - 0
+     - +0.092 (every mode, fast)
+     - 0
+     - 0
+     - 29,723
+     - `release 1.1 <2026-12-25-release-1.1-eco.rst>`_
+   * - metal-trial-1
+     - metal-only trial on eco-2's database; ``frozen`` with base layers
+     - not run
+     - not run
+     - not run
+     - 0
+     - not run
+     - 29,723
+     - `metal trial <2026-12-25-metal-trial.rst>`_
+   * - signoff-12
+     - clean clone of 6a1bec5; release 1.0 rebuilt equal to its digest, stopped in the ECO
+     - not run
+     - not run
+     - not run
+     - 0
+     - not run
+     - 29,880
+     - `release 1.1 <2026-12-25-release-1.1-eco.rst>`_
+   * - signoff-13
+     - clean clone of e7f0f14; release 1.1 GDS and every sign-off check; SIGNOFF OPEN (mutants, routing); own checks stopped
+     - +0.044 / met
+     - 0
+     - +0.092 (every mode, fast)
+     - 0
+     - 0
+     - 29,723
+     - `release 1.1 <2026-12-25-release-1.1-eco.rst>`_
+   * - signoff-14
+     - clean clone of abfa62b; as signoff-13, with the own checks
+     - +0.044 / met
+     - 0
+     - +0.092 (every mode, fast)
+     - 0
+     - 0
+     - 29,723
+     - `release 1.1 <2026-12-25-release-1.1-eco.rst>`_
+   * - release-5
+     - ``--release`` on signoff-14's build, before its record was written
+     - as signoff-14
+     - as signoff-14
+     - as signoff-14
+     - 0
+     - 0
+     - 29,723
+     - `release 1.1 <2026-12-25-release-1.1-eco.rst>`_
+   * - metal-trial-2
+     - metal-only trial on release 1.1's database; ``frozen`` with base layers
+     - not run
+     - not run
+     - not run
+     - 0
+     - not run
+     - 29,723
+     - `metal trial <2026-12-25-metal-trial.rst>`_
+   * - release-6
+     - ``--release`` on signoff-14's build, with its record
+     - as signoff-14
+     - as signoff-14
+     - as signoff-14
+     - 0
+     - 0
+     - 29,723
+     - `release 1.1 <2026-12-25-release-1.1-eco.rst>`_

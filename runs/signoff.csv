@@ -14,3 +14,18 @@ hdbtrx,setup_slack_ns,0.04188
 hdbtrx,synth_cells,37454
 hdbtrx,timed_endpoints,54748
 hdbtrx,wire_length_um,1.96222e+06
+hdbtrx-eco,bench_mbist_cycles,10435
+hdbtrx-eco,bench_pixels_per_kcycle,1000
+hdbtrx-eco,cell_area_um2,651658
+hdbtrx-eco,core_area_um2,3.30851e+06
+hdbtrx-eco,die_area_um2,7.1824e+06
+hdbtrx-eco,excepted_endpoints,19910
+hdbtrx-eco,exceptions,22
+hdbtrx-eco,hold_slack_ns,0.091932
+hdbtrx-eco,max_delays_ns,213.309
+hdbtrx-eco,period_ns,10
+hdbtrx-eco,power_mw,63.5548
+hdbtrx-eco,setup_slack_ns,0.043579
+hdbtrx-eco,synth_cells,37341
+hdbtrx-eco,timed_endpoints,54748
+hdbtrx-eco,wire_length_um,1.97299e+06
