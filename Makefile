@@ -12,6 +12,7 @@ OUT_DIR ?= build/hdbtrx
 LOG_DIR := $(OUT_DIR)/logs
 NUM_CORES ?= 4
 SIGNOFF_CONFIG ?= signoff/hdbtrx.toml
+OFF_CHAIN ?=
 MODE_SDCS := constraints/func.sdc constraints/mbist.sdc constraints/shift.sdc constraints/capture.sdc
 SDC_FILES := constraints/hdbtrx.sdc constraints/flow.sdc $(MODE_SDCS)
 
@@ -24,7 +25,7 @@ export OUT_DIR DESIGN_TOP DESIGN_FILES NUM_CORES
 OPENROAD := timeout 3600 openroad -exit -no_init -threads $(NUM_CORES)
 
 .PHONY: synth floorplan macros pdn place detail_place flow image image-final \
-	ci ci-function ci-eco-function ci-flow xcheck signoff-checks check-placed check-floorplan check-floorplan-bad early clean-flow FORCE
+	ci ci-function ci-release-function ci-flow xcheck signoff-checks check-placed check-floorplan check-floorplan-bad early clean-flow FORCE
 
 # Stages
 #
@@ -109,15 +110,18 @@ ci-flow: detail_place check-placed check-floorplan check-floorplan-bad early
 xcheck:
 	tests/xprop/run.sh
 
-# Landing check: the bench, its coverage and mutants, then the flow through placement
-ci-function:
-	timeout 3600 signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/ci/function
+# Landing check: the bench, its coverage and mutants on the RTL of release
+# 1.2, then the flow through placement
+ci-function: metal-source
+	timeout 3600 signoff run $(METAL_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/ci/function
 
-# The bench again on the RTL of release 1.1, patched in a copy
-ci-eco-function: eco-source
+# The bench on the RTL of releases 1.0 and 1.1, whose SPI reset defect stands
+# in signoff/pending
+ci-release-function: eco-source
+	timeout 3600 signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/ci/base_function
 	timeout 3600 signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench --out build/ci/eco_function
 
-ci: ci-function ci-eco-function mbist-rtl ci-flow
+ci: ci-function ci-release-function mbist-rtl ci-flow
 
 clean-flow:
 	rm -rf $(OUT_DIR)
@@ -136,5 +140,6 @@ include eco/eco.mk
 # The project's own checks on the final layout, run by make signoff after the sign-off command
 signoff-checks: xcheck $(OWN_CHECKS)
 	$(MAKE) scan-sim SCAN_DB=$(OUT_DIR)/final.odb SCAN_NETLIST=$(OUT_DIR)/final.v
-	FINAL_LAYOUT=1 PLACED_DB=$(OUT_DIR)/final.odb SETTINGS=flow/settings.tcl $(OPENROAD) flow/check_floorplan.tcl 2>&1 \
+	FINAL_LAYOUT=1 OFF_CHAIN=$(OFF_CHAIN) PLACED_DB=$(OUT_DIR)/final.odb SETTINGS=flow/settings.tcl \
+		$(OPENROAD) flow/check_floorplan.tcl 2>&1 \
 		| tee $(LOG_DIR)/check_floorplan_final.log

@@ -74,7 +74,6 @@
       "+test=workload",
       "+test=p720_422",
       "+test=i1080_rgb",
-      "+test=i1080_rgb_f2",
       "+test=ycc444",
       "+test=p1080_rgb",
       "+test=errors_420",
@@ -82,7 +81,8 @@
       "+test=registers",
       "+test=mbist",
       "+test=dpll",
-      "+test=resets"
+      "+test=resets",
+      "+test=spi_reset"
     ]
   },
   "spec": "doc/plan.rst",

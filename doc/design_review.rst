@@ -165,3 +165,57 @@ Second review
      - The link soft reset clears only the acquisition state. Frequency word and
        integrator are cleared by ``rst_n`` alone.
      - ``dpll`` (soft reset keeps the word)
+
+Reading of release 1.1
+----------------------
+
+A later reading of the RTL of release 1.1 against ``interface.rst`` found one
+defect in the chip, two faults in the specification's text and a gap in the
+bench. Release 1.2 closes all four.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - An SPI frame that is under way when ``rst_n`` rises is decoded two link
+       cycles after the release, although the specification says it is not.
+       A host whose chip select sits low while it boots writes whatever MOSI
+       holds once ``spi_sck`` has risen 24 times.
+     - high
+     - Release 1.2 (metal-only): the chip-select synchronizer runs through
+       reset, and a frame needs ``cs_seen_high``, which is set once the pin
+       has been seen high after the release.
+     - ``spi_reset`` (a write of CTRL across the release, and 30 sck periods
+       with MOSI held 0 and 1), which fails on the RTL of releases 1.0 and 1.1
+       and passes on 1.2 and on its final netlist
+   * - T2
+     - ``interface.rst`` said both that MBIST_RUN after a completed run clears
+       the status and that an aborted run keeps the status of an earlier
+       completed one.
+     - low
+     - The text now says that an aborted run leaves MBIST_STATUS at 0x0000,
+       which is what the RTL does.
+     - ``mbist`` (bist_mode dropped during a run that follows a completed one,
+       status read over the TAP)
+   * - T3
+     - STATUS.fifo_running and back-channel bit 1 stay at 1 after the pixel
+       clock stops, which the specification did not say.
+     - low
+     - ``interface.rst`` says so under STATUS.
+     - the text only; no run checks the bit after a clock stop
+   * - T4
+     - SYNC_POL was 0 in every run, and the pixel monitor applies the
+       programmed polarity itself, so inverted syncs were never checked at
+       the pins.
+     - medium
+     - A case with both polarity bits set, then each alone, checks the pins
+       against the raster's timing, their inactive level while the raster
+       waits, and 0 in reset.
+     - ``registers`` (sync polarity section)
+

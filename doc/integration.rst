@@ -325,7 +325,8 @@ A run goes as follows:
    0x007F, and a fault in ``u_fifo_ram1``, for example, reads 0x107F.
 
 ``bist_mode`` must stay high for the whole run, since dropping it aborts the
-run with done at 0. A ``trst_n`` pulse starts no run and leaves a run in
+run with done at 0 and MBIST_STATUS at 0x0000, even after an earlier
+completed run. A ``trst_n`` pulse starts no run and leaves a run in
 progress going. After ``rst_n`` the status reads 0 until the next MBIST_RUN
 has completed. ``make mbist-rtl`` forces stuck bits
 on one line buffer and one FIFO macro, including faults that only the last
@@ -340,7 +341,8 @@ Revision, spare cells and decoupling
 
 The revision shows in two places. The IDCODE version field (bits 31:28) and
 ID[3:0] read 0x1 in releases 1.0 and 1.1, so a board tells release 1.1 from
-1.0 by nothing it can read. From release 1.1 both fields sit on tie cells
+1.0 by nothing it can read. Release 1.2 reads 0x2 in both (IDCODE
+0x2DB80001, ID 0xDB02), so either read tells it from the earlier two. From release 1.1 both fields sit on tie cells
 (``u_core.u_jtag_tap.u_revision`` and ``u_core.u_regfile.u_revision``), and a
 metal-only revision changes them by moving each bit's net to the bit's other
 tie cell. ``make revision-check`` reads both fields at the pins of the final
@@ -352,8 +354,21 @@ cells (``ECO_DECAP_*``) in the free sites, 3.40 nF at the slow corner
 (``build/eco/reports/decap.txt``). ``eco/metal_change.tcl`` is the procedure
 for a later metal-only change. It moves pins of existing cells between nets,
 routes only those nets again and checks that no cell or place has changed.
-``make metal-trial`` ran it once, for the version field, on a copy
-(``runs/2026-12-25-metal-trial.rst``).
+Release 1.2 is its first use (``make metal``). It takes the two flops and five
+gates of cluster ``spare_r1c3`` and moves the revision ties.
+
+SPI port from release 1.2
+=========================
+
+Release 1.2 ignores an SPI frame whose ``spi_cs_n`` is already low when
+``rst_n`` rises, and decodes frames only once ``spi_cs_n`` has been high at a
+``phy_rx_clk`` edge after ``rst_n`` rose. Releases 1.0 and 1.1 decode such a frame two link cycles
+after the release, so 24 rising ``spi_sck`` edges then write whatever MOSI
+holds to the address it spells. On those releases a host whose chip select
+sits low while it boots must raise ``spi_cs_n`` for at least 100 ns before its
+first frame and must not toggle ``spi_sck`` with the chip select low before
+that. Frames that start after the release behave the same on all three
+releases, with no added latency.
 
 Hand-off views
 ==============

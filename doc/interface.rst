@@ -381,7 +381,7 @@ Test-Logic-Reset.
    * - 0001
      - IDCODE
      - IDCODE, 32 bits
-     - reset instruction, captures 0x1DB80001
+     - reset instruction, captures 0x2DB80001
    * - 0010
      - SAMPLE/PRELOAD
      - BYPASS, 1 bit
@@ -403,7 +403,7 @@ Test-Logic-Reset.
      - BYPASS, 1 bit
      - 
 
-.. list-table:: IDCODE (0x1DB80001)
+.. list-table:: IDCODE (0x2DB80001)
    :header-rows: 1
    :widths: 20 20 60
 
@@ -411,7 +411,7 @@ Test-Logic-Reset.
      - Value
      - Field
    * - 31:28
-     - 0x1
+     - 0x2
      - version, on revision ties
    * - 27:12
      - 0xDB80
@@ -426,8 +426,8 @@ Test-Logic-Reset.
 From release 1.1 on, the IDCODE version field and ID[3:0] come from tie
 cells, one tie-high and one tie-low cell per bit with the bit's net on one of
 them. A metal-only revision can therefore set each bit either way without new
-base layers. Both fields read 0x1 in releases 1.0 and 1.1, and a metal
-revision raises both.
+base layers. Both fields read 0x1 in releases 1.0 and 1.1 and 0x2 in release
+1.2, and each later metal revision raises both.
 
 MBIST_STATUS captures {2'b00, fail[6:0], done[6:0]}, bit 0 first out. Bit i of
 done and fail is macro i: 0 to 2 ``u_lb_chroma0..2``, 3 ``u_lb_luma``, 4 to 6
@@ -455,7 +455,7 @@ wraps, and the other counters saturate at 0xFFFF.
    * - 0x00
      - ID
      - RO
-     - 0xDB01
+     - 0xDB02
      - [15:4] chip identity 0xDB0, [3:0] revision on revision ties
    * - 0x01
      - CTRL
@@ -684,6 +684,10 @@ The pixel counter stands still while the pixel side is in reset, so
 pix_clock_stopped is then 1 even with the clock running. After ``rst_n``
 STATUS reads 0x0010, and 0x0014 from 66 link cycles after the release.
 
+fifo_running does not watch the pixel clock. When the pixel clock stops with
+the FIFO running, fifo_running and back-channel bit 1 stay at 1 until the
+write side overflows and the FIFO restarts.
+
 .. list-table:: EVENTS (0x03), sticky, write 1 to clear
    :header-rows: 1
    :widths: 10 25 65
@@ -758,7 +762,10 @@ Requests that meet
      - The write takes effect at the 24th bit. Later bits are ignored until
        spi_cs_n rises, and MISO shifts 0 after bit 0.
    * - SPI frame under way when rst_n rises
-     - Not decoded. The frame must be repeated after spi_cs_n has been high.
+     - Not decoded. Nothing is written and spi_miso stays released, however
+       many spi_sck edges follow. The frame must be repeated after spi_cs_n
+       has been high. spi_cs_n high at any phy_rx_clk edge after rst_n rose
+       is enough, so a frame may begin in the first cycle after the release.
    * - MBIST_RUN while a run is going
      - Ignored. The run goes on and its status is unchanged.
    * - MBIST_RUN with bist_mode 0
@@ -766,8 +773,9 @@ Requests that meet
    * - MBIST_RUN after a completed run
      - The status clears and a new run starts.
    * - bist_mode falls during a run
-     - The run is aborted, done stays 0 and the status of an earlier completed
-       run is kept.
+     - The run is aborted and done stays 0. MBIST_STATUS reads 0x0000, also
+       after an earlier completed run, because the aborted run cleared that
+       status when it started.
    * - MBIST_STATUS captured during a run
      - Reads 0x0000.
    * - trst_n in MBIST mode, during a run or after one

@@ -845,9 +845,9 @@ the first status capture that shows all seven done, against the limit of
 20,000.
 
 A run starts only while ``bist_mode`` is 1 and neither sequencer is busy.
-Dropping ``bist_mode`` during a run aborts it, leaves done at 0 and keeps the
-results of an earlier completed run. A start after done clears the status and
-runs again.
+Every start clears the status. Dropping ``bist_mode`` during a run aborts it
+and leaves done and fail at 0, so MBIST_STATUS then reads 0x0000 even when an
+earlier run had completed.
 
 TAP
 ---
@@ -1083,6 +1083,59 @@ each 10 ns link cycle. The decap cells' 3.4 nF at the slow corner give 184 pC
 for a 5% droop, two thirds of one cycle's charge, for 20 uW of leakage at
 slow (80 uW at typical). Static IR drop does not change, since decap cells
 store charge and carry no current.
+
+Release 1.2 change
+==================
+
+Release 1.2 fixes the SPI target for a frame that is under way when ``rst_n``
+rises, and sets the revision to 2 (IDCODE 0x2DB80001, ID 0xDB02). It is a
+metal-only change on release 1.1's final database (``make metal``): pins of
+existing cells move between nets, and the only cells that change function
+are spare cells and revision ties. No cell is added, removed, moved or
+resized, and the base layers stay as they are. The RTL change is
+``eco/release-1.2.patch``, applied after ``eco/revision.patch``. It also sets
+the testbench's expected revision to 2.
+
+SPI frame qualifier
+-------------------
+
+In releases 1.0 and 1.1 the frame is simply the synchronized chip select, and
+the chip-select synchronizer is reset to deselected with the SPI target. With
+``spi_cs_n`` held low across the release, a frame therefore starts two link
+cycles later with the bit counter at 0, and 24 rising edges of ``spi_sck``
+then write whatever MOSI holds.
+
+Release 1.2 adds ``cs_seen_high`` to ``spi_target``. It is cleared by the SPI
+target's reset, set when the synchronizer shows ``spi_cs_n`` high, and a frame
+needs it (``frame_active = cs_sync & cs_seen_high``). The synchronizer's
+reset value must not set it, so the synchronizer no longer has a reset. It
+samples the pin through reset, and because ``rst_link_n`` is itself released
+on the second link clock edge after ``rst_n`` rises, its output in the first
+cycle after the release is the pin's level at the first edge after
+``rst_n`` rose. A frame whose ``spi_cs_n`` was high at that edge, or at any
+later edge, is decoded exactly as in release 1.1, so the first access may
+still come in the first cycle after the release.
+
+The flop and three gates come from spare cluster ``spare_r1c3``, whose cells
+lie 40 to 70 um from the chip-select synchronizer. The new AND gate takes
+over every functional load of ``cs_sync``. The flop takes a leaf of the link
+clock tree with six sinks and a leaf of the SPI target's reset tree with six
+loads, so both nets stay within the fanout limit of 8. The clock leaf drives
+neither a PHY capture register nor the first flop of chain 7. The
+synchronizer's two reset pins move to the free tie-high cell of ID bit 2.
+
+Test cost
+---------
+
+Spare flops have no scan input, so ``cs_seen_high`` is off the chains. It is
+reset with the SPI target and clocked in shift, so after a reset it is set in
+the first shift cycle in which the chip-select synchronizer reads deselected,
+and then holds. In capture the new gate passes ``cs_sync`` as before, and the
+SPI target's bit counter, transmit register and ``spi_miso_enable`` capture as
+in release 1.1. The stuck-at faults of the flop, its inverter and its OR gate
+are not tested by scan. The scan chain definitions of release 1.2 list the
+flop under ``off_chain`` with this note, and the floorplan and scan check
+counts it apart.
 
 Test plan
 =========

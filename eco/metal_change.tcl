@@ -32,6 +32,15 @@ proc reconnect {instance pin net_name} {
     puts "reconnect: $instance/$pin to [expr {$net_name eq "" ? "nothing" : $net_name}]"
 }
 
+# A new net for the output of a spare cell
+proc create_net {net_name} {
+    if {[$::block findNet $net_name] ne "NULL"} {
+        error "net $net_name exists"
+    }
+    odb::dbNet_create $::block $net_name
+    puts "create_net: $net_name"
+}
+
 # Set a revision field by moving each changed bit's net to its other tie cell
 proc set_revision {group value} {
     set settings [dict get $::revision_groups $group]

@@ -16,6 +16,21 @@ def net_routes(path):
     return routes
 
 
+def wire_length(block):
+    """Routed wire length of a DEF net in microns, vias aside."""
+    total = 0
+    for segment in re.split(r"\+ ROUTED|\bNEW\b", block)[1:]:
+        points = re.findall(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)", segment)
+        x = y = None
+        for px, py in points:
+            nx = x if px == "*" else int(px)
+            ny = y if py == "*" else int(py)
+            if x is not None:
+                total += abs(nx - x) + abs(ny - y)
+            x, y = nx, ny
+    return total / 1000.0
+
+
 def main():
     if len(sys.argv) != 4:
         sys.exit("usage: rerouted_nets.py START.def FINAL.def WATCH_REGEX")
@@ -32,7 +47,12 @@ def main():
     for name in watched:
         print(f"  {name}")
     for name in changed:
-        print(f"changed {name}")
+        print(f"changed {name}: {wire_length(start[name]):.1f} um to {wire_length(final[name]):.1f} um")
+    for name in added:
+        print(f"added {name}: {wire_length(final[name]):.1f} um")
+    extra = sum(wire_length(final[name]) - wire_length(start[name]) for name in changed)
+    extra += sum(wire_length(final[name]) for name in added)
+    print(f"wire added: {extra:.1f} um")
 
 
 if __name__ == "__main__":

@@ -3,7 +3,7 @@
 ROUTE_CORES ?= 8
 KLAYOUT_ENV := PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 
-.PHONY: cts route final gds signoff signoff-base clock-report
+.PHONY: cts route final gds signoff clock-report
 
 cts: $(OUT_DIR)/cts.odb
 route: $(OUT_DIR)/route.odb
@@ -69,18 +69,12 @@ $(OUT_DIR)/reports/clock_%.rpt: $(OUT_DIR)/final.odb flow/clock_report.tcl $(SDC
 		$(OPENROAD) flow/clock_report.tcl > $@.log 2>&1
 	grep -v '^\[' $@.log > $@
 
-# Everything from a clean checkout to the GDS of release 1.1, then sign-off
-# and the project's own checks. Both parts always run, and the target fails
-# if either does.
-signoff: eco-views
+# Everything from a clean checkout to the GDS of release 1.2: release 1.0
+# and its ECO rebuilt and checked against their digests, then the metal-only
+# change, sign-off and the project's own checks. Both parts always run, and
+# the target fails if either does.
+signoff: metal-views
 	status=0; \
-	timeout 36000 signoff run $(ECO_SIGNOFF_CONFIG) -j $(NUM_CORES) --record || status=1; \
-	$(MAKE) eco-checks || status=1; \
-	exit $$status
-
-# The same for release 1.0 alone
-signoff-base: gds clock-report views
-	status=0; \
-	timeout 36000 signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) || status=1; \
-	$(MAKE) signoff-checks || status=1; \
+	timeout 36000 signoff run $(METAL_SIGNOFF_CONFIG) -j $(NUM_CORES) --record || status=1; \
+	$(MAKE) metal-checks || status=1; \
 	exit $$status

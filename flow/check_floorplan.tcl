@@ -314,10 +314,17 @@ proc first_stage {inst} {
     return [regexp {stage_reg\\?\[0\\?\]} [$inst getName]]
 }
 
-# Spare flops have their clock pin on a tie cell and no function to test
+# Spare flops have their clock pin on a tie cell and no function to test.
+# Flops that a metal-only fix put on spare flops are off the chains, and
+# OFF_CHAIN lists them with their reason.
+set off_chain_flops {}
+if {[info exists ::env(OFF_CHAIN)] && $::env(OFF_CHAIN) ne ""} {
+    source $::env(OFF_CHAIN)
+}
 set scan_flops 0
 set plain {}
 set unclocked 0
+set off_chain {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {[string match sg13g2_sdfrbpq_* $master]} {
@@ -327,6 +334,8 @@ foreach inst [$block getInsts] {
         set clock_driver [expr {$clock_net eq "NULL" ? "" : [driver_of $clock_net]}]
         if {$clock_driver ne "" && [string match sg13g2_tie* [[[$clock_driver getInst] getMaster] getName]]} {
             incr unclocked
+        } elseif {[dict exists $off_chain_flops [$inst getName]]} {
+            lappend off_chain [$inst getName]
         } elseif {![string match tck* [clock_domain $inst CLK]]} {
             lappend plain [$inst getName]
         }
@@ -334,6 +343,12 @@ foreach inst [$block getInsts] {
 }
 verdict [expr {$scan_flops > 0 && [llength $plain] == 0}] "full scan" \
     "$scan_flops scan flops, [llength $plain] plain flops off tck [lrange $plain 0 4], $unclocked with a tied clock"
+dict for {name reason} $off_chain_flops {
+    verdict [expr {$name in $off_chain}] "off-chain flop" "$name: $reason"
+}
+if {[llength $off_chain]} {
+    puts "     off-chain capture: $off_chain_capture"
+}
 
 set lengths {}
 set worst_hop 0.0

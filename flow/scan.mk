@@ -14,7 +14,7 @@ $(OUT_DIR)/detail_place.v: $(OUT_DIR)/detail_place.odb
 scan-chains: $(OUT_DIR)/scan_chains.json
 
 $(OUT_DIR)/scan_chains.json: $(SCAN_DB) flow/scan_chains.tcl flow/scan_common.tcl
-	SCAN_DB=$(SCAN_DB) $(OPENROAD) flow/scan_chains.tcl 2>&1 | tee $(LOG_DIR)/scan_chains.log
+	OFF_CHAIN=$(OFF_CHAIN) SCAN_DB=$(SCAN_DB) $(OPENROAD) flow/scan_chains.tcl 2>&1 | tee $(LOG_DIR)/scan_chains.log
 
 scan-sim: $(OUT_DIR)/scan_chains.json $(SCAN_NETLIST)
 	timeout 1800 python3 flow/scan_sim.py $(SCAN_NETLIST) $(OUT_DIR)/scan_chains.json $(OUT_DIR)/scan_sim \

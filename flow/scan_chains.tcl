@@ -15,6 +15,26 @@ puts $out "  \"design\": \"$::env(DESIGN_TOP)\","
 puts $out "  \"scan_enable\": {\"port\": \"scan_en\", \"active\": 1},"
 puts $out "  \"held\": {\"scan_mode\": 1, \"bist_mode\": 0, \"trst_n\": 0, \"rst_n\": 1},"
 puts $out "  \"shift_clocks\": \[\"phy_rx_clk\", \"pix_clk_in\"\],"
+
+# Flops that a metal-only fix put off the chains, with their cost in capture
+set off_chain_flops {}
+if {[info exists ::env(OFF_CHAIN)] && $::env(OFF_CHAIN) ne ""} {
+    source $::env(OFF_CHAIN)
+}
+set entries {}
+dict for {name function} $off_chain_flops {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        error "off-chain flop $name is not in the database"
+    }
+    lappend entries "    {\"name\": \"$name\", \"function\": \"$function\", \"clock\": \"[clock_domain $inst CLK]\"}"
+}
+if {[llength $entries]} {
+    puts $out "  \"off_chain\": \["
+    puts $out [join $entries ",\n"]
+    puts $out "  \],"
+    puts $out "  \"off_chain_capture\": \"$off_chain_capture\","
+}
 puts $out "  \"chains\": \["
 
 set failed 0

@@ -80,7 +80,7 @@ $(VIEWS_DIR)/$(DESIGN_TOP)_%.lib: $(VIEWS_DIR)/$(DESIGN_TOP)_%.spef $(VIEWS_DIR)
 # trace also writes a reports folder beside its output
 $(VIEW_CHAINS): $(FINAL_DB) flow/scan_chains.tcl flow/scan_common.tcl
 	@mkdir -p $(LOG_DIR)/views_chains $(VIEWS_DIR)
-	SCAN_DB=$(FINAL_DB) OUT_DIR=$(LOG_DIR)/views_chains $(OPENROAD) flow/scan_chains.tcl 2>&1 \
+	OFF_CHAIN=$(OFF_CHAIN) SCAN_DB=$(FINAL_DB) OUT_DIR=$(LOG_DIR)/views_chains $(OPENROAD) flow/scan_chains.tcl 2>&1 \
 		| tee $(LOG_DIR)/views_chains.log > /dev/null
 	cp $(LOG_DIR)/views_chains/scan_chains.json $@
 

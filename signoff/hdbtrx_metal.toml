@@ -1,14 +1,15 @@
-# Metal-only trial on release 1.1: the IDCODE version field set to 2 by its ties
+# Release 1.2, the metal-only change on release 1.1's final layout
 include = "signoff/hdbtrx_common.toml"
 name = "hdbtrx-metal"
-design = "build/eco/design.json"
+design = "build/metal/design.json"
 
 [files]
-synth = "build/eco/synth/synth.v"
-odb = "build/metal_trial/final.odb"
-gds = "build/metal_trial/final.gds"
+synth = "build/metal/synth/synth.v"
+odb = "build/metal/final.odb"
+gds = "build/metal/final.gds"
 
 [frozen]
 start = "build/eco/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "base_layers"]
-reason = "a metal-only change moves pins between nets and keeps every cell, master and place"
+except = ["spare_r1c3_flop0"]
+reason = "the clock_tree item counts spare_r1c3_flop0 as a new sink of the link clock, because the fix takes it from its tie cells onto a leaf of the tree; it holds cs_seen_high of the SPI target"

@@ -718,6 +718,130 @@ module hdbtrx_tb;
     end
   end
 
+  // Sync pin levels. The monitor above undoes SYNC_POL, so here the pins are compared with their
+  // own levels against a raster counted from the first DE of a field (progressive timing only).
+  typedef enum int {PINS_RESET, PINS_RELEASE, PINS_WAIT, PINS_RUN, PINS_LOST} pin_state_t;
+
+  // Pixel cycles from the 24th sck edge of the write that clears CTRL.pix_reset until both syncs
+  // are inactive. The bit lands within 40 ns (3 cycles), the domain leaves reset on the second edge
+  // after it and the output register adds one, so 8 leaves two cycles of margin.
+  localparam int PIN_RELEASE_LIMIT = 8;
+
+  bit pin_check_on = 1'b0;
+  pin_state_t pin_state = PINS_RESET;
+  bit pin_reset_reported = 1'b0;
+  int pin_h = 0;
+  int pin_v = 0;
+  int pin_release_cycles = 0;
+  int pin_release_worst = 0;
+  int pin_raster_waits = 0;
+  longint pin_reset_cycles = 0;
+  longint pin_wait_cycles = 0;
+  longint pin_run_cycles = 0;
+  longint pin_hsync_cycles = 0;
+  longint pin_vsync_cycles = 0;
+
+  // One report per departure from the expected levels, then nothing until the next reset
+  task automatic pin_error(string message);
+    fail($sformatf("sync pins: %s (SYNC_POL %0d, h %0d, line %0d, pins de %b hsync %b vsync %b)",
+                   message, reg_shadow[REG_SYNC_POL][1:0], pin_h, pin_v, pix_de, pix_hsync, pix_vsync));
+    pin_state = PINS_LOST;
+  endtask
+
+  task automatic check_inactive_syncs(logic hsync_idle, logic vsync_idle, string where);
+    pin_wait_cycles++;
+    if (pix_de !== 1'b0)
+      pin_error({"de not low ", where});
+    else if (pix_hsync !== hsync_idle || pix_vsync !== vsync_idle)
+      pin_error({"syncs not at their inactive level ", where});
+  endtask
+
+  always @(negedge pix_clk_out) begin
+    logic hsync_idle;
+    logic vsync_idle;
+    int h_sync_start;
+    int v_sync_start;
+    bit de_expected;
+    bit hsync_expected;
+    bit vsync_expected;
+    hsync_idle = reg_shadow[REG_SYNC_POL][0];
+    vsync_idle = reg_shadow[REG_SYNC_POL][1];
+    h_sync_start = reg_value(REG_H_ACTIVE) + reg_value(REG_H_FRONT);
+    v_sync_start = reg_value(REG_V_ACTIVE) + reg_value(REG_V_FRONT);
+
+    if (pin_check_on) begin
+      // pixel side in reset, whatever SYNC_POL holds
+      if (!rst_n || pixel_reset_expected) begin
+        pin_state = PINS_RESET;
+        pin_reset_cycles++;
+        if (!pin_reset_reported && (pix_de !== 1'b0 || pix_hsync !== 1'b0 || pix_vsync !== 1'b0)) begin
+          pin_error("not 0 while the pixel side is in reset");
+          pin_reset_reported = 1'b1;
+          pin_state = PINS_RESET;
+        end
+      end else if (pin_state == PINS_RESET) begin
+        pin_state = PINS_RELEASE;
+        pin_release_cycles = 0;
+        pin_reset_reported = 1'b0;
+      end
+
+      // out of reset each sync moves from 0 to its inactive level
+      if (pin_state == PINS_RELEASE) begin
+        pin_release_cycles++;
+        if (pix_de !== 1'b0)
+          pin_error("de high before the raster has started");
+        else if ((pix_hsync !== 1'b0 && pix_hsync !== hsync_idle) || (pix_vsync !== 1'b0 && pix_vsync !== vsync_idle))
+          pin_error("sync at neither 0 nor its inactive level after the pixel reset");
+        else if (pix_hsync === hsync_idle && pix_vsync === vsync_idle) begin
+          pin_state = PINS_WAIT;
+          if (pin_release_cycles > pin_release_worst)
+            pin_release_worst = pin_release_cycles;
+        end else if (pin_release_cycles >= PIN_RELEASE_LIMIT)
+          pin_error($sformatf("syncs not at their inactive level %0d pixel cycles after the pixel reset", pin_release_cycles));
+      end else if (pin_state == PINS_WAIT) begin
+        if (pix_de === 1'b1) begin
+          pin_state = PINS_RUN;
+          pin_h = 0;
+          pin_v = 0;
+        end else begin
+          check_inactive_syncs(hsync_idle, vsync_idle, "while the raster waits");
+        end
+      end
+
+      // A raster with no event for the next field stops at its first active pixel, so DE low
+      // there means it waits again
+      if (pin_state == PINS_RUN && pin_h == 0 && pin_v == 0 && pix_de === 1'b0) begin
+        pin_state = PINS_WAIT;
+        pin_raster_waits++;
+        check_inactive_syncs(hsync_idle, vsync_idle, "where the raster stopped for a missing frame");
+      end
+
+      if (pin_state == PINS_RUN) begin
+        de_expected = pin_h < reg_value(REG_H_ACTIVE) && pin_v < reg_value(REG_V_ACTIVE);
+        hsync_expected = pin_h >= h_sync_start && pin_h < h_sync_start + reg_value(REG_H_SYNC);
+        vsync_expected = pin_v >= v_sync_start && pin_v < v_sync_start + reg_value(REG_V_SYNC);
+        pin_run_cycles++;
+        if (hsync_expected)
+          pin_hsync_cycles++;
+        if (vsync_expected)
+          pin_vsync_cycles++;
+        if (pix_de !== de_expected)
+          pin_error($sformatf("de %b where the raster gives %b", pix_de, de_expected));
+        else if (pix_hsync !== (hsync_expected ^ hsync_idle))
+          pin_error($sformatf("hsync %b where the raster gives %s", pix_hsync, hsync_expected ? "active" : "inactive"));
+        else if (pix_vsync !== (vsync_expected ^ vsync_idle))
+          pin_error($sformatf("vsync %b where the raster gives %s", pix_vsync, vsync_expected ? "active" : "inactive"));
+        pin_h++;
+        if (pin_h == h_total()) begin
+          pin_h = 0;
+          pin_v++;
+          if (pin_v == v_sync_start + reg_value(REG_V_SYNC) + reg_value(REG_V_BACK))
+            pin_v = 0;
+        end
+      end
+    end
+  end
+
   // Generated test cases
   logic [19:0] link_memory [0:LINK_DEPTH-1];
   logic [19:0] regs_memory [0:REG_DEPTH-1];
@@ -1460,7 +1584,7 @@ module hdbtrx_tb;
         default: ;
       endcase
     end
-    expect_register(REG_ID, 16'hDB01, "ID");
+    expect_register(REG_ID, CHIP_ID, "ID");
     expect_register(REG_FREQ_WORD_HI, 16'h0080, "FREQ_WORD_HI after reset");
     expect_register(REG_FREQ_WORD_LO, 16'h0000, "FREQ_WORD_LO after reset");
     expect_register(REG_PHASE_ERROR, 16'h0000, "PHASE_ERROR after reset");
@@ -1497,7 +1621,7 @@ module hdbtrx_tb;
       if (access == ACCESS_RO || (access == ACCESS_NONE && (address % 7 == 2 || address == 127)))
         spi_write(7'(address), 16'hFFFF);
     end
-    expect_register(REG_ID, 16'hDB01, "ID after a write");
+    expect_register(REG_ID, CHIP_ID, "ID after a write");
     expect_register(REG_FREQ_WORD_HI, 16'h0080, "FREQ_WORD_HI after a write");
     expect_register(REG_FREQ_WORD_LO, 16'h0000, "FREQ_WORD_LO after a write");
     expect_register(REG_FILL, 16'h0000, "FILL after a write");
@@ -1517,8 +1641,6 @@ module hdbtrx_tb;
   endtask
 
   // TAP
-  localparam logic [31:0] IDCODE = 32'h1DB80001;
-
   task automatic expect_dr(int length, logic [63:0] captured, string what);
     logic [63:0] data_in;
     logic [63:0] data_out;
@@ -1704,6 +1826,42 @@ module hdbtrx_tb;
       fail("MBIST run after rst_n not done within 30000 link cycles");
     else if (status[15:7] != 9'h000)
       fail($sformatf("MBIST_STATUS 0x%04h after the run that follows rst_n, expected 0x007F", status[15:0]));
+
+    // bist_mode falling in mid-run aborts it, and the status that its start cleared stays 0
+    load_instruction(4'b1000);
+    start_cycle = update_ir_cycle;
+    wait_link(figure / 2);
+    bist_mode = 1'b0;
+    wait_link(100);
+    load_instruction(4'b1001);
+    tap_shift_dr(16, 64'h0, status);
+    if (status[15:0] != 16'h0000)
+      fail($sformatf("MBIST_STATUS 0x%04h after bist_mode fell during a run that followed a completed one, expected 0",
+                     status[15:0]));
+    while (link_cycle < start_cycle + longint'(figure) + 400)
+      @(posedge phy_rx_clk);
+    tap_shift_dr(16, 64'h0, status);
+    if (status[15:0] != 16'h0000)
+      fail($sformatf("MBIST_STATUS 0x%04h when the aborted run would have been done, expected 0", status[15:0]));
+
+    // raising bist_mode again starts nothing, and the next MBIST_RUN completes
+    bist_mode = 1'b1;
+    wait_link(figure + 400);
+    tap_shift_dr(16, 64'h0, status);
+    if (status[15:0] != 16'h0000)
+      fail($sformatf("MBIST_STATUS 0x%04h after bist_mode rose again with no MBIST_RUN, expected 0", status[15:0]));
+    load_instruction(4'b1000);
+    start_cycle = update_ir_cycle;
+    load_instruction(4'b1001);
+    seen_done = 1'b0;
+    while (!seen_done && link_cycle - start_cycle < 30000) begin
+      tap_shift_dr(16, 64'h0, status);
+      seen_done = (status[6:0] == 7'h7F);
+    end
+    if (!seen_done)
+      fail("MBIST run after an aborted one not done within 30000 link cycles");
+    else if (status[15:7] != 9'h000)
+      fail($sformatf("MBIST_STATUS 0x%04h after the run that follows an aborted one, expected 0x007F", status[15:0]));
   endtask
 
   // DPLL and synthesizer port
@@ -2135,7 +2293,7 @@ module hdbtrx_tb;
     wait_link($urandom_range(0, GEN_FRAME_CYCLES));
     pulse_rst_n();
     wait_link(RESET_SYNC_CYCLES);
-    expect_register(REG_ID, 16'hDB01, "ID in the first cycle after rst_n");
+    expect_register(REG_ID, CHIP_ID, "ID in the first cycle after rst_n");
     expect_register(REG_CTRL, 16'h0006, "CTRL after rst_n");
 
     // what the traffic left in the link side is cleared
@@ -2178,6 +2336,185 @@ module hdbtrx_tb;
     $display("resets: %0d fields shown, %0d raster stops", delivered_fields, raster_stops);
   endtask
 
+  // SPI frames under way when rst_n rises
+  task automatic reset_with_cs_low();
+    bit released;
+    fork
+      pulse_rst_n();
+      begin
+        #(50.0);
+        spi_cs_n = 1'b0;
+        #(50.0);
+        pin_released_miso(released);
+        if (!released)
+          fail("spi_miso driven while rst_n is low");
+      end
+    join
+    wait_link(3);
+  endtask
+
+  // Clocks the low count bits MSB first with spi_cs_n held low from before the release of rst_n,
+  // then raises spi_cs_n. spi_miso must stay released at every half period.
+  task automatic clock_undecoded(int count, logic [31:0] bits, string what);
+    bit released;
+    int driven;
+    int first_driven;
+    driven = 0;
+    first_driven = -1;
+    for (int i = count - 1; i >= 0; i--) begin
+      spi_mosi = bits[i];
+      for (int half = 0; half < 2; half++) begin
+        #(SPI_HALF - 2.0);
+        pin_released_miso(released);
+        if (!released) begin
+          driven++;
+          if (first_driven < 0)
+            first_driven = count - i;
+        end
+        spi_sck = (half == 0);
+      end
+    end
+    spi_mosi = 1'b0;
+    #(SPI_HALF);
+    spi_cs_n = 1'b1;
+    #(2.0 * SPI_HALF);
+    if (driven > 0)
+      fail($sformatf("spi_miso driven in %0d of %0d half periods of %s, first in sck period %0d",
+                     driven, 2 * count, what, first_driven));
+  endtask
+
+  // Registers that a decoded stray frame could reach, read back after the undecoded clocks
+  task automatic expect_reset_values(string what);
+    logic [6:0] addresses [8] = '{REG_CTRL, REG_EVENTS, REG_H_ACTIVE, REG_V_SYNC, REG_SYNC_POL, REG_START_FILL,
+                                  REG_HF_COEF0, REG_LOCK_LIMIT};
+    foreach (addresses[i])
+      expect_register(addresses[i], register_reset(addresses[i]), what);
+  endtask
+
+  task automatic test_spi_reset_frame();
+    power_on(1'b1);
+
+    // a write of CTRL = 0 that began during rst_n
+    reset_with_cs_low();
+    clock_undecoded(24, 32'({1'b0, REG_CTRL, 16'h0000}), "a CTRL write under way when rst_n rose");
+    expect_register(REG_CTRL, register_reset(REG_CTRL), "CTRL after a write frame under way when rst_n rose");
+    expect_register(REG_STATUS, 16'h0014, "STATUS with both soft resets still set");
+
+    // the next frames are decoded
+    spi_write(REG_H_ACTIVE, 16'h0440);
+    expect_register(REG_H_ACTIVE, 16'h0440, "H_ACTIVE written in a frame of its own");
+    clear_pix_reset();
+    write_ctrl(1'b0, 1'b0);
+    expect_register(REG_CTRL, 16'h0000, "CTRL after the write was repeated in a frame of its own");
+  endtask
+
+  task automatic test_spi_reset_sck();
+    power_on(1'b1);
+    for (int level = 0; level < 2; level++) begin
+      reset_with_cs_low();
+      clock_undecoded(30, level ? 32'hFFFF_FFFF : 32'h0000_0000,
+                      $sformatf("30 sck periods with spi_mosi held %0d when rst_n rose", level));
+      expect_reset_values($sformatf("after undecoded sck periods with spi_mosi held %0d", level));
+      spi_write(REG_LOCK_LIMIT, 16'h5A3C);
+      expect_register(REG_LOCK_LIMIT, 16'h5A3C, "LOCK_LIMIT written in a frame of its own");
+    end
+  endtask
+
+  // Both syncs inverted, then each alone. Every reset comes while the pins are at 1, so the drop
+  // to 0 shows that SYNC_POL is not applied in reset.
+  task automatic wait_syncs_inactive(logic [1:0] polarity);
+    int cycles;
+    repeat ($urandom_range(0, GEN_FRAME_CYCLES)) @(negedge pix_clk_out);
+    cycles = 0;
+    do begin
+      @(negedge pix_clk_out);
+      cycles++;
+    end while (!(pin_state == PINS_RUN && pix_hsync === polarity[0] && pix_vsync === polarity[1]) &&
+               pin_state != PINS_LOST && cycles < 2 * GEN_FRAME_CYCLES);
+    if (cycles >= 2 * GEN_FRAME_CYCLES)
+      fail($sformatf("no running raster with both syncs inactive (SYNC_POL %0d) within %0d pixel cycles", polarity, cycles));
+
+    // clear of the pixel clock edge that the pin check samples on
+    #(pix_period / 4.0);
+  endtask
+
+  // The raster monitor is off while the pixel reset ends, because an inverted sync still at 0 there
+  // would look to it like a short sync pulse
+  task automatic start_polarity(logic [1:0] polarity);
+    monitor_on = 1'b0;
+    program_generated_raster();
+    spi_write(REG_SYNC_POL, 16'(polarity));
+    wait_link(50);
+    release_soft_resets();
+  endtask
+
+  task automatic test_sync_polarity();
+    int samples;
+
+    power_on(1'b1);
+    pin_check_on = 1'b1;
+    source_count_base = $urandom();
+
+    // raster waits with no traffic, then runs
+    start_polarity(2'b11);
+    wait_link(400);
+    require_frames_from_now();
+    start_source(0);
+    wait_shown(2, 5 * GEN_FRAME_CYCLES, "both syncs inverted");
+
+    // rst_n clears the pins at once
+    wait_syncs_inactive(2'b11);
+    samples = 0;
+    fork
+      pulse_rst_n();
+      begin
+        #1;
+        while (!rst_n) begin
+          samples++;
+          if (pix_hsync !== 1'b0 || pix_vsync !== 1'b0) begin
+            fail($sformatf("hsync %b vsync %b with rst_n low and SYNC_POL 3", pix_hsync, pix_vsync));
+            break;
+          end
+          #(5.0);
+        end
+      end
+    join
+    if (samples == 0)
+      fail("pins not sampled while rst_n was low");
+
+    // vsync alone, then a pixel soft reset while vsync is at 1
+    wait_link(SOFTWARE_WAIT_CYCLES);
+    start_polarity(2'b10);
+    require_frames_from_now();
+    wait_shown(2, 5 * GEN_FRAME_CYCLES, "vsync inverted");
+    stop_requiring_frames();
+    wait_syncs_inactive(2'b10);
+    monitor_on = 1'b0;
+    pin_check_on = 1'b0;
+    set_pix_reset();
+    pin_check_on = 1'b1;
+    wait_link(50);
+
+    // hsync alone, then the raster waits once the traffic stops
+    spi_write(REG_SYNC_POL, 16'h0001);
+    clear_pix_reset();
+    wait_link(4);
+    monitor_on = 1'b1;
+    require_frames_from_now();
+    wait_shown(2, 5 * GEN_FRAME_CYCLES, "hsync inverted");
+    stop_source();
+    wait_required(4 * GEN_FRAME_CYCLES, "end of own traffic");
+    wait_link(2 * GEN_FRAME_CYCLES);
+    check_all_required_shown();
+
+    if (pin_run_cycles == 0 || pin_hsync_cycles == 0 || pin_vsync_cycles == 0 || pin_wait_cycles == 0 || pin_reset_cycles == 0)
+      fail("sync pin check saw no running raster, sync pulse, wait or reset");
+    if (pin_raster_waits == 0)
+      fail("raster never stopped after the traffic ended");
+    $display("sync polarity: %0d pixel cycles running (%0d hsync, %0d vsync), %0d waiting, %0d in reset, syncs inactive %0d cycles after a pixel reset at most, %0d fields shown",
+             pin_run_cycles, pin_hsync_cycles, pin_vsync_cycles, pin_wait_cycles, pin_reset_cycles, pin_release_worst, delivered_fields);
+  endtask
+
   // Test selection
   initial begin
     $timeformat(-9, 1, " ns", 0);
@@ -2190,9 +2527,14 @@ module hdbtrx_tb;
         start_watchdog(2500.0);
         run_case("workload_420", 1'b1, 1'b1);
       end
-      "p720_422", "i1080_rgb", "i1080_rgb_f2", "p1080_rgb": begin
+      "p720_422", "p1080_rgb": begin
         start_watchdog(2500.0);
         run_case(test_name, 1'b1, 1'b0);
+      end
+      "i1080_rgb": begin
+        start_watchdog(4500.0);
+        run_case("i1080_rgb", 1'b1, 1'b0);
+        run_case("i1080_rgb_f2", 1'b1, 1'b0);
       end
       "ycc444": begin
         start_watchdog(2500.0);
@@ -2211,12 +2553,13 @@ module hdbtrx_tb;
         test_event_clock_stop();
       end
       "registers": begin
-        start_watchdog(4000.0);
+        start_watchdog(5000.0);
         test_registers();
         test_tap();
+        test_sync_polarity();
       end
       "mbist": begin
-        start_watchdog(1200.0);
+        start_watchdog(1600.0);
         test_mbist();
       end
       "dpll": begin
@@ -2228,6 +2571,11 @@ module hdbtrx_tb;
       "resets": begin
         start_watchdog(9000.0);
         test_resets();
+      end
+      "spi_reset": begin
+        start_watchdog(300.0);
+        test_spi_reset_frame();
+        test_spi_reset_sck();
       end
       default: fail({"unknown test ", test_name});
     endcase

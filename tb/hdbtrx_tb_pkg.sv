@@ -1,6 +1,11 @@
 // Register map, link CRC and test pattern for the hdbtrx testbench
 package hdbtrx_tb_pkg;
 
+  // Revision in ID[3:0] and the IDCODE version field
+  localparam logic [3:0] REVISION = 4'h1;
+  localparam logic [15:0] CHIP_ID = {12'hDB0, REVISION};
+  localparam logic [31:0] IDCODE = {REVISION, 28'hDB8_0001};
+
   // register addresses
   localparam logic [6:0] REG_ID = 7'h00;
   localparam logic [6:0] REG_CTRL = 7'h01;
@@ -92,7 +97,7 @@ package hdbtrx_tb_pkg;
   function automatic logic [15:0] register_reset(logic [6:0] address);
     logic [15:0] value;
     case (address)
-      REG_ID: value = 16'hDB01;
+      REG_ID: value = CHIP_ID;
       REG_CTRL: value = 16'h0006;
       REG_H_ACTIVE: value = 16'd1920;
       REG_H_FRONT: value = 16'd88;
