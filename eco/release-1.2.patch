@@ -22,7 +22,7 @@
      // Revision bits on metal-programmable ties
 --- a/rtl/spi_target.sv
 +++ b/rtl/spi_target.sv
-@@ -33,11 +33,11 @@
+@@ -33,16 +33,17 @@
          .q     (sck_sync)
      );
  
@@ -31,14 +31,23 @@
 -    sync_bit #(.STAGES(2), .RESET_VALUE(1'b1)) u_cs_sync (
 +    // Runs through reset, so that from the first cycle after the release its output is a sample
 +    // of the pin taken after rst_n rose. A reset value of "deselected" would read as the pin high.
++    // It holds the inverted pin, as the flops of the earlier releases do.
 +    sync_bit #(.STAGES(2)) u_cs_sync (
          .clk   (clk),
 -        .rst_n (rst_n),
+-        .d     (spi_cs_n),
+-        .q     (cs_n_sync)
 +        .rst_n (1'b1),
-         .d     (spi_cs_n),
-         .q     (cs_n_sync)
++        .d     (!spi_cs_n),
++        .q     (cs_sync)
      );
-@@ -65,7 +65,19 @@
+ 
+-    assign cs_sync = !cs_n_sync;
++    assign cs_n_sync = !cs_sync;
+ 
+     sync_bit #(.STAGES(2)) u_mosi_sync (
+         .clk   (clk),
+@@ -65,7 +66,19 @@
          end
      end
  
