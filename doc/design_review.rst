@@ -28,7 +28,7 @@ First review
        each frame start with its field over a request and acknowledge. The raster waits
        for it, and overflow, underflow or a corrected line count restart both sides at the
        next frame start.
-     - ``errors_420`` (short and lost line), ``i1080_rgb_f2`` (start on field 1),
+     - ``errors_420`` (short and lost line), ``i1080_rgb`` (its second case starts on field 1),
        ``resets`` (random start phase), each checked pixel for pixel after the restart
    * - R2
      - A pixel-only reset, a stopped pixel clock or the arbitrary source count at power-up

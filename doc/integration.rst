@@ -54,15 +54,16 @@ corner (``signoff/hdbtrx.limits.toml``).
 =====================================  =======  ============  =========
 Figure                                 Limit    Value         Run
 =====================================  =======  ============  =========
-Power on the ``workload`` run                   63.6 mW       signoff-14
-1.25 times the workload power                   79.4 mW       signoff-14
-Static IR drop, VDD                    1.6%     0.47%         signoff-14
-Static IR drop, VSS                    1.6%     0.42%         signoff-14
+Power on the ``workload`` run                   63.6 mW       signoff-17
+1.25 times the workload power                   79.5 mW       signoff-17
+Static IR drop, VDD                    1.6%     0.47%         signoff-17
+Static IR drop, VSS                    1.6%     0.42%         signoff-17
 =====================================  =======  ============  =========
 
-The worst drop is 5.46 mV on VDD, at a link clock buffer near (1136, 1666)
-um, and 5.06 mV on VSS near (932, 1754) um, with the ten core supply pads as the only sources. The
-pads' own current is left out of the analysis.
+In signoff-17 the worst drop is 5.04 mV on VDD, at a link clock buffer near
+(1136, 1666) um, and 4.58 mV on VSS, at another near (1156, 1626) um, with
+the ten core supply pads as the only sources. The pads' own current is left
+out of the analysis.
 
 Clocks
 ======
@@ -200,17 +201,18 @@ func mode (mbist is within 10 ps).
 ============================================  ==========  ================  ===========
 Path group                                    Slow setup  Fast hold         Run
 ============================================  ==========  ================  ===========
-PHY receive inputs                            +0.044 ns   +0.428 ns         signoff-14
-Scan-in of chain 7 from ``phy_rx_data[7]``    +0.069 ns   +0.541 (shift)    signoff-14
-Back-channel outputs against ``phy_bc_clk``   +0.353 ns   +0.214 ns         signoff-14
-Pixel bus against ``pix_clk_out``             +2.723 ns   +0.269 ns         signoff-14
-SPI and synthesizer outputs                   +0.515 ns   +1.208 ns         signoff-14
-SPI inputs against their bound                +0.705 ns   no hold check     signoff-14
-Register paths, every clock                   met         +0.092 ns         signoff-14
+PHY receive inputs                            +0.044 ns   +0.428 ns         signoff-17
+Scan-in of chain 7 from ``phy_rx_data[7]``    +0.069 ns   +0.541 (shift)    signoff-17
+Back-channel outputs against ``phy_bc_clk``   +0.353 ns   +0.214 ns         signoff-17
+Pixel bus against ``pix_clk_out``             +2.723 ns   +0.269 ns         signoff-17
+SPI and synthesizer outputs                   +0.509 ns   +1.211 ns         signoff-17
+SPI inputs against their bound                +0.707 ns   no hold check     signoff-17
+Register paths, every clock                   met         +0.092 ns         signoff-17
 ============================================  ==========  ================  ===========
 
 Each figure is the worst endpoint of its group in sign-off's per-endpoint
-timing tables (``sta.tsv`` of each mode and corner) of signoff-14. The scan
+timing tables (``sta.tsv`` of each mode and corner) of signoff-17, for
+release 1.2. The scan
 flops have no condition on their scan-in setup and hold checks, so the paths
 from the PHY inputs into the scan-in pins of the chains' first flops are
 timed in func and mbist as well, where ``scan_en`` is 0. The flow's hold
@@ -219,7 +221,9 @@ pass in shift now keeps each of them within its functional setup budget
 in signoff-8.
 
 The PHY receive window is the tightest functional spot, with 44 ps left for
-setup at slow (42 ps in release 1.0). The port skew of the link registers is 0.450 ns against
+setup at slow in releases 1.1 and 1.2 (42 ps in release 1.0). The SPI and
+synthesizer outputs lost 6 ps from release 1.1 to 1.2, because the metal-only
+change moved a clock trunk net above their registers. The port skew of the link registers is 0.450 ns against
 0.5 ns (mbist, slow).
 
 Utilization
@@ -240,6 +244,7 @@ Final layout                   52.7%        signoff-4
 Final layout                   52.9%        signoff-10
 Final layout                   52.9%        signoff-11
 Release 1.1                    53.3%        signoff-14
+Release 1.2                    53.3%        signoff-17
 =============================  ===========  ============
 
 Scan on the tester
@@ -248,16 +253,19 @@ Scan on the tester
 Chain n runs from ``phy_rx_data[n]`` to ``pix_data[n]`` for n from 0 to 7. The
 last flop of each chain reaches its pad through ``u_scan_out_mux``, which
 ``scan_mode`` selects (``flow/scan_stitch.tcl``). The 62 TAP flops are not on
-the chains. A lockup latch (``sg13g2_dllrq_1``) sits wherever a chain changes
+the chains, and from release 1.2 neither is the SPI target's
+``cs_seen_high`` (``spare_r1c3_flop0``), a spare flop without scan input that
+holds 1 in capture after the first shift cycles. A lockup latch (``sg13g2_dllrq_1``) sits wherever a chain changes
 clock domain and adds no shift cycle.
 
 =========================  ============  ============
 Figure                     Value         Run
 =========================  ============  ============
 Scan flops                 4,260         scan-stitch
-Chain length               532 to 533    signoff-14
-Lockup latches             25            signoff-14
-Longest hop                260.8 um      signoff-14
+Chain length               532 to 533    signoff-17
+Lockup latches             25            signoff-17
+Longest hop                260.8 um      signoff-17
+Flops off the chains       1             signoff-17
 =========================  ============  ============
 
 To run scan:
@@ -394,7 +402,10 @@ File                                          Contents
 ============================================  ==================================
 
 The views of release 1.1 (signoff-14) were written into ``build/eco/views``
-inside ``make signoff``, by the same rules as ``make views`` for release 1.0.
+and those of release 1.2 (signoff-17) into ``build/metal/views``, inside
+``make signoff`` and by the same rules as ``make views`` for release 1.0.
+From release 1.2 on, ``scan_chains.json`` lists the flop that is off the
+chains under ``off_chain``, with the cone that it feeds.
 
 Known misses
 ============
@@ -405,10 +416,13 @@ with its figure from the run named.
 ===========  =================================================  ===========
 Item         Figure                                             Run
 ===========  =================================================  ===========
-mutants      25 of 30 caught (83.3%, bar 85%); the five left    signoff-14
+mutants      25 of 30 caught (83.3%, bar 85%); the five left    signoff-17
              change no port under legal inputs (see
              ``runs/2026-12-25-event-handshake.rst``)
-routing      68 bond-pad connections on TopMetal2, which the    signoff-14
+routing      68 bond-pad connections on TopMetal2, which the    signoff-17
              Metal5 limit counts (a fault of the command for a
              padded chip; ``flow/check_top_layer.tcl`` passes)
+spi_reset    releases 1.0 and 1.1 decode an SPI frame that is   function-6,
+             under way when ``rst_n`` rises; release 1.2        function-7
+             fixes it
 ===========  =================================================  ===========

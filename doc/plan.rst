@@ -1169,8 +1169,9 @@ at the pixel bus.
      - YCbCr 4:4:4 packing and conversion, then 1080i 4:2:0 (``i1080_420``)
        with both fields, the resampler per field and field parity at the
        pixel bus
-   * - ``i1080_rgb``, ``i1080_rgb_f2``
-     - 1080i60 fields and interlaced vsync, start on field 0 and on field 1
+   * - ``i1080_rgb``
+     - 1080i60 fields and interlaced vsync, start on field 0, then the case
+       ``i1080_rgb_f2``, which starts on field 1
    * - ``errors_420``
      - CRC errors on video and timestamp, truncated line padded, lost line
        corrected with a restart, overrun, counters and EVENTS, W1C and
@@ -1189,12 +1190,15 @@ at the pixel bus.
        read-only and unused addresses, CTRL masks. TAP: ``trst_n`` holds it,
        IDCODE after reset and after five TMS ones, Capture-IR, every
        instruction code, BYPASS, TDO release, MBIST_RUN ignored with
-       ``bist_mode`` low
+       ``bist_mode`` low. Sync polarity at the pins: SYNC_POL 3, 2 and 1
+       against the raster's timing, inactive level while the raster waits,
+       0 in reset
    * - ``mbist``
      - March C- on all seven macros, status zero until all are done, done
        within the limit (``FIGURE mbist_cycles``, at most 20,000), a second
        MBIST_RUN during a run, ``trst_n`` in MBIST mode after a run and in
-       the middle of one, ``rst_n`` with MBIST_RUN loaded
+       the middle of one, ``rst_n`` with MBIST_RUN loaded, ``bist_mode``
+       dropped during a run that follows a completed one (status 0x0000)
    * - ``dpll``
      - First word after ``rst_n`` without a pixel clock, resend every 65,536
        cycles, acquisition from a random source count, link soft reset keeps
@@ -1212,11 +1216,16 @@ at the pixel bus.
        reset, pixel soft reset alone, both soft resets together, ``rst_n`` in
        mid-traffic with an SPI read right after, SPI ignored during ``rst_n``,
        and each reset at twelve cycle offsets around a frame start
+   * - ``spi_reset``
+     - SPI frames under way when ``rst_n`` rises: a CTRL write clocked three
+       link cycles after a release with ``spi_cs_n`` low, and 30 ``spi_sck``
+       periods with MOSI held 0 and then 1. Nothing is written, ``spi_miso``
+       stays released, and the next proper frames work
 
 ``tests/revision`` reads IDCODE over the TAP and ID over SPI at the pins of
 a final netlist and compares them with given values (``make
-revision-check`` in every ``make signoff`` from release 1.1 on, and the
-metal-only trial with the changed version).
+metal-revision-check`` in every ``make signoff`` from release 1.2 on, before
+that ``make revision-check``).
 
 These rules have no bench run yet: MBIST with a memory fault (including one
 that only the last read finds, which cannot be injected from the ports),

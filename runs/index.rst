@@ -362,3 +362,57 @@ synthesized logic cells without ABC's buffers, pads and macros.
      - 0
      - 29,723
      - `release 1.1 <2026-12-25-release-1.1-eco.rst>`_
+   * - metal-1
+     - first release 1.2 fix, layout; logic and frozen checks
+     - not timed
+     - not timed
+     - not run
+     - 0
+     - not run
+     - not counted
+     - `release 1.2 <2026-12-25-release-1.2-metal.rst>`_
+   * - function-4
+     - first release 1.2 fix, RTL: ``resets`` failed, 15 bench runs
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - not counted
+     - `release 1.2 <2026-12-25-release-1.2-metal.rst>`_
+   * - signoff-15
+     - clean clone of bcbafea; stopped in sign-off on ``equiv``
+     - not timed
+     - not timed
+     - not run
+     - 0
+     - not run
+     - not counted
+     - `release 1.2 <2026-12-25-release-1.2-metal.rst>`_
+   * - function-8
+     - RTL of 1f04888: mutants 25 of 30, as release 1.1
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - not counted
+     - `release 1.2 <2026-12-25-release-1.2-metal.rst>`_
+   * - signoff-17
+     - clean clone of bd19295; release 1.2 by metal-only change
+     - +0.044 / met
+     - 0
+     - +0.092 (every mode, fast)
+     - 0
+     - 0
+     - 29,771
+     - `release 1.2 <2026-12-25-release-1.2-metal.rst>`_
+   * - release-7
+     - ``--release`` on signoff-17's build, with its record
+     - as signoff-17
+     - as signoff-17
+     - as signoff-17
+     - 0
+     - 0
+     - 29,771
+     - `release 1.2 <2026-12-25-release-1.2-metal.rst>`_

@@ -29,3 +29,18 @@ hdbtrx-eco,setup_slack_ns,0.043579
 hdbtrx-eco,synth_cells,37341
 hdbtrx-eco,timed_endpoints,54748
 hdbtrx-eco,wire_length_um,1.97299e+06
+hdbtrx-metal,bench_mbist_cycles,10435
+hdbtrx-metal,bench_pixels_per_kcycle,1000
+hdbtrx-metal,cell_area_um2,651658
+hdbtrx-metal,core_area_um2,3.30851e+06
+hdbtrx-metal,die_area_um2,7.1824e+06
+hdbtrx-metal,excepted_endpoints,19906
+hdbtrx-metal,exceptions,22
+hdbtrx-metal,hold_slack_ns,0.091932
+hdbtrx-metal,max_delays_ns,213.309
+hdbtrx-metal,period_ns,10
+hdbtrx-metal,power_mw,63.5629
+hdbtrx-metal,setup_slack_ns,0.043579
+hdbtrx-metal,synth_cells,37362
+hdbtrx-metal,timed_endpoints,54748
+hdbtrx-metal,wire_length_um,1.9734e+06
