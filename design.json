@@ -3,6 +3,7 @@
   "files": [
     "rtl/sync_bit.sv",
     "rtl/reset_sync.sv",
+    "rtl/revision_code.sv",
     "rtl/clock_gate.sv",
     "rtl/clock_mux.sv",
     "rtl/sram_sp_512x32.sv",

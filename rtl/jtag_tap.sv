@@ -42,7 +42,17 @@ module jtag_tap (
     localparam logic [3:0] MBIST_STATUS = 4'b1001;
     localparam logic [3:0] IR_CAPTURE   = 4'b0101;
 
-    localparam logic [31:0] IDCODE_VALUE = 32'h1DB8_0001;
+    localparam logic [31:0] IDCODE_VALUE = 32'h3DB8_0001;
+
+    // Version field on metal-programmable ties
+    logic [3:0] version;
+
+    revision_code #(
+        .WIDTH (4),
+        .VALUE (IDCODE_VALUE[31:28])
+    ) u_revision (
+        .value (version)
+    );
 
     logic [3:0] state;
     logic [3:0] state_next;
@@ -144,7 +154,7 @@ module jtag_tap (
         if (!trst_n) begin
             data_shift <= '0;
         end else if (state == CAPTURE_DR && select_idcode) begin
-            data_shift <= IDCODE_VALUE;
+            data_shift <= {version, IDCODE_VALUE[27:0]};
         end else if (state == CAPTURE_DR && select_status) begin
             data_shift <= {16'h0000, status_capture};
         end else if (state == SHIFT_DR && select_idcode) begin

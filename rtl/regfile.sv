@@ -107,8 +107,18 @@ module regfile (
     localparam logic [6:0] ADDR_PHASE_ERROR    = 7'h42;
     localparam logic [6:0] ADDR_FILL           = 7'h43;
 
-    localparam logic [15:0] CHIP_ID    = 16'hDB01;
+    localparam logic [15:0] CHIP_ID    = 16'hDB03;
     localparam logic [15:0] CTRL_RESET = 16'h0006;
+
+    // Revision bits on metal-programmable ties
+    logic [3:0] revision;
+
+    revision_code #(
+        .WIDTH (4),
+        .VALUE (CHIP_ID[3:0])
+    ) u_revision (
+        .value (revision)
+    );
 
     // Setting registers, one entry per address: {address, implemented bits, reset value}
     // Signed fields are stored as two's complement in their own width (-38 is 10'h3DA).
@@ -339,7 +349,7 @@ module regfile (
     always_comb begin
         read_value = 16'h0000;
         case (reg_address)
-            ADDR_ID:             read_value = CHIP_ID;
+            ADDR_ID:             read_value = {CHIP_ID[15:4], revision};
             ADDR_CTRL:           read_value = control;
             ADDR_STATUS:         read_value = {11'd0, pix_side_in_reset, fifo_running, pix_clock_stopped,
                                                dpll_acquired, dpll_locked};

@@ -33,11 +33,11 @@ module spi_target (
         .q     (sck_sync)
     );
 
-    // Resets to deselected, so that a frame can start in the first cycle after reset and none is
-    // seen while the synchronizer fills
-    sync_bit #(.STAGES(2), .RESET_VALUE(1'b1)) u_cs_sync (
+    // No reset, so that from the first cycle after the release its output is a sample of the pin
+    // taken after rst_n rose. A reset value would read as a pin level that was never driven.
+    sync_bit #(.STAGES(2)) u_cs_sync (
         .clk   (clk),
-        .rst_n (rst_n),
+        .rst_n (1'b1),
         .d     (spi_cs_n),
         .q     (cs_n_sync)
     );
@@ -65,7 +65,19 @@ module spi_target (
         end
     end
 
-    assign frame_active = cs_sync;
+    // A frame that is under way when rst_n rises is not decoded. Frames start only once spi_cs_n
+    // has been seen high after the release.
+    logic cs_seen_high;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            cs_seen_high <= 1'b0;
+        end else if (cs_n_sync) begin
+            cs_seen_high <= 1'b1;
+        end
+    end
+
+    assign frame_active = cs_sync && cs_seen_high;
     assign sck_rise = frame_active && sck_sync && !sck_prev;
     assign sck_fall = frame_active && !sck_sync && sck_prev;
 
