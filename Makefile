@@ -110,18 +110,12 @@ ci-flow: detail_place check-placed check-floorplan check-floorplan-bad early
 xcheck:
 	tests/xprop/run.sh
 
-# Landing check: the bench, its coverage and mutants on the RTL of release
-# 1.2, then the flow through placement
-ci-function: metal-source
-	timeout 3600 signoff run $(METAL_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/ci/function
+# Landing check: the bench, its coverage and mutants on the RTL, then the
+# flow through placement
+ci-function:
+	timeout 3600 signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/ci/function
 
-# The bench on the RTL of releases 1.0 and 1.1, whose SPI reset defect stands
-# in signoff/pending
-ci-release-function: eco-source
-	timeout 3600 signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/ci/base_function
-	timeout 3600 signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench --out build/ci/eco_function
-
-ci: ci-function ci-release-function mbist-rtl ci-flow
+ci: ci-function mbist-rtl ci-flow
 
 clean-flow:
 	rm -rf $(OUT_DIR)
@@ -135,7 +129,7 @@ include flow/views.mk
 include flow/gate_scan.mk
 include flow/gate_mbist.mk
 include flow/top_layer.mk
-include eco/eco.mk
+include flow/revision.mk
 
 # The project's own checks on the final layout, run by make signoff after the sign-off command
 signoff-checks: xcheck $(OWN_CHECKS)

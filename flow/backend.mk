@@ -25,13 +25,8 @@ $(OUT_DIR)/route.odb: $(OUT_DIR)/route.hash
 	NUM_CORES=$(ROUTE_CORES) timeout 14400 openroad -exit -no_init -threads $(ROUTE_CORES) flow/route.tcl 2>&1 \
 		| tee $(LOG_DIR)/route.log > /dev/null
 
-# An ECO's database is made by its own stage, and the rules below only read it
-ifdef ECO_LAYOUT
-$(OUT_DIR)/final.odb: ;
-else
 $(OUT_DIR)/final.odb: $(OUT_DIR)/final.hash
 	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOG_DIR)/final.log > /dev/null
-endif
 
 $(OUT_DIR)/final.def $(OUT_DIR)/final.v: $(OUT_DIR)/final.odb
 
@@ -69,12 +64,11 @@ $(OUT_DIR)/reports/clock_%.rpt: $(OUT_DIR)/final.odb flow/clock_report.tcl $(SDC
 		$(OPENROAD) flow/clock_report.tcl > $@.log 2>&1
 	grep -v '^\[' $@.log > $@
 
-# Everything from a clean checkout to the GDS of release 1.2: release 1.0
-# and its ECO rebuilt and checked against their digests, then the metal-only
-# change, sign-off and the project's own checks. Both parts always run, and
-# the target fails if either does.
-signoff: metal-views
+# Everything from a clean checkout to the GDS and the hand-off views, then
+# sign-off and the project's own checks. Both parts always run, and the
+# target fails if either does.
+signoff: gds clock-report views
 	status=0; \
-	timeout 36000 signoff run $(METAL_SIGNOFF_CONFIG) -j $(NUM_CORES) --record || status=1; \
-	$(MAKE) metal-checks || status=1; \
+	timeout 36000 signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --record || status=1; \
+	$(MAKE) signoff-checks || status=1; \
 	exit $$status
