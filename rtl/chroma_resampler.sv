@@ -6,6 +6,7 @@
 module chroma_resampler (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_mode,
     input  logic [1:0]  format,
     input  logic [10:0] v_active,
 

@@ -5,6 +5,7 @@
 module color_converter (
     input  logic               clk,
     input  logic               rst_n,
+    input  logic               scan_mode,
     input  logic [1:0]         format,
     input  logic signed [13:0] csc_m00,
     input  logic signed [13:0] csc_m01,

@@ -4,6 +4,7 @@ module elastic_fifo (
     input  logic        write_rst_n,
     input  logic        read_clk,
     input  logic        read_rst_n,
+    input  logic        scan_mode,
     input  logic        status_rst_n,
     input  logic [11:0] h_active,
     input  logic [10:0] v_active,

@@ -8,6 +8,7 @@ module horizontal_filter #(
 ) (
     input  logic              clk,
     input  logic              rst_n,
+    input  logic              scan_mode,
     input  logic [1:0]        format,
     input  logic signed [9:0] coef0,
     input  logic signed [9:0] coef1,

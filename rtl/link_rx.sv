@@ -5,6 +5,7 @@
 module link_rx (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_mode,
 
     input  logic        phy_rx_dv,
     input  logic [15:0] phy_rx_data,

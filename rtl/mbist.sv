@@ -6,6 +6,7 @@
 module mbist (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_mode,
     input  logic        start,
     input  logic        bist_mode,
 

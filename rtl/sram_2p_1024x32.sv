@@ -3,6 +3,7 @@ module sram_2p_1024x32 (
     input  logic        write_clk,
     input  logic        read_clk,
     input  logic        read_rst_n,
+    input  logic        scan_mode,
 
     input  logic        write_en,
     input  logic [9:0]  write_addr,

@@ -2,6 +2,7 @@
 module sram_sp_512x32 (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_mode,
 
     input  logic        en,
     input  logic        write,
