@@ -219,3 +219,99 @@ bench. Release 1.2 closes all four.
        waits, and 0 in reset.
      - ``registers`` (sync polarity section)
 
+
+Power review
+------------
+
+The power plan of release 2.0 changes the microarchitecture, so it was
+reviewed before its RTL by a reader who had only the requirements, the plan
+and the interface specification. The "Covered by" column names the run or
+check that shows the fix once the RTL exists.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - One gate for the whole chroma resampler closes in the cycle after a
+       line's last pixel, since no new event arrives. The last seven pixels
+       and the eol then wait in the pipeline for the next line, 45 lines
+       after line 1079, and the raster underflows into a restart in every
+       field.
+     - high
+     - One gate per stage, by the stage rule, with the drain and the memory
+       requests counted as events.
+     - ``workload`` and ``p720_422`` (pixel-exact frames with no restart)
+   * - P2
+     - Converter stages gated on ``valid_pipe`` alone hold a bare eol (an
+       RGB line of 3n+1 words) at 1 for the rest of the line, and miss a
+       line-abort eol that comes when no valid is in the pipe. The FIFO then
+       miscounts lines and restarts.
+     - high
+     - Each stage's enable takes all four flags of its own stage and of the
+       stage before it.
+     - ``p1080_rgb`` (1.5 words a pixel), ``errors_420`` (truncated line
+       padded)
+   * - P3
+     - MBIST started from the TAP right after ``rst_n``, with CTRL still at
+       0x0006, would compare reads in read-data flops held in soft reset.
+     - none in the design
+     - The line buffers' read-data flops are on ``rst_link_n`` and the FIFO
+       slices' on ``rst_n`` alone while ``bist_mode`` is 1. The plan now says
+       so.
+     - ``mbist`` (its run starts after ``rst_n`` with no SPI access)
+   * - P4
+     - Gating all of the MBIST unit would freeze the start synchronizer, so a
+       request loaded in function mode would read as a new edge once
+       ``bist_mode`` rises.
+     - medium
+     - The start synchronizer and its edge register stay on the free clock.
+       Only the sequencers and ``done_all`` are gated.
+     - ``mbist`` (``rst_n`` with MBIST_RUN loaded, MBIST_RUN with
+       ``bist_mode`` low)
+   * - P5
+     - A compare of the CSC registers alone against the matrix copies misses
+       a format change, which swaps the identity matrix in and out.
+     - low
+     - The enable compares the copies' whole D input, format select
+       included, with the copies.
+     - ``ycc444`` (RGB identity and YCbCr matrices in one run)
+   * - P6
+     - The plan said that a gate changes no register's load cycles, which
+       the stage rule contradicts.
+     - low
+     - The text now says which registers stay equivalent and that the
+       testbench shows the rest.
+     - the text
+   * - P7
+     - Figures did not add up (2,371 registers, 10 DPLL gates), no activity
+       share was given, and the release section was missing.
+     - low
+     - Figures corrected, shares measured by ``tests/power/run.sh``, and a
+       Release 2.0 section added.
+     - the text
+   * - P8
+     - Release 2.0 cannot reuse release 1.2's database or timing.
+     - low
+     - The plan states that 2.0 is a new build, signed off again in every
+       mode.
+     - ``make signoff``
+   * - P9
+     - Scan cannot observe the gate enables, since every gate is open in
+       capture.
+     - low
+     - Listed as untested faults. They change only power.
+     - none (no ATPG is installed)
+   * - P10
+     - The clock slew rule named only register clock pins at the slow
+       corner.
+     - low
+     - Every pin of the tree, the gates' and the FIFO read clock mux's
+       included, is held to 150 ps at the typical corner by sign-off, and
+       the tree is built for it at the slow corner.
+     - sign-off ``clocks``

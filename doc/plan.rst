@@ -1137,6 +1137,255 @@ are not tested by scan. The scan chain definitions of release 1.2 list the
 flop under ``off_chain`` with this note, and the floorplan and scan check
 counts it apart.
 
+Release 2.0
+===========
+
+Release 2.0 has the function of release 1.2 and its floorplan, pads, pin
+order, macro placement and power grid. The RTL holds the revision ties and
+the SPI frame qualifier of releases 1.1 and 1.2, and ``cs_seen_high`` is now
+an ordinary scan flop on the chains. The revision is 3 (IDCODE 0x3DB80001,
+ID 0xDB03). The register groups of the power plan below are clock gated. The
+flow makes the spare clusters, the decap cells and the revision ties itself,
+so there is no ECO stage.
+
+Power
+=====
+
+Release 1.2 draws 63.56 mW on the workload run at the slow corner
+(signoff-17). The pads take 33.48 mW of it, and the core 30.08 mW. Release 2.0
+cuts the core's share by clock gating. Its function, pinout and floorplan are
+those of release 1.2. It is a new build from the RTL, since the gates and the
+subtrees below them cannot come from spare cells, so placement, the clock
+tree and routing are new and every mode is signed off again. The revision
+becomes 3 (section Release 2.0).
+
+Where the power goes
+--------------------
+
+Sign-off computes the power of every instance with the activity of the
+workload run (``power/instances.tsv``). ``flow/power_units.tcl`` sorts the
+instances by kind and by unit. A register belongs to its module, a logic
+cell to the unit whose registers it drives, and a clock buffer to the unit
+that owns most of the sinks below it (the trunk where none owns half).
+
+.. list-table:: Release 1.2 core power by kind (signoff-17, mW)
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Kind
+     - Power
+     - Note
+   * - Clock tree
+     - 16.16
+     - buffers and their nets, the registers' clock pins included
+   * - Registers
+     - 11.66
+     - internal power, almost all of it at the clock edge
+   * - Logic
+     - 1.85
+     -
+   * - Macros
+     - 0.41
+     - seven SRAMs
+   * - Core total
+     - 30.08
+     -
+
+Clock and register power follow the register count, about 6.4 uW for each
+register clocked at 100 MHz, and the data toggles add little. Four units hold
+2,371 of the 4,323 registers, and all but the FIFO read side's clock them in
+every link cycle:
+
+.. list-table:: Registers and their power by unit (signoff-17)
+   :header-rows: 1
+   :widths: 34 14 18 34
+
+   * - Unit
+     - Registers
+     - Register power (mW)
+     - Loads today
+   * - ``horizontal_filter``
+     - 673
+     - 2.50
+     - window on ``push``, the stages every cycle
+   * - ``chroma_resampler``
+     - 631
+     - 2.14
+     - every cycle, some under an enable
+   * - ``color_converter``
+     - 491
+     - 1.75
+     - every cycle, the matrix copies too
+   * - ``elastic_fifo``
+     - 576
+     - 1.53
+     - packing and read buffers under enables
+   * - SRAM read-data flops
+     - 224
+     - 0.66
+     - every cycle of their port's clock
+   * - ``link_rx``
+     - 170
+     - 0.59
+     - every cycle
+   * - ``regfile``
+     - 580
+     - 0.42
+     - already gated, 37 gates
+   * - ``dpll``
+     - 436
+     - 0.50
+     - partly gated, 10 gates
+   * - ``mbist``
+     - 82
+     - 0.29
+     - every cycle, also in function
+
+Workload activity
+-----------------
+
+The workload run sends 1080p30 4:2:0. An active line brings a pixel in about
+1920 of its 2963 link cycles, and the 45 blanking lines of a frame bring
+none. So a register that loads only with a pixel needs its clock in under
+two thirds of the cycles. ``tests/power/run.sh`` counts, in an RTL run of the
+workload, the cycles in which each group below has work. The shares below
+come from that run.
+
+Clock gates
+-----------
+
+Every gate is a ``clock_gate`` instance (``sg13g2_slgcp_1``) with
+``scan_mode`` on its test enable, so every gate is open in shift and capture.
+Registers under a gate keep their asynchronous reset, so a reset acts with
+the gate closed. Every enable that follows a stage's flags is 0 in the first
+cycle after a reset, because the flags are reset registers. A gate adds no
+cycle. Registers that already had a load enable load in exactly the cycles
+they did before. Stage registers that loaded in every cycle now hold in
+cycles without an event, so release 2.0 is not sequentially equivalent to
+release 1.2, and the testbench is what shows that nothing at the pins
+changes.
+
+The rule for a pipeline stage is this. Each stage has its own gate. A
+stage's registers load when the stage before it holds an event (valid, sof,
+sol or eol, a bare line end included), or when the stage itself holds one,
+so that its flags clear one cycle after the last event. A single gate for a
+whole pipeline would stop the tail of a line inside it, since the last
+pixel's eol must keep moving with no new input behind it. With the gate closed, both stages hold no event, so the flags that
+would have loaded are 0 already. Only data that no event accompanies is then
+held instead of being overwritten, and no unit reads data without its event.
+Where a unit does read a field without an event (a field flag that a line
+end carries, for example), that register stays on the free clock.
+
+.. list-table:: Gated register groups
+   :header-rows: 1
+   :widths: 22 30 30 18
+
+   * - Unit and group
+     - Registers
+     - Enable
+     - Expected saving (mW)
+   * - ``horizontal_filter`` window
+     - 323 (``window_*``)
+     - ``push``, as written today
+     - 0.70
+   * - ``horizontal_filter`` tap, product, sum and output stages
+     - about 340
+     - one gate per stage, by the stage rule
+     - 0.68
+   * - ``color_converter`` matrix and offset copies
+     - 153
+     - the copies' D input (settings and format select) differs from the
+       copies
+     - 0.87
+   * - ``color_converter`` offset, product, sum and clamp stages
+     - 318
+     - one gate per stage, by the stage rule on all four flag pipes
+       (a bare eol after an RGB line and a line-abort eol must pass)
+     - 0.69
+   * - ``chroma_resampler`` pipeline, packing and write data
+     - about 500
+     - one gate per stage, by the stage rule, with the drain and the memory
+       requests as events
+     - 1.10
+   * - SRAM read-data flops (seven wrappers)
+     - 224
+     - a read, functional or BIST, in the cycle before
+     - 1.00
+   * - FIFO write word and last pixel
+     - 120
+     - ``cc_valid`` and padding
+     - 0.27
+   * - FIFO read front and back words (pixel clock)
+     - 192
+     - the buffer loads (``vacate``, ``read_stage2``, ``clear_buffer``)
+     - 0.62
+   * - ``mbist`` sequencers and ``done_all``
+     - 82
+     - ``bist_mode``, or ``bist_mode`` one cycle earlier, so that the abort
+       clears after it falls
+     - 0.47
+   * - ``link_rx`` timestamp shift and count
+     - 64
+     - timestamp payload words and the release
+     - 0.35
+
+The sum is 6.8 mW, with N x 6.4 uW x (1 - share) for each group. Idle
+groups (the matrix copies, MBIST, the timestamp registers) save 85 to 90% of
+that, because their leaf buffers stay and their registers still leak. Each
+gate and its enable logic costs about 10 uW, so the core is expected at about
+23.5 mW, against the goal of 25.5 mW. The PHY
+capture and launch registers, the CRC register, the unpacker, the raster
+generator, the pixel output registers, the synchronizers (the MBIST start
+synchronizer and its edge register among them) and the register file's free
+registers keep the free clock. The capture and launch registers
+stay free because their clock arrival sets the port budgets and the link
+port skew.
+
+The timestamp path keeps its 4 edges. Its registers load in the same cycles
+as before, and a gate moves no edge.
+
+``bist_mode`` is a static mode pin that is set before a run and held, and
+the sequencers already sample it directly, so the MBIST gate takes it
+without a synchronizer. The read-data flops are reset by ``rst_link_n``,
+and the FIFO slices' by ``rst_n`` alone while ``bist_mode`` is 1, so MBIST
+works with CTRL at its reset value and the soft resets still asserted.
+
+Scan cannot observe the gate enables. Every gate is open in capture, so a
+stuck-at fault in an enable or its logic (the copies' 153-bit compare, for
+example) only changes power. These faults are listed as untested, as are
+those of ``cs_seen_high``'s spare gates in release 1.2.
+
+SRAM enables
+------------
+
+A macro is enabled only in a cycle whose read or write is used. The line
+buffers are enabled by the resampler's read and write requests, once every
+four pixels, and the FIFO slices by word writes and by the read side's word
+reads. In MBIST the sequencers drive the BIST ports. The read-data flops at
+the pin edge load one cycle after a read, so between reads they hold the last
+word read.
+
+Operand isolation
+-----------------
+
+Logic takes 1.85 mW in all, so isolation pays only where a wide product
+toggles without a pixel. With the stage registers gated, the multipliers'
+inputs already hold between pixels, so no separate isolation is added.
+
+Clock tree
+----------
+
+Each gate is placed at the root of its group and drives the group's own
+subtree, so the tree above it toggles only its trunk while the gate is
+closed. The tree builder sees a gate's output as a clock net and clusters
+its registers in eights (the Liberty fanout limit), with ``sg13g2_buf_8``
+and ``sg13g2_buf_16`` from the gate to the leaves. Free branches and gated
+branches are balanced against each other. The link port registers stay on
+free leaves, whose skew must stay within 0.5 ns. Every clock pin must stay
+within 150 ps of slew at the typical corner, which sign-off checks, and the
+tree is built for it at the slow corner. That covers the gates' own clock
+pins and the FIFO read clock mux.
+
 Test plan
 =========
 
