@@ -211,11 +211,19 @@ module link_rx (
 
     // Timestamp count
     logic [31:0] ts_shift;
+    logic        ts_shift_clk;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    clock_gate u_ts_shift_gate (
+        .clk         (clk),
+        .enable      (timestamp_payload_word),
+        .test_enable (scan_mode),
+        .gated_clk   (ts_shift_clk)
+    );
+
+    always_ff @(posedge ts_shift_clk or negedge rst_n) begin
         if (!rst_n) begin
             ts_shift <= '0;
-        end else if (timestamp_payload_word) begin
+        end else begin
             ts_shift <= {ts_shift[15:0], rx_data_reg};
         end
     end
@@ -224,26 +232,40 @@ module link_rx (
     // ts_valid and packet_ok of a timestamp rise in the same cycle, which the back-channel uses
     // to tell video packets from timestamps.
     logic residue_ok;
+    logic ts_release;
+    logic ts_count_clk;
 
     assign residue_ok = (crc_reg == CRC_RESIDUE);
+    assign ts_release = check_pending & is_timestamp & residue_ok;
+
+    clock_gate u_ts_count_gate (
+        .clk         (clk),
+        .enable      (ts_release),
+        .test_enable (scan_mode),
+        .gated_clk   (ts_count_clk)
+    );
+
+    always_ff @(posedge ts_count_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            ts_count <= '0;
+        end else begin
+            ts_count <= ts_shift;
+        end
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             ts_valid        <= 1'b0;
-            ts_count        <= '0;
             crc_error_video <= 1'b0;
             crc_error_ts    <= 1'b0;
             packet_ok       <= 1'b0;
             framing_error   <= 1'b0;
         end else begin
-            ts_valid        <= check_pending & is_timestamp & residue_ok;
+            ts_valid        <= ts_release;
             crc_error_video <= check_pending & is_video & ~residue_ok;
             crc_error_ts    <= check_pending & is_timestamp & ~residue_ok;
             packet_ok       <= check_pending & (is_video | is_timestamp) & residue_ok;
             framing_error   <= abort | (stray_word & ~stray_seen);
-            if (check_pending & is_timestamp & residue_ok) begin
-                ts_count <= ts_shift;
-            end
         end
     end
 

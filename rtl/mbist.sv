@@ -39,6 +39,27 @@ module mbist (
 
     assign start_accepted = start && bist_mode && !line_buffer_busy && !fifo_busy;
 
+    // Sequencer clock
+    // It runs one cycle past the fall of bist_mode, so that the abort clears the sequencers
+    // before they stop. Outside MBIST mode nothing under it changes after that cycle.
+    logic bist_mode_last;
+    logic bist_clk;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            bist_mode_last <= 1'b0;
+        end else begin
+            bist_mode_last <= bist_mode;
+        end
+    end
+
+    clock_gate u_bist_gate (
+        .clk         (clk),
+        .enable      (bist_mode || bist_mode_last),
+        .test_enable (scan_mode),
+        .gated_clk   (bist_clk)
+    );
+
     // Line buffers, 512 words
     logic       line_buffer_read;
     logic       line_buffer_write;
@@ -51,7 +72,7 @@ module mbist (
         .DEPTH  (512),
         .MACROS (4)
     ) u_line_buffer_sequencer (
-        .clk       (clk),
+        .clk       (bist_clk),
         .rst_n     (rst_n),
         .start     (start_accepted),
         .bist_mode (bist_mode),
@@ -82,7 +103,7 @@ module mbist (
         .DEPTH  (1024),
         .MACROS (3)
     ) u_fifo_sequencer (
-        .clk       (clk),
+        .clk       (bist_clk),
         .rst_n     (rst_n),
         .start     (start_accepted),
         .bist_mode (bist_mode),
@@ -106,7 +127,7 @@ module mbist (
     assign done = {{3{fifo_done}}, {4{line_buffer_done}}};
     assign fail = {fifo_fail, line_buffer_fail};
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge bist_clk or negedge rst_n) begin
         if (!rst_n) begin
             done_all <= 1'b0;
         end else begin
