@@ -106,28 +106,33 @@ module chroma_resampler (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             line_active <= 1'b0;
+        end else if (line_end) begin
+            line_active <= 1'b0;
+        end else if (sol_now) begin
+            line_active <= 1'b1;
+        end
+    end
+
+    logic line_clk;
+
+    clock_gate u_line_gate (
+        .clk         (clk),
+        .enable      (sol_now),
+        .test_enable (scan_mode),
+        .gated_clk   (line_clk)
+    );
+
+    always_ff @(posedge line_clk or negedge rst_n) begin
+        if (!rst_n) begin
             line_index  <= '0;
             line_chroma <= 1'b0;
             line_output <= 1'b0;
             line_field  <= 1'b0;
-            x_count     <= '0;
         end else begin
-            if (sol_now) begin
-                line_index  <= index_now;
-                line_chroma <= px_chroma;
-                line_output <= output_now;
-                line_field  <= px_field;
-            end
-
-            if (px_valid) begin
-                x_count <= x_now + 11'd1;
-            end
-
-            if (line_end) begin
-                line_active <= 1'b0;
-            end else if (sol_now) begin
-                line_active <= 1'b1;
-            end
+            line_index  <= index_now;
+            line_chroma <= px_chroma;
+            line_output <= output_now;
+            line_field  <= px_field;
         end
     end
 
@@ -166,33 +171,52 @@ module chroma_resampler (
     logic [10:0] drain_x;
     logic [10:0] drain_length;
     logic        drain_field;
+    logic        drain_start;
     logic        drain_pixel;
+    logic        drain_last;
     logic        drain_cut;
     logic        write_pending;
 
+    assign drain_start = resample & line_end & (index_now == v_active - 11'd1);
     assign drain_cut   = drain_active & px_valid;
-    assign drain_pixel = drain_active & ~px_valid & ~write_pending;
+    assign drain_pixel = resample & drain_active & ~px_valid & ~write_pending;
+    assign drain_last  = (drain_x + 11'd1 == drain_length);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             drain_active <= 1'b0;
+        end else if (!resample) begin
+            drain_active <= 1'b0;
+        end else if (drain_start) begin
+            drain_active <= 1'b1;
+        end else if (drain_cut) begin
+            drain_active <= 1'b0;
+        end else if (drain_pixel && drain_last) begin
+            drain_active <= 1'b0;
+        end
+    end
+
+    // The drain position moves only at a line end or during the drain
+    logic drain_clk;
+
+    clock_gate u_drain_gate (
+        .clk         (clk),
+        .enable      (px_eol | drain_active),
+        .test_enable (scan_mode),
+        .gated_clk   (drain_clk)
+    );
+
+    always_ff @(posedge drain_clk or negedge rst_n) begin
+        if (!rst_n) begin
             drain_x      <= '0;
             drain_length <= '0;
             drain_field  <= 1'b0;
-        end else if (!resample) begin
-            drain_active <= 1'b0;
-        end else if (line_end && (index_now == v_active - 11'd1)) begin
-            drain_active <= 1'b1;
+        end else if (drain_start) begin
             drain_x      <= '0;
             drain_length <= line_length;
             drain_field  <= field_now;
-        end else if (drain_cut) begin
-            drain_active <= 1'b0;
         end else if (drain_pixel) begin
             drain_x <= drain_x + 11'd1;
-            if (drain_x + 11'd1 == drain_length) begin
-                drain_active <= 1'b0;
-            end
         end
     end
 
@@ -204,6 +228,7 @@ module chroma_resampler (
     logic        read_request;
     logic        write_request;
     logic        write_chroma;
+    logic        write_now;
     logic [8:0]  word_now;
     logic [31:0] luma_pack;
     logic [31:0] chroma_pack;
@@ -213,6 +238,7 @@ module chroma_resampler (
     logic [1:0]  pending_select;
     logic [1:0]  lane_read;
     logic [8:0]  last_word;
+    logic [2:0]  chroma_read;
 
     assign lane_read = drain_pixel ? drain_x[1:0] : lane_now;
     assign last_word = 9'((x_count - 11'd1) >> 2);
@@ -220,7 +246,16 @@ module chroma_resampler (
     assign read_request  = resample & ((px_valid & output_now & ~drain_active) | drain_pixel) & (lane_read == 2'd0);
     assign write_request = resample & (px_valid ? (lane_now == 2'd3) | px_eol : line_end & (x_count[1:0] != 2'd0));
     assign write_chroma  = chroma_now;
+    assign write_now     = ~read_request & (write_request | write_pending);
     assign word_now      = px_valid ? x_now[10:2] : last_word;
+
+    // Only the chroma buffers that feed a tap are read, which leaves one or two idle in the first
+    // lines of a field
+    always_comb begin
+        for (int b = 0; b < 3; b++) begin
+            chroma_read[b] = (select_newest == 2'(b)) | (select_older == 2'(b)) | (select_oldest == 2'(b));
+        end
+    end
 
     always_comb begin
         luma_merged   = luma_pack;
@@ -247,33 +282,51 @@ module chroma_resampler (
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // Packing and column count
+    logic pixel_clk;
+    logic chroma_pack_clk;
+
+    clock_gate u_pixel_gate (
+        .clk         (clk),
+        .enable      (px_valid),
+        .test_enable (scan_mode),
+        .gated_clk   (pixel_clk)
+    );
+
+    always_ff @(posedge pixel_clk or negedge rst_n) begin
         if (!rst_n) begin
-            luma_pack   <= '0;
-            chroma_pack <= '0;
-        end else if (resample && px_valid) begin
-            luma_pack <= luma_merged;
-            if (chroma_now) begin
-                chroma_pack <= chroma_merged;
+            x_count   <= '0;
+            luma_pack <= '0;
+        end else begin
+            x_count <= x_now + 11'd1;
+            if (resample) begin
+                luma_pack <= luma_merged;
             end
         end
     end
 
-    logic [8:0]  memory_addr;
-    logic [31:0] chroma_wdata;
-    logic [8:0]  read_word;
+    clock_gate u_chroma_pack_gate (
+        .clk         (clk),
+        .enable      (resample & px_valid & chroma_now),
+        .test_enable (scan_mode),
+        .gated_clk   (chroma_pack_clk)
+    );
 
-    assign read_word = drain_pixel ? drain_x[10:2] : x_now[10:2];
+    always_ff @(posedge chroma_pack_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            chroma_pack <= '0;
+        end else begin
+            chroma_pack <= chroma_merged;
+        end
+    end
 
+    // Request strobes
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            memory_addr    <= '0;
             luma_en        <= 1'b0;
             luma_write     <= 1'b0;
-            luma_wdata     <= '0;
             chroma_en      <= '0;
             chroma_write   <= '0;
-            chroma_wdata   <= '0;
             write_pending  <= 1'b0;
             pending_chroma <= 1'b0;
             pending_select <= '0;
@@ -284,28 +337,21 @@ module chroma_resampler (
             chroma_write <= '0;
 
             if (read_request) begin
-                memory_addr <= read_word;
-                luma_en     <= 1'b1;
-                chroma_en   <= 3'b111;
+                luma_en   <= 1'b1;
+                chroma_en <= chroma_read;
             end else if (write_request) begin
-                memory_addr <= word_now;
-                luma_en     <= 1'b1;
-                luma_write  <= 1'b1;
-                luma_wdata  <= luma_merged;
+                luma_en    <= 1'b1;
+                luma_write <= 1'b1;
                 if (write_chroma) begin
                     chroma_en[write_select]    <= 1'b1;
                     chroma_write[write_select] <= 1'b1;
-                    chroma_wdata               <= chroma_merged;
                 end
             end else if (write_pending) begin
-                memory_addr <= last_word;
-                luma_en     <= 1'b1;
-                luma_write  <= 1'b1;
-                luma_wdata  <= luma_pack;
+                luma_en    <= 1'b1;
+                luma_write <= 1'b1;
                 if (pending_chroma) begin
                     chroma_en[pending_select]    <= 1'b1;
                     chroma_write[pending_select] <= 1'b1;
-                    chroma_wdata                 <= chroma_pack;
                 end
             end
 
@@ -319,6 +365,58 @@ module chroma_resampler (
         end
     end
 
+    // Address and write data
+    logic [8:0]  memory_addr;
+    logic [31:0] chroma_wdata;
+    logic [8:0]  read_word;
+    logic        address_clk;
+    logic        write_data_clk;
+
+    assign read_word = drain_pixel ? drain_x[10:2] : x_now[10:2];
+
+    clock_gate u_address_gate (
+        .clk         (clk),
+        .enable      (read_request | write_request | write_pending),
+        .test_enable (scan_mode),
+        .gated_clk   (address_clk)
+    );
+
+    always_ff @(posedge address_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            memory_addr <= '0;
+        end else if (read_request) begin
+            memory_addr <= read_word;
+        end else if (write_request) begin
+            memory_addr <= word_now;
+        end else begin
+            memory_addr <= last_word;
+        end
+    end
+
+    clock_gate u_write_data_gate (
+        .clk         (clk),
+        .enable      (write_now),
+        .test_enable (scan_mode),
+        .gated_clk   (write_data_clk)
+    );
+
+    always_ff @(posedge write_data_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            luma_wdata   <= '0;
+            chroma_wdata <= '0;
+        end else if (write_request) begin
+            luma_wdata <= luma_merged;
+            if (write_chroma) begin
+                chroma_wdata <= chroma_merged;
+            end
+        end else begin
+            luma_wdata <= luma_pack;
+            if (pending_chroma) begin
+                chroma_wdata <= chroma_pack;
+            end
+        end
+    end
+
     assign luma_addr     = memory_addr;
     assign chroma0_addr  = memory_addr;
     assign chroma1_addr  = memory_addr;
@@ -327,93 +425,191 @@ module chroma_resampler (
     assign chroma1_wdata = chroma_wdata;
     assign chroma2_wdata = chroma_wdata;
 
+    // Stage contents
+    // A pixel, a line end or a start marker is an event. The fetch part follows a pixel to the read
+    // data at stage 3 and also counts as an event, so a read or the drain keeps its stages moving.
+    typedef struct packed {
+        logic       valid;
+        logic       sof;
+        logic       sol;
+        logic       eol;
+        logic       field;
+        logic       resample;
+        logic       phase_a;
+        logic [7:0] c0;
+        logic [7:0] c1;
+        logic [7:0] c2;
+    } stage_t;
+
+    typedef struct packed {
+        logic       read;
+        logic       drain;
+        logic [1:0] lane;
+        logic [1:0] newest;
+        logic [1:0] older;
+        logic [1:0] oldest;
+    } fetch_t;
+
     // Pixel events entering the pipeline
-    logic       event_valid;
-    logic       event_sof;
-    logic       event_sol;
-    logic       event_eol;
-    logic       event_field;
-    logic       event_resample;
-    logic       event_read;
-    logic       event_phase_a;
-    logic       event_drain;
-    logic [1:0] event_lane;
+    stage_t entry;
+    fetch_t entry_fetch;
+    logic   entry_busy;
 
     always_comb begin
-        event_valid    = px_valid;
-        event_sof      = px_sof;
-        event_sol      = px_sol;
-        event_eol      = px_eol;
-        event_field    = px_field;
-        event_resample = resample;
-        event_read     = read_request;
-        event_phase_a  = chroma_now;
-        event_drain    = 1'b0;
-        event_lane     = lane_read;
+        entry.valid    = px_valid;
+        entry.sof      = px_sof;
+        entry.sol      = px_sol;
+        entry.eol      = px_eol;
+        entry.field    = px_field;
+        entry.resample = resample;
+        entry.phase_a  = chroma_now;
+        entry.c0       = px_c0;
+        entry.c1       = px_c1;
+        entry.c2       = px_c2;
+
+        entry_fetch.read   = read_request;
+        entry_fetch.drain  = 1'b0;
+        entry_fetch.lane   = lane_read;
+        entry_fetch.newest = select_newest;
+        entry_fetch.older  = select_older;
+        entry_fetch.oldest = select_oldest;
 
         if (resample) begin
             if (drain_active) begin
-                event_valid   = drain_pixel;
-                event_sof     = 1'b0;
-                event_sol     = drain_pixel & (drain_x == '0);
-                event_eol     = drain_cut | (drain_pixel & (drain_x + 11'd1 == drain_length));
-                event_field   = drain_field;
-                event_phase_a = 1'b1;
-                event_drain   = 1'b1;
+                entry.valid       = drain_pixel;
+                entry.sof         = 1'b0;
+                entry.sol         = drain_pixel & (drain_x == '0);
+                entry.eol         = drain_cut | (drain_pixel & drain_last);
+                entry.field       = drain_field;
+                entry.phase_a     = 1'b1;
+                entry_fetch.drain = 1'b1;
             end else begin
-                event_valid = px_valid & output_now;
-                event_sof   = sol_now & output_now & (index_now == 11'd1);
-                event_sol   = sol_now & output_now;
-                event_eol   = line_end & output_now;
-                event_field = field_now;
+                entry.valid = px_valid & output_now;
+                entry.sof   = sol_now & output_now & (index_now == 11'd1);
+                entry.sol   = sol_now & output_now;
+                entry.eol   = line_end & output_now;
+                entry.field = field_now;
             end
         end
     end
 
-    // Pipeline to the read data
-    // Stage 3 sees the read data of a request made at stage 0.
-    logic       stage_valid    [1:6];
-    logic       stage_sof      [1:6];
-    logic       stage_sol      [1:6];
-    logic       stage_eol      [1:6];
-    logic       stage_field    [1:6];
-    logic       stage_resample [1:6];
-    logic [7:0] stage_c0       [1:6];
-    logic [7:0] stage_c1       [1:6];
-    logic [7:0] stage_c2       [1:6];
-    logic       stage_read     [1:3];
-    logic       stage_phase_a  [1:5];
-    logic       stage_drain    [1:3];
-    logic [1:0] stage_lane     [1:3];
-    logic [1:0] stage_newest   [1:3];
-    logic [1:0] stage_older    [1:3];
-    logic [1:0] stage_oldest   [1:3];
+    // Every entry event comes with an unpacker flag or during the drain, so the first gate takes
+    // these registers rather than the request logic
+    assign entry_busy = px_valid | px_sof | px_sol | px_eol | drain_active;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // Stage gates
+    // Each stage loads while the stage before it or the stage itself holds an event. The tail of a
+    // line then moves on with nothing behind it, and a stage's flags clear in the cycle after its last
+    // event. Data with no event in its stage is held, and nothing reads it.
+    stage_t stage1;
+    stage_t stage2;
+    stage_t stage3;
+    stage_t stage4;
+    stage_t stage5;
+    stage_t stage6;
+    fetch_t fetch1;
+    fetch_t fetch2;
+    fetch_t fetch3;
+    logic   stage1_busy;
+    logic   stage2_busy;
+    logic   stage3_busy;
+    logic   stage4_busy;
+    logic   stage5_busy;
+    logic   stage6_busy;
+    logic   output_busy;
+    logic   stage1_clk;
+    logic   stage2_clk;
+    logic   stage3_clk;
+    logic   stage4_clk;
+    logic   stage5_clk;
+    logic   stage6_clk;
+    logic   output_clk;
+
+    assign stage1_busy = stage1.valid | stage1.sof | stage1.sol | stage1.eol | fetch1.read | fetch1.drain;
+    assign stage2_busy = stage2.valid | stage2.sof | stage2.sol | stage2.eol | fetch2.read | fetch2.drain;
+    assign stage3_busy = stage3.valid | stage3.sof | stage3.sol | stage3.eol | fetch3.read | fetch3.drain;
+    assign stage4_busy = stage4.valid | stage4.sof | stage4.sol | stage4.eol;
+    assign stage5_busy = stage5.valid | stage5.sof | stage5.sol | stage5.eol;
+    assign stage6_busy = stage6.valid | stage6.sof | stage6.sol | stage6.eol;
+    assign output_busy = rs_valid | rs_sof | rs_sol | rs_eol;
+
+    clock_gate u_stage1_gate (
+        .clk         (clk),
+        .enable      (entry_busy | stage1_busy),
+        .test_enable (scan_mode),
+        .gated_clk   (stage1_clk)
+    );
+
+    clock_gate u_stage2_gate (
+        .clk         (clk),
+        .enable      (stage1_busy | stage2_busy),
+        .test_enable (scan_mode),
+        .gated_clk   (stage2_clk)
+    );
+
+    clock_gate u_stage3_gate (
+        .clk         (clk),
+        .enable      (stage2_busy | stage3_busy),
+        .test_enable (scan_mode),
+        .gated_clk   (stage3_clk)
+    );
+
+    clock_gate u_stage4_gate (
+        .clk         (clk),
+        .enable      (stage3_busy | stage4_busy),
+        .test_enable (scan_mode),
+        .gated_clk   (stage4_clk)
+    );
+
+    clock_gate u_stage5_gate (
+        .clk         (clk),
+        .enable      (stage4_busy | stage5_busy),
+        .test_enable (scan_mode),
+        .gated_clk   (stage5_clk)
+    );
+
+    clock_gate u_stage6_gate (
+        .clk         (clk),
+        .enable      (stage5_busy | stage6_busy),
+        .test_enable (scan_mode),
+        .gated_clk   (stage6_clk)
+    );
+
+    clock_gate u_output_gate (
+        .clk         (clk),
+        .enable      (stage6_busy | output_busy),
+        .test_enable (scan_mode),
+        .gated_clk   (output_clk)
+    );
+
+    // Stages 1 to 3, up to the read data
+    always_ff @(posedge stage1_clk or negedge rst_n) begin
         if (!rst_n) begin
-            for (int i = 1; i <= 3; i++) begin
-                stage_read[i]   <= 1'b0;
-                stage_drain[i]  <= 1'b0;
-                stage_lane[i]   <= '0;
-                stage_newest[i] <= '0;
-                stage_older[i]  <= '0;
-                stage_oldest[i] <= '0;
-            end
+            stage1 <= '0;
+            fetch1 <= '0;
         end else begin
-            stage_read[1]   <= event_read;
-            stage_drain[1]  <= event_drain;
-            stage_lane[1]   <= event_lane;
-            stage_newest[1] <= select_newest;
-            stage_older[1]  <= select_older;
-            stage_oldest[1] <= select_oldest;
-            for (int i = 2; i <= 3; i++) begin
-                stage_read[i]   <= stage_read[i-1];
-                stage_drain[i]  <= stage_drain[i-1];
-                stage_lane[i]   <= stage_lane[i-1];
-                stage_newest[i] <= stage_newest[i-1];
-                stage_older[i]  <= stage_older[i-1];
-                stage_oldest[i] <= stage_oldest[i-1];
-            end
+            stage1 <= entry;
+            fetch1 <= entry_fetch;
+        end
+    end
+
+    always_ff @(posedge stage2_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            stage2 <= '0;
+            fetch2 <= '0;
+        end else begin
+            stage2 <= stage1;
+            fetch2 <= fetch1;
+        end
+    end
+
+    always_ff @(posedge stage3_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            stage3 <= '0;
+            fetch3 <= '0;
+        end else begin
+            stage3 <= stage2;
+            fetch3 <= fetch2;
         end
     end
 
@@ -430,18 +626,26 @@ module chroma_resampler (
     logic [7:0]  tap_older;
     logic [7:0]  tap_oldest;
     logic [7:0]  tap_incoming;
+    logic        hold_clk;
 
     assign chroma_rdata[0] = chroma0_rdata;
     assign chroma_rdata[1] = chroma1_rdata;
     assign chroma_rdata[2] = chroma2_rdata;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    clock_gate u_hold_gate (
+        .clk         (clk),
+        .enable      (fetch3.read),
+        .test_enable (scan_mode),
+        .gated_clk   (hold_clk)
+    );
+
+    always_ff @(posedge hold_clk or negedge rst_n) begin
         if (!rst_n) begin
             luma_hold <= '0;
             for (int b = 0; b < 3; b++) begin
                 chroma_hold[b] <= '0;
             end
-        end else if (stage_read[3]) begin
+        end else begin
             luma_hold <= luma_rdata[31:8];
             for (int b = 0; b < 3; b++) begin
                 chroma_hold[b] <= chroma_rdata[b][31:8];
@@ -449,38 +653,44 @@ module chroma_resampler (
         end
     end
 
-    assign luma_word = stage_read[3] ? luma_rdata : {luma_hold, 8'd0};
-    assign luma_byte = luma_word[stage_lane[3]*8 +: 8];
+    assign luma_word = fetch3.read ? luma_rdata : {luma_hold, 8'd0};
+    assign luma_byte = luma_word[fetch3.lane*8 +: 8];
 
     always_comb begin
         for (int b = 0; b < 3; b++) begin
-            chroma_word[b] = stage_read[3] ? chroma_rdata[b] : {chroma_hold[b], 8'd0};
-            chroma_byte[b] = chroma_word[b][stage_lane[3]*8 +: 8];
+            chroma_word[b] = fetch3.read ? chroma_rdata[b] : {chroma_hold[b], 8'd0};
+            chroma_byte[b] = chroma_word[b][fetch3.lane*8 +: 8];
         end
     end
 
-    assign tap_newest   = chroma_byte[stage_newest[3]];
-    assign tap_older    = chroma_byte[stage_older[3]];
-    assign tap_oldest   = chroma_byte[stage_oldest[3]];
-    assign tap_incoming = stage_drain[3] ? tap_newest : stage_c1[3];
+    assign tap_newest   = chroma_byte[fetch3.newest];
+    assign tap_older    = chroma_byte[fetch3.older];
+    assign tap_oldest   = chroma_byte[fetch3.oldest];
+    assign tap_incoming = fetch3.drain ? tap_newest : stage3.c1;
 
     // Taps at stage 4
+    // Luma replaces c0 here when resampling.
     logic [7:0] newest;
     logic [7:0] older;
     logic [7:0] oldest;
     logic [7:0] incoming;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge stage4_clk or negedge rst_n) begin
         if (!rst_n) begin
+            stage4   <= '0;
             newest   <= '0;
             older    <= '0;
             oldest   <= '0;
             incoming <= '0;
         end else begin
+            stage4   <= stage3;
             newest   <= tap_newest;
             older    <= tap_older;
             oldest   <= tap_oldest;
             incoming <= tap_incoming;
+            if (stage3.resample) begin
+                stage4.c0 <= luma_byte;
+            end
         end
     end
 
@@ -499,22 +709,26 @@ module chroma_resampler (
     assign newest_wide   = $signed({7'd0, newest});
     assign incoming_wide = $signed({7'd0, incoming});
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge stage5_clk or negedge rst_n) begin
         if (!rst_n) begin
+            stage5        <= '0;
             term_oldest   <= '0;
             term_older    <= '0;
             term_newest   <= '0;
             term_incoming <= '0;
-        end else if (stage_phase_a[4]) begin
-            term_oldest   <= 15'(A_OLDEST * oldest_wide);
-            term_older    <= 15'(A_OLDER * older_wide);
-            term_newest   <= 15'(A_NEWEST * newest_wide);
-            term_incoming <= 15'(A_INCOMING * incoming_wide);
         end else begin
-            term_oldest   <= 15'(B_OLDEST * oldest_wide);
-            term_older    <= 15'(B_OLDER * older_wide);
-            term_newest   <= 15'(B_NEWEST * newest_wide);
-            term_incoming <= '0;
+            stage5 <= stage4;
+            if (stage4.phase_a) begin
+                term_oldest   <= 15'(A_OLDEST * oldest_wide);
+                term_older    <= 15'(A_OLDER * older_wide);
+                term_newest   <= 15'(A_NEWEST * newest_wide);
+                term_incoming <= 15'(A_INCOMING * incoming_wide);
+            end else begin
+                term_oldest   <= 15'(B_OLDEST * oldest_wide);
+                term_older    <= 15'(B_OLDER * older_wide);
+                term_newest   <= 15'(B_NEWEST * newest_wide);
+                term_incoming <= '0;
+            end
         end
     end
 
@@ -522,10 +736,12 @@ module chroma_resampler (
     logic signed [9:0] scaled;
     logic [7:0]        filtered;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge stage6_clk or negedge rst_n) begin
         if (!rst_n) begin
+            stage6 <= '0;
             scaled <= '0;
         end else begin
+            stage6 <= stage5;
             scaled <= 10'((term_oldest + term_older + term_newest + term_incoming + 15'sd16) >>> 5);
         end
     end
@@ -541,58 +757,9 @@ module chroma_resampler (
         end
     end
 
-    // Stream pipeline
-    // Luma replaces c0 at stage 4 when resampling, and the filtered chroma replaces c1 at the output.
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            for (int i = 1; i <= 6; i++) begin
-                stage_valid[i]    <= 1'b0;
-                stage_sof[i]      <= 1'b0;
-                stage_sol[i]      <= 1'b0;
-                stage_eol[i]      <= 1'b0;
-                stage_field[i]    <= 1'b0;
-                stage_resample[i] <= 1'b0;
-                stage_c0[i]       <= '0;
-                stage_c1[i]       <= '0;
-                stage_c2[i]       <= '0;
-            end
-            for (int i = 1; i <= 5; i++) begin
-                stage_phase_a[i] <= 1'b0;
-            end
-        end else begin
-            stage_valid[1]    <= event_valid;
-            stage_sof[1]      <= event_sof;
-            stage_sol[1]      <= event_sol;
-            stage_eol[1]      <= event_eol;
-            stage_field[1]    <= event_field;
-            stage_resample[1] <= event_resample;
-            stage_phase_a[1]  <= event_phase_a;
-            stage_c0[1]       <= px_c0;
-            stage_c1[1]       <= px_c1;
-            stage_c2[1]       <= px_c2;
-
-            for (int i = 2; i <= 6; i++) begin
-                stage_valid[i]    <= stage_valid[i-1];
-                stage_sof[i]      <= stage_sof[i-1];
-                stage_sol[i]      <= stage_sol[i-1];
-                stage_eol[i]      <= stage_eol[i-1];
-                stage_field[i]    <= stage_field[i-1];
-                stage_resample[i] <= stage_resample[i-1];
-                stage_c0[i]       <= stage_c0[i-1];
-                stage_c1[i]       <= stage_c1[i-1];
-                stage_c2[i]       <= stage_c2[i-1];
-            end
-            for (int i = 2; i <= 5; i++) begin
-                stage_phase_a[i] <= stage_phase_a[i-1];
-            end
-
-            if (stage_resample[3]) begin
-                stage_c0[4] <= luma_byte;
-            end
-        end
-    end
-
-    always_ff @(posedge clk or negedge rst_n) begin
+    // Outputs
+    // The filtered chroma replaces c1 when resampling.
+    always_ff @(posedge output_clk or negedge rst_n) begin
         if (!rst_n) begin
             rs_valid <= 1'b0;
             rs_sof   <= 1'b0;
@@ -603,14 +770,14 @@ module chroma_resampler (
             rs_c1    <= '0;
             rs_c2    <= '0;
         end else begin
-            rs_valid <= stage_valid[6];
-            rs_sof   <= stage_sof[6];
-            rs_sol   <= stage_sol[6];
-            rs_eol   <= stage_eol[6];
-            rs_field <= stage_field[6];
-            rs_c0    <= stage_c0[6];
-            rs_c1    <= stage_resample[6] ? filtered : stage_c1[6];
-            rs_c2    <= stage_resample[6] ? 8'd0 : stage_c2[6];
+            rs_valid <= stage6.valid;
+            rs_sof   <= stage6.sof;
+            rs_sol   <= stage6.sol;
+            rs_eol   <= stage6.eol;
+            rs_field <= stage6.field;
+            rs_c0    <= stage6.c0;
+            rs_c1    <= stage6.resample ? filtered : stage6.c1;
+            rs_c2    <= stage6.resample ? 8'd0 : stage6.c2;
         end
     end
 

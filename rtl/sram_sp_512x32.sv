@@ -41,7 +41,31 @@ module sram_sp_512x32 (
     );
 
     // Read data flops at the pin edge
+    // The macro output changes only after a read, so the flops load in the cycle after one and hold
+    // the last word read in between. The read flag runs on the free clock and the wrapper's reset,
+    // which must not be a soft reset because MBIST runs with the datapath still in reset.
+    logic macro_read;
+    logic read_done;
+    logic read_data_clk;
+
+    assign macro_read = bist_enable ? bist_en_mem & ~bist_write : en & ~write;
+
     always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            read_done <= 1'b0;
+        end else begin
+            read_done <= macro_read;
+        end
+    end
+
+    clock_gate u_read_data_gate (
+        .clk         (clk),
+        .enable      (read_done),
+        .test_enable (scan_mode),
+        .gated_clk   (read_data_clk)
+    );
+
+    always_ff @(posedge read_data_clk or negedge rst_n) begin
         if (!rst_n) begin
             rdata <= '0;
         end else begin
