@@ -130,6 +130,7 @@ include flow/gate_scan.mk
 include flow/gate_mbist.mk
 include flow/top_layer.mk
 include flow/revision.mk
+include flow/power.mk
 
 # The project's own checks on the final layout, run by make signoff after the sign-off command
 signoff-checks: xcheck $(OWN_CHECKS)

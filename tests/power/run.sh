@@ -1,0 +1,52 @@
+#!/bin/bash
+# Unit activity of the workload run, with the activity monitor as a second top level beside the bench
+set -euo pipefail
+
+[ $# -ge 1 ] && [ $# -le 2 ] || { echo "usage: run.sh BUILD_DIR [SOURCE_ROOT]"; exit 1; }
+repo=$(cd "$(dirname "$0")/../.." && pwd)
+mkdir -p "$1"
+out=$(cd "$1" && pwd)
+source_root=$(cd "${2:-${POWER_SOURCE:-$repo}}" && pwd)
+kit=$PDK_ROOT/ihp-sg13g2/libs.ref
+files=$(cd "$source_root" && python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+
+# Cell models
+# Yosys builds the standard cells from the Liberty and the clock gate comes from the scan
+# simulation. The pads are the kit's own, because the Yosys tri-state pad under Verilator
+# releases spi_miso in the middle of a read. Their inout pad pins are what ASSIGNIN reports.
+yosys -q -p "read_liberty -ignore_miss_func $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib; write_verilog -noattr $out/cells.v"
+python3 -c "import sys; sys.path.insert(0, '$repo/flow'); from scan_sim import CLOCK_GATE; print(CLOCK_GATE)" > "$out/clock_gate.v"
+libraries=(
+    "$out/cells.v"
+    "$out/clock_gate.v"
+    "$kit/sg13g2_io/verilog/sg13g2_io.v"
+    "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v"
+    "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
+    "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_1024x32_c2_bm_bist.v"
+    "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
+)
+
+# Build
+# The models go in as libraries, so that only the bench and the monitor are top levels
+cd "$source_root"
+verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+    -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-SPECIFYIGN -Wno-MULTITOP -Wno-ASSIGNIN -DFUNCTIONAL -DUNIT_DELAY= \
+    --Mdir "$out/obj" --cc --main --exe --prefix Vbench -o bench --x-initial unique --x-assign unique \
+    --output-groups 4 --output-split-cfuncs 1000 -Itb -Irtl \
+    $(printf -- "-v %s " "${libraries[@]}") $files tb/hdbtrx_tb_pkg.sv tb/hdbtrx_tb.sv \
+    "$repo/tests/power/activity_monitor.sv" > "$out/build.log" 2>&1 \
+    || { grep -m 20 "%Error" "$out/build.log"; echo "power activity: build failed"; exit 1; }
+make -s -C "$out/obj" -f Vbench.mk -j 4 OPT_FAST=-O1 OPT_GLOBAL=-O1 > "$out/compile.log" 2>&1 \
+    || { tail -20 "$out/compile.log"; echo "power activity: compile failed"; exit 1; }
+
+# Workload run
+prlimit --fsize=50000000 --core=0 --stack=1000000000 "$out/obj/bench" +verilator+seed+1 +test=workload +period_ns=10 \
+    > "$out/run.log" 2>&1 || true
+grep -q "^BENCH PASS" "$out/run.log" || { tail -20 "$out/run.log"; echo "power activity: the workload run failed"; exit 1; }
+grep -q "^ACTIVITY DONE" "$out/run.log" || { grep "^ACTIVITY" "$out/run.log" | tail -3; echo "power activity: no table"; exit 1; }
+{
+    echo "Unit activity in the workload run of $source_root"
+    echo
+    sed -n 's/^ACTIVITY //p' "$out/run.log" | grep -v "^DONE"
+} > "$out/activity.txt"
+cat "$out/activity.txt"
