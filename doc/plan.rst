@@ -1191,65 +1191,174 @@ that owns most of the sinks below it (the trunk where none owns half).
      - 30.08
      -
 
-Clock and register power follow the register count, about 6.4 uW for each
-register clocked at 100 MHz, and the data toggles add little. Four units hold
-2,371 of the 4,323 registers, and all but the FIFO read side's clock them in
-every link cycle:
+Clock and register power follow the register count. A register clocked at
+100 MHz costs about 2.6 uW at its own clock pin and about 3.5 uW in the
+tree above it, whatever its data does. Every tree buffer is a ``buf_16``, and
+the fanout limit of 8 gives 758 leaf buffers for about 4,300 clock pins. The
+leaves take 9.10 mW, the trunk 6.41 mW, and the dummy loads and forwarded
+clocks 0.65 mW. Three units of the link datapath take half of the core.
 
-.. list-table:: Registers and their power by unit (signoff-17)
+.. list-table:: Release 1.2 core power by unit (signoff-17, mW)
    :header-rows: 1
-   :widths: 34 14 18 34
+   :widths: 28 12 12 12 12 12 12
 
    * - Unit
      - Registers
-     - Register power (mW)
-     - Loads today
+     - Clock
+     - Registers' own
+     - Logic
+     - Macro
+     - Total
    * - ``horizontal_filter``
      - 673
+     - 2.34
      - 2.50
-     - window on ``push``, the stages every cycle
+     - 0.47
+     -
+     - 5.31
    * - ``chroma_resampler``
      - 631
+     - 2.53
      - 2.14
-     - every cycle, some under an enable
+     - 0.27
+     -
+     - 4.95
    * - ``color_converter``
-     - 491
+     - 492
+     - 2.16
      - 1.75
-     - every cycle, the matrix copies too
-   * - ``elastic_fifo``
-     - 576
-     - 1.53
-     - packing and read buffers under enables
-   * - SRAM read-data flops
-     - 224
-     - 0.66
-     - every cycle of their port's clock
+     - 0.58
+     -
+     - 4.50
+   * - clock trunk
+     -
+     - 2.07
+     -
+     -
+     -
+     - 2.07
+   * - FIFO write side
+     - 240
+     - 1.04
+     - 0.74
+     - 0.11
+     -
+     - 1.89
+   * - FIFO read side (pixel clock)
+     - 282
+     - 0.90
+     - 0.64
+     - 0.10
+     -
+     - 1.64
+   * - ``regfile``
+     - 543
+     - 0.95
+     - 0.38
+     - 0.01
+     -
+     - 1.33
    * - ``link_rx``
      - 170
+     - 0.64
      - 0.59
-     - every cycle
-   * - ``regfile``
-     - 580
-     - 0.42
-     - already gated, 37 gates
+     - 0.08
+     -
+     - 1.31
    * - ``dpll``
-     - 436
-     - 0.50
-     - partly gated, 10 gates
+     - 427
+     - 0.77
+     - 0.49
+     - 0.02
+     -
+     - 1.28
+   * - FIFO slices and read-data flops
+     - 101
+     - 0.73
+     - 0.22
+     - 0.03
+     - 0.23
+     - 1.21
+   * - Line buffers and read-data flops
+     - 128
+     - 0.41
+     - 0.38
+     - 0.03
+     - 0.18
+     - 1.00
+   * - ``raster_gen``
+     - 163
+     - 0.37
+     - 0.43
+     - 0.05
+     -
+     - 0.84
    * - ``mbist``
      - 82
+     - 0.21
      - 0.29
-     - every cycle, also in function
+     - 0.00
+     -
+     - 0.50
+   * - the other units
+     - 525
+     - 1.04
+     - 1.11
+     - 0.10
+     -
+     - 2.25
+   * - Core
+     - 4,457
+     - 16.16
+     - 11.66
+     - 1.85
+     - 0.41
+     - 30.08
 
 Workload activity
 -----------------
 
-The workload run sends 1080p30 4:2:0. An active line brings a pixel in about
-1920 of its 2963 link cycles, and the 45 blanking lines of a frame bring
-none. So a register that loads only with a pixel needs its clock in under
-two thirds of the cycles. ``tests/power/run.sh`` counts, in an RTL run of the
-workload, the cycles in which each group below has work. The shares below
-come from that run.
+``tests/power/run.sh`` runs the workload case of the testbench on the RTL
+with a monitor beside it (``tests/power/activity_monitor.sv``) that counts
+the cycles in which each unit has work. The workload run spends most of its
+time outside active video, so the datapath has a pixel in only 30.6% of the
+link cycles. An active 1080p line alone would give 65% (1920 of 2963
+cycles).
+
+.. list-table:: Share of cycles with work in the workload run
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Signal
+     - Clock
+     - Share
+   * - PHY words in a packet (``link_rx``)
+     - link
+     - 23.1%
+   * - pixels out of the unpacker, the resampler, the filter and the converter
+     - link
+     - 30.6%
+   * - line buffer reads, FIFO word writes
+     - link
+     - 7.7%
+   * - resampler drain
+     - link
+     - 3.8%
+   * - timestamps released
+     - link
+     - 0.02%
+   * - ``bist_mode``
+     - link
+     - 0
+   * - FIFO word reads
+     - pixel
+     - 10.3%
+   * - FIFO read buffer loads
+     - pixel
+     - 20.6%
+   * - raster running
+     - pixel
+     - 70.9%
 
 Clock gates
 -----------
@@ -1270,8 +1379,9 @@ stage's registers load when the stage before it holds an event (valid, sof,
 sol or eol, a bare line end included), or when the stage itself holds one,
 so that its flags clear one cycle after the last event. A single gate for a
 whole pipeline would stop the tail of a line inside it, since the last
-pixel's eol must keep moving with no new input behind it. With the gate closed, both stages hold no event, so the flags that
-would have loaded are 0 already. Only data that no event accompanies is then
+pixel's eol must keep moving with no new input behind it. With the gate
+closed, both stages hold no event, so the flags that would have loaded are
+0 already. Only data that no event accompanies is then
 held instead of being overwritten, and no unit reads data without its event.
 Where a unit does read a field without an event (a field flag that a line
 end carries, for example), that register stays on the free clock.
@@ -1287,53 +1397,56 @@ end carries, for example), that register stays on the free clock.
    * - ``horizontal_filter`` window
      - 323 (``window_*``)
      - ``push``, as written today
-     - 0.70
+     - 1.37
    * - ``horizontal_filter`` tap, product, sum and output stages
-     - about 340
+     - 343
      - one gate per stage, by the stage rule
-     - 0.68
+     - 1.45
    * - ``color_converter`` matrix and offset copies
      - 153
      - the copies' D input (settings and format select) differs from the
        copies
-     - 0.87
+     - 0.84
    * - ``color_converter`` offset, product, sum and clamp stages
      - 318
      - one gate per stage, by the stage rule on all four flag pipes
        (a bare eol after an RGB line and a line-abort eol must pass)
-     - 0.69
+     - 1.35
    * - ``chroma_resampler`` pipeline, packing and write data
-     - about 500
+     - 613
      - one gate per stage, by the stage rule, with the drain and the memory
-       requests as events
-     - 1.10
+       requests as events, and exact gates on the registers that already had
+       a load enable
+     - 2.90
    * - SRAM read-data flops (seven wrappers)
      - 224
      - a read, functional or BIST, in the cycle before
-     - 1.00
+     - 1.12
    * - FIFO write word and last pixel
      - 120
      - ``cc_valid`` and padding
-     - 0.27
+     - 0.51
    * - FIFO read front and back words (pixel clock)
      - 192
      - the buffer loads (``vacate``, ``read_stage2``, ``clear_buffer``)
-     - 0.62
+     - 0.68
    * - ``mbist`` sequencers and ``done_all``
      - 82
      - ``bist_mode``, or ``bist_mode`` one cycle earlier, so that the abort
        clears after it falls
-     - 0.47
+     - 0.45
    * - ``link_rx`` timestamp shift and count
      - 64
      - timestamp payload words and the release
      - 0.35
 
-The sum is 6.8 mW, with N x 6.4 uW x (1 - share) for each group. Idle
-groups (the matrix copies, MBIST, the timestamp registers) save 85 to 90% of
-that, because their leaf buffers stay and their registers still leak. Each
-gate and its enable logic costs about 10 uW, so the core is expected at about
-23.5 mW, against the goal of 25.5 mW. The PHY
+Each saving is N x 6.1 uW x (1 - share) at the link clock and N x 4.5 uW x
+(1 - share) at the pixel clock, with the shares of the workload run. Idle
+groups (the matrix copies, MBIST, the timestamp registers) save 90% of that,
+because the trunk above their gate still toggles and their registers still
+leak. The sum is 11.0 mW. About 60 gates with their enable logic cost about
+0.6 mW, so the core is expected at about 19.7 mW, against the goal of
+25.5 mW. The PHY
 capture and launch registers, the CRC register, the unpacker, the raster
 generator, the pixel output registers, the synchronizers (the MBIST start
 synchronizer and its edge register among them) and the register file's free
@@ -1361,7 +1474,9 @@ SRAM enables
 A macro is enabled only in a cycle whose read or write is used. The line
 buffers are enabled by the resampler's read and write requests, once every
 four pixels, and the FIFO slices by word writes and by the read side's word
-reads. In MBIST the sequencers drive the BIST ports. The read-data flops at
+reads. A read enables only the chroma buffers that feed a tap, so in the
+first output lines of a field, when one or two buffers hold no line of the
+field yet, those stay idle. In MBIST the sequencers drive the BIST ports. The read-data flops at
 the pin edge load one cycle after a read, so between reads they hold the last
 word read.
 
