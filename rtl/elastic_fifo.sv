@@ -88,6 +88,7 @@ module elastic_fifo (
     fifo_write_side u_write_side (
         .clk                       (write_clk),
         .rst_n                     (write_rst_n),
+        .scan_mode                 (scan_mode),
         .h_active                  (h_active),
         .v_active                  (v_active),
         .cc_valid                  (cc_valid),
@@ -127,6 +128,7 @@ module elastic_fifo (
     fifo_read_side u_read_side (
         .clk                     (read_clk),
         .rst_n                   (read_rst_n),
+        .scan_mode               (scan_mode),
         .start_fill              (start_fill),
         .read_en                 (read_en),
         .read_addr               (read_addr),

@@ -6,6 +6,7 @@
 module fifo_read_side (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_mode,
     input  logic [10:0] start_fill,
 
     output logic        read_en,
@@ -257,8 +258,6 @@ module fifo_read_side (
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            front_word <= 96'd0;
-            back_word <= 96'd0;
             front_valid <= 1'b0;
             back_valid <= 1'b0;
             pixel_index <= 2'd0;
@@ -268,27 +267,64 @@ module fifo_read_side (
             pixel_index <= 2'd0;
         end else if (vacate) begin
             pixel_index <= 2'd0;
-            if (back_valid) begin
-                front_word <= back_word;
-                back_valid <= 1'b0;
-            end else if (read_stage2) begin
-                front_word <= read_word;
-            end else begin
-                front_valid <= 1'b0;
-            end
+            front_valid <= back_valid || read_stage2;
+            back_valid <= 1'b0;
         end else begin
             if (take) begin
                 pixel_index <= pixel_index + 2'd1;
             end
             if (read_stage2) begin
                 if (front_valid) begin
-                    back_word <= read_word;
                     back_valid <= 1'b1;
                 end else begin
-                    front_word <= read_word;
                     front_valid <= 1'b1;
                 end
             end
+        end
+    end
+
+    // Buffer words
+    // pixel_index is 3 in every cycle that vacates the front word, so the front enable takes
+    // that register rather than the raster's combinational take.
+    logic front_enable;
+    logic back_enable;
+    logic front_clk;
+    logic back_clk;
+
+    assign front_enable = (pixel_index == 2'd3) || (read_stage2 && !front_valid);
+    assign back_enable = read_stage2 && front_valid;
+
+    clock_gate u_front_gate (
+        .clk         (clk),
+        .enable      (front_enable),
+        .test_enable (scan_mode),
+        .gated_clk   (front_clk)
+    );
+
+    clock_gate u_back_gate (
+        .clk         (clk),
+        .enable      (back_enable),
+        .test_enable (scan_mode),
+        .gated_clk   (back_clk)
+    );
+
+    always_ff @(posedge front_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            front_word <= 96'd0;
+        end else if (!clear_buffer) begin
+            if (vacate && back_valid) begin
+                front_word <= back_word;
+            end else if (read_stage2 && (vacate || !front_valid)) begin
+                front_word <= read_word;
+            end
+        end
+    end
+
+    always_ff @(posedge back_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            back_word <= 96'd0;
+        end else if (!clear_buffer && !vacate && read_stage2 && front_valid) begin
+            back_word <= read_word;
         end
     end
 

@@ -6,6 +6,7 @@
 module fifo_write_side (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_mode,
     input  logic [11:0] h_active,
     input  logic [10:0] v_active,
 
@@ -228,15 +229,13 @@ module fifo_write_side (
         end
     end
 
-    // Line state and word packing
+    // Line state and word writes
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             pixel_count <= 12'd0;
             line_count <= 11'd0;
             padding <= 1'b0;
             extra_line <= 1'b0;
-            last_pixel <= 24'd0;
-            write_word <= 96'd0;
             write_en <= 1'b0;
             write_addr <= 10'd0;
             write_pointer <= 11'd0;
@@ -263,13 +262,6 @@ module fifo_write_side (
                 end
 
                 if (place) begin
-                    last_pixel <= place_value;
-                    case (pixel_count[1:0])
-                        2'd0: write_word[23:0] <= place_value;
-                        2'd1: write_word[47:24] <= place_value;
-                        2'd2: write_word[71:48] <= place_value;
-                        default: write_word[95:72] <= place_value;
-                    endcase
                     if (line_done) begin
                         pixel_count <= 12'd0;
                         padding <= 1'b0;
@@ -287,6 +279,33 @@ module fifo_write_side (
                     write_pointer <= write_pointer + 11'd1;
                 end
             end
+        end
+    end
+
+    // Pixel packing
+    // Every placed pixel comes with cc_valid or padding, so the gate opens on those two flags
+    // and place still picks the cycles that load.
+    logic packing_clk;
+
+    clock_gate u_packing_gate (
+        .clk         (clk),
+        .enable      (cc_valid || padding),
+        .test_enable (scan_mode),
+        .gated_clk   (packing_clk)
+    );
+
+    always_ff @(posedge packing_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            last_pixel <= 24'd0;
+            write_word <= 96'd0;
+        end else if (place && !restart_trigger) begin
+            last_pixel <= place_value;
+            case (pixel_count[1:0])
+                2'd0: write_word[23:0] <= place_value;
+                2'd1: write_word[47:24] <= place_value;
+                2'd2: write_word[71:48] <= place_value;
+                default: write_word[95:72] <= place_value;
+            endcase
         end
     end
 

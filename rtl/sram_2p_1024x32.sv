@@ -61,8 +61,33 @@ module sram_2p_1024x32 (
         .B_BIST_BM   ('0)
     );
 
-    // Read data flops at the pin edge
+    // Port B read, registered for the gate
+    logic read_used;
+    logic read_issued;
+
+    assign read_used = bist_enable ? bist_read_en : read_en;
+
     always_ff @(posedge read_clk or negedge read_rst_n) begin
+        if (!read_rst_n) begin
+            read_issued <= 1'b0;
+        end else begin
+            read_issued <= read_used;
+        end
+    end
+
+    // Read data flops at the pin edge
+    // They load at the end of the cycle after a read and hold the last word read in between,
+    // because the read side and the MBIST compare take the word only in the cycle after that.
+    logic read_data_clk;
+
+    clock_gate u_read_data_gate (
+        .clk         (read_clk),
+        .enable      (read_issued),
+        .test_enable (scan_mode),
+        .gated_clk   (read_data_clk)
+    );
+
+    always_ff @(posedge read_data_clk or negedge read_rst_n) begin
         if (!read_rst_n) begin
             read_data <= '0;
         end else begin
