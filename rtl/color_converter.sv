@@ -48,11 +48,46 @@ module color_converter (
 
     // Effective matrix and offsets
     // We keep local copies of the quasi-static settings so that neither the regfile routes nor the
-    // format select add to the multiplier stage. A change takes effect one cycle later.
-    logic signed [13:0] matrix [3][3];
-    logic signed [8:0]  offset [3];
+    // format select add to the multiplier stage. A change takes effect one cycle later. The copies
+    // are clocked only when their input differs from them, the format select included.
+    logic signed [13:0] matrix      [3][3];
+    logic signed [8:0]  offset      [3];
+    logic signed [13:0] matrix_next [3][3];
+    logic signed [8:0]  offset_next [3];
+    logic               copy_change;
+    logic               matrix_clk;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    assign matrix_next[0][0] = rgb ? UNITY : csc_m00;
+    assign matrix_next[0][1] = rgb ? 14'sd0 : csc_m01;
+    assign matrix_next[0][2] = rgb ? 14'sd0 : csc_m02;
+    assign matrix_next[1][0] = rgb ? 14'sd0 : csc_m10;
+    assign matrix_next[1][1] = rgb ? UNITY : csc_m11;
+    assign matrix_next[1][2] = rgb ? 14'sd0 : csc_m12;
+    assign matrix_next[2][0] = rgb ? 14'sd0 : csc_m20;
+    assign matrix_next[2][1] = rgb ? 14'sd0 : csc_m21;
+    assign matrix_next[2][2] = rgb ? UNITY : csc_m22;
+    assign offset_next[0]    = rgb ? 9'sd0 : csc_off0;
+    assign offset_next[1]    = rgb ? 9'sd0 : csc_off1;
+    assign offset_next[2]    = rgb ? 9'sd0 : csc_off2;
+
+    always_comb begin
+        copy_change = 1'b0;
+        for (int i = 0; i < 3; i++) begin
+            for (int j = 0; j < 3; j++) begin
+                copy_change = copy_change | (matrix_next[i][j] != matrix[i][j]);
+            end
+            copy_change = copy_change | (offset_next[i] != offset[i]);
+        end
+    end
+
+    clock_gate u_matrix_gate (
+        .clk         (clk),
+        .enable      (copy_change),
+        .test_enable (scan_mode),
+        .gated_clk   (matrix_clk)
+    );
+
+    always_ff @(posedge matrix_clk or negedge rst_n) begin
         if (!rst_n) begin
             for (int i = 0; i < 3; i++) begin
                 for (int j = 0; j < 3; j++) begin
@@ -61,20 +96,28 @@ module color_converter (
                 offset[i] <= '0;
             end
         end else begin
-            matrix[0][0] <= rgb ? UNITY : csc_m00;
-            matrix[0][1] <= rgb ? 14'sd0 : csc_m01;
-            matrix[0][2] <= rgb ? 14'sd0 : csc_m02;
-            matrix[1][0] <= rgb ? 14'sd0 : csc_m10;
-            matrix[1][1] <= rgb ? UNITY : csc_m11;
-            matrix[1][2] <= rgb ? 14'sd0 : csc_m12;
-            matrix[2][0] <= rgb ? 14'sd0 : csc_m20;
-            matrix[2][1] <= rgb ? 14'sd0 : csc_m21;
-            matrix[2][2] <= rgb ? UNITY : csc_m22;
-            offset[0]    <= rgb ? 9'sd0 : csc_off0;
-            offset[1]    <= rgb ? 9'sd0 : csc_off1;
-            offset[2]    <= rgb ? 9'sd0 : csc_off2;
+            for (int i = 0; i < 3; i++) begin
+                for (int j = 0; j < 3; j++) begin
+                    matrix[i][j] <= matrix_next[i][j];
+                end
+                offset[i] <= offset_next[i];
+            end
         end
     end
+
+    // Stage events
+    // Each data stage has its own gate, open while the stage before it or the stage itself holds
+    // any flag, a bare line end included. The flag pipes stay on the free clock.
+    logic [3:0] valid_pipe;
+    logic [3:0] sof_pipe;
+    logic [3:0] sol_pipe;
+    logic [3:0] eol_pipe;
+    logic [3:0] field_pipe;
+    logic       input_event;
+    logic [3:0] stage_event;
+
+    assign input_event = hf_valid | hf_sof | hf_sol | hf_eol;
+    assign stage_event = valid_pipe | sof_pipe | sol_pipe | eol_pipe;
 
     // Stage 1: offsets
     logic [7:0]        component [3];
@@ -84,7 +127,16 @@ module color_converter (
     assign component[1] = hf_c1;
     assign component[2] = hf_c2;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic centered_clk;
+
+    clock_gate u_centered_gate (
+        .clk         (clk),
+        .enable      (input_event | stage_event[0]),
+        .test_enable (scan_mode),
+        .gated_clk   (centered_clk)
+    );
+
+    always_ff @(posedge centered_clk or negedge rst_n) begin
         if (!rst_n) begin
             for (int j = 0; j < 3; j++) begin
                 centered[j] <= '0;
@@ -98,8 +150,16 @@ module color_converter (
 
     // Stage 2: products
     logic signed [23:0] product [3][3];
+    logic               product_clk;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    clock_gate u_product_gate (
+        .clk         (clk),
+        .enable      (stage_event[0] | stage_event[1]),
+        .test_enable (scan_mode),
+        .gated_clk   (product_clk)
+    );
+
+    always_ff @(posedge product_clk or negedge rst_n) begin
         if (!rst_n) begin
             for (int i = 0; i < 3; i++) begin
                 for (int j = 0; j < 3; j++) begin
@@ -117,8 +177,16 @@ module color_converter (
 
     // Stage 3: sums with rounding
     logic signed [15:0] scaled [3];
+    logic               scaled_clk;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    clock_gate u_scaled_gate (
+        .clk         (clk),
+        .enable      (stage_event[1] | stage_event[2]),
+        .test_enable (scan_mode),
+        .gated_clk   (scaled_clk)
+    );
+
+    always_ff @(posedge scaled_clk or negedge rst_n) begin
         if (!rst_n) begin
             for (int i = 0; i < 3; i++) begin
                 scaled[i] <= '0;
@@ -145,7 +213,16 @@ module color_converter (
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic clamp_clk;
+
+    clock_gate u_clamp_gate (
+        .clk         (clk),
+        .enable      (stage_event[2] | stage_event[3]),
+        .test_enable (scan_mode),
+        .gated_clk   (clamp_clk)
+    );
+
+    always_ff @(posedge clamp_clk or negedge rst_n) begin
         if (!rst_n) begin
             cc_r <= '0;
             cc_g <= '0;
@@ -158,12 +235,6 @@ module color_converter (
     end
 
     // Stream flags
-    logic [3:0] valid_pipe;
-    logic [3:0] sof_pipe;
-    logic [3:0] sol_pipe;
-    logic [3:0] eol_pipe;
-    logic [3:0] field_pipe;
-
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             valid_pipe <= '0;

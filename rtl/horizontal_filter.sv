@@ -93,7 +93,18 @@ module horizontal_filter #(
     logic       window_sol   [0:LAST];
     logic [7:0] window_c1    [0:LAST];
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // A line end that comes after its last pixel only marks window_eol[0], with no push, so the
+    // gate also opens for it.
+    logic window_clk;
+
+    clock_gate u_window_gate (
+        .clk         (clk),
+        .enable      (push | eol_mark),
+        .test_enable (scan_mode),
+        .gated_clk   (window_clk)
+    );
+
+    always_ff @(posedge window_clk or negedge rst_n) begin
         if (!rst_n) begin
             for (int i = 0; i <= CENTER; i++) begin
                 window_valid[i] <= 1'b0;
@@ -191,6 +202,9 @@ module horizontal_filter #(
     end
 
     // Stage 1: taps
+    // Every stage from here on has its own gate, open while the stage before it or the stage itself
+    // holds a pixel or a line flag. The tail of a line then drains with nothing behind it, and the
+    // flags clear one cycle after the last event.
     logic       interpolate;
     logic [7:0] tap [TAPS];
 
@@ -207,7 +221,22 @@ module horizontal_filter #(
     logic [7:0] tap_c1;
     logic [7:0] tap_c2;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic center_event;
+    logic tap_event;
+    logic tap_clk;
+
+    assign center_event = pushed & (window_valid[CENTER] | window_sof[CENTER] | window_sol[CENTER]
+                                    | window_eol[CENTER]);
+    assign tap_event    = tap_valid | tap_sof | tap_sol | tap_eol;
+
+    clock_gate u_tap_gate (
+        .clk         (clk),
+        .enable      (center_event | tap_event),
+        .test_enable (scan_mode),
+        .gated_clk   (tap_clk)
+    );
+
+    always_ff @(posedge tap_clk or negedge rst_n) begin
         if (!rst_n) begin
             for (int i = 0; i < TAPS; i++) begin
                 tap[i] <= '0;
@@ -263,7 +292,19 @@ module horizontal_filter #(
     logic [7:0] product_c1;
     logic [7:0] product_c2;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic product_event;
+    logic product_clk;
+
+    assign product_event = product_valid | product_sof | product_sol | product_eol;
+
+    clock_gate u_product_gate (
+        .clk         (clk),
+        .enable      (tap_event | product_event),
+        .test_enable (scan_mode),
+        .gated_clk   (product_clk)
+    );
+
+    always_ff @(posedge product_clk or negedge rst_n) begin
         if (!rst_n) begin
             for (int i = 0; i < TAPS; i++) begin
                 product[i] <= '0;
@@ -317,7 +358,19 @@ module horizontal_filter #(
     logic [7:0] sum_c1;
     logic [7:0] sum_c2;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic sum_event;
+    logic sum_clk;
+
+    assign sum_event = sum_valid | sum_sof | sum_sol | sum_eol;
+
+    clock_gate u_sum_gate (
+        .clk         (clk),
+        .enable      (product_event | sum_event),
+        .test_enable (scan_mode),
+        .gated_clk   (sum_clk)
+    );
+
+    always_ff @(posedge sum_clk or negedge rst_n) begin
         if (!rst_n) begin
             scaled          <= '0;
             sum_valid       <= 1'b0;
@@ -360,7 +413,19 @@ module horizontal_filter #(
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic output_event;
+    logic output_clk;
+
+    assign output_event = hf_valid | hf_sof | hf_sol | hf_eol;
+
+    clock_gate u_output_gate (
+        .clk         (clk),
+        .enable      (sum_event | output_event),
+        .test_enable (scan_mode),
+        .gated_clk   (output_clk)
+    );
+
+    always_ff @(posedge output_clk or negedge rst_n) begin
         if (!rst_n) begin
             cb_hold  <= '0;
             hf_valid <= 1'b0;
