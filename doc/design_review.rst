@@ -315,3 +315,13 @@ check that shows the fix once the RTL exists.
        included, is held to 150 ps at the typical corner by sign-off, and
        the tree is built for it at the slow corner.
      - sign-off ``clocks``
+   * - P11
+     - Found while writing the RTL. The filter window also loads its newest
+       eol flag on ``eol_mark``, a line end that comes a cycle after the
+       line's last pixel with no push. A gate on ``push`` alone loses that
+       line end.
+     - high
+     - The window's enable is ``push`` or ``eol_mark``.
+     - a random comparison of the gated filter against release 1.2's, run
+       once while the RTL was written and not kept, found the difference
+       with ``push`` alone and none with the fix; the bench passes

@@ -1396,7 +1396,8 @@ end carries, for example), that register stays on the free clock.
      - Expected saving (mW)
    * - ``horizontal_filter`` window
      - 323 (``window_*``)
-     - ``push``, as written today
+     - ``push`` or ``eol_mark``, the two conditions under which the window
+       loads today
      - 1.37
    * - ``horizontal_filter`` tap, product, sum and output stages
      - 343
@@ -1428,7 +1429,7 @@ end carries, for example), that register stays on the free clock.
      - 0.51
    * - FIFO read front and back words (pixel clock)
      - 192
-     - the buffer loads (``vacate``, ``read_stage2``, ``clear_buffer``)
+     - two gates, the front word's and the back word's load conditions
      - 0.68
    * - ``mbist`` sequencers and ``done_all``
      - 82
