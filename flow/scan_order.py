@@ -307,6 +307,10 @@ def insert(path, group):
     path.renumber(u + 1, len(order))
 
 
+class Unorderable(Exception):
+    pass
+
+
 # A synchronizer's first stage must not feed a lockup latch, so where one
 # launches into another domain, a short run before it is turned round
 def fix_launches(flops, path):
@@ -319,7 +323,7 @@ def fix_launches(flops, path):
         while first >= 0 and flops.domain[order[first]] == flops.domain[a] and not flops.can_end[order[first]]:
             first -= 1
         if first < 0 or flops.domain[order[first]] != flops.domain[a]:
-            sys.exit(f"scan_order: no way round {flops.names[a]}")
+            raise Unorderable(f"no way round {flops.names[a]}")
         path.reverse(first, k)
 
 
@@ -340,7 +344,7 @@ def cut(flops, order, chains, slack=2):
                 cuts.append(position)
                 break
         else:
-            sys.exit(f"scan_order: no legal cut near flop {target}")
+            raise Unorderable(f"no legal cut near flop {target}")
     cuts.append(n)
     return [order[cuts[k]:cuts[k + 1]] for k in range(chains)]
 
@@ -372,11 +376,16 @@ def longest_hop(flops, chains):
     return max(flops.distance(chain[k], chain[k + 1]) for chain in chains.values() for k in range(len(chain) - 1))
 
 
-# One order over all flops, from one variant of the initial curve
+# One order over all flops, from one variant of the initial curve, or None
+# where a synchronizer's first stage cannot be kept off a chain's domain change
 def order_all(flops, neighbours, ports, chains, variant):
     path = improve(Path(flops, initial_path(flops, list(range(len(flops.names))), variant)), neighbours)
-    fix_launches(flops, path)
-    return assign(flops, cut(flops, path.order, chains), ports)
+    try:
+        fix_launches(flops, path)
+        return assign(flops, cut(flops, path.order, chains), ports)
+    except Unorderable as reason:
+        print(f"scan_order: curve variant {variant}: {reason}")
+        return None
 
 
 def main():
@@ -401,8 +410,12 @@ def main():
             part = improve(Path(flops, initial_path(flops, group)), neighbours)
             insert(path, part.order)
     improve(path, neighbours)
-    fix_launches(flops, path)
-    chains = assign(flops, cut(flops, path.order, args.chains), ports)
+    try:
+        fix_launches(flops, path)
+        chains = assign(flops, cut(flops, path.order, args.chains), ports)
+    except Unorderable as reason:
+        print(f"scan_order: grouped order: {reason}")
+        chains = None
 
     # A group can leave a pocket between macros only by a long hop. The order
     # is then made over all flops at once, where a domain change costs only
@@ -412,14 +425,17 @@ def main():
     # pocket last, so the order is made from all eight variants of the curve,
     # and the first variant within the limits is taken, else the one with the
     # shortest longest hop.
-    if not within_limits(flops, chains):
+    if chains is None or not within_limits(flops, chains):
         print("scan_order: grouped order breaks the hop or balance limit, ordering all domains together")
         jobs = int(os.environ.get("NUM_CORES", "4"))
         with concurrent.futures.ProcessPoolExecutor(max_workers=jobs) as pool:
             tries = list(pool.map(order_all, *zip(*[(flops, neighbours, ports, args.chains, variant)
                                                     for variant in range(8)])))
-        for variant, found in enumerate(tries):
-            print(f"scan_order: curve variant {variant}, longest hop {longest_hop(flops, found):.1f} um")
+        tries = [found for found in tries if found is not None]
+        if not tries:
+            sys.exit("scan_order: no curve variant gives a legal order")
+        for found in tries:
+            print(f"scan_order: longest hop {longest_hop(flops, found):.1f} um")
         fitting = [found for found in tries if within_limits(flops, found)]
         chains = fitting[0] if fitting else min(tries, key=lambda found: longest_hop(flops, found))
 

@@ -40,9 +40,11 @@ module mbist (
     assign start_accepted = start && bist_mode && !line_buffer_busy && !fifo_busy;
 
     // Sequencer clock
-    // It runs one cycle past the fall of bist_mode, so that the abort clears the sequencers
-    // before they stop. Outside MBIST mode nothing under it changes after that cycle.
+    // It runs while bist_mode is high, one cycle after it falls, and for as long as either
+    // sequencer is busy, so that an abort always reaches them whatever the pin's timing
+    // against the clock. Outside MBIST mode nothing under it changes after that.
     logic bist_mode_last;
+    logic bist_active;
     logic bist_clk;
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -53,9 +55,11 @@ module mbist (
         end
     end
 
+    assign bist_active = bist_mode || bist_mode_last || line_buffer_busy || fifo_busy;
+
     clock_gate u_bist_gate (
         .clk         (clk),
-        .enable      (bist_mode || bist_mode_last),
+        .enable      (bist_active),
         .test_enable (scan_mode),
         .gated_clk   (bist_clk)
     );
