@@ -1,8 +1,13 @@
 #!/bin/bash
-# Unit activity of the workload run, with the activity monitor as a second top level beside the bench
+# Unit activity or clock gate enables in the workload run, with a monitor as a second top level beside the bench
 set -euo pipefail
 
-[ $# -ge 1 ] && [ $# -le 2 ] || { echo "usage: run.sh BUILD_DIR [SOURCE_ROOT]"; exit 1; }
+monitor=activity
+if [ "${1:-}" = "--gates" ]; then
+    monitor=gates
+    shift
+fi
+[ $# -ge 1 ] && [ $# -le 2 ] || { echo "usage: run.sh [--gates] BUILD_DIR [SOURCE_ROOT]"; exit 1; }
 repo=$(cd "$(dirname "$0")/../.." && pwd)
 mkdir -p "$1"
 out=$(cd "$1" && pwd)
@@ -26,6 +31,21 @@ libraries=(
     "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
 )
 
+# Monitor
+# The gate monitor is generated from the RTL under test, so that it names every gate
+if [ $monitor = gates ]; then
+    python3 "$repo/tests/power/gate_monitor.py" "$source_root" "$out/gate_monitor.sv"
+    monitor_file=$out/gate_monitor.sv
+    tag=GATE
+    table=$out/gate_shares.txt
+    title="Clock gate enables in the workload run of $source_root"
+else
+    monitor_file=$repo/tests/power/activity_monitor.sv
+    tag=ACTIVITY
+    table=$out/activity.txt
+    title="Unit activity in the workload run of $source_root"
+fi
+
 # Build
 # The models go in as libraries, so that only the bench and the monitor are top levels
 cd "$source_root"
@@ -34,19 +54,19 @@ verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOP
     --Mdir "$out/obj" --cc --main --exe --prefix Vbench -o bench --x-initial unique --x-assign unique \
     --output-groups 4 --output-split-cfuncs 1000 -Itb -Irtl \
     $(printf -- "-v %s " "${libraries[@]}") $files tb/hdbtrx_tb_pkg.sv tb/hdbtrx_tb.sv \
-    "$repo/tests/power/activity_monitor.sv" > "$out/build.log" 2>&1 \
-    || { grep -m 20 "%Error" "$out/build.log"; echo "power activity: build failed"; exit 1; }
+    "$monitor_file" > "$out/build.log" 2>&1 \
+    || { grep -m 20 "%Error" "$out/build.log"; echo "power $monitor: build failed"; exit 1; }
 make -s -C "$out/obj" -f Vbench.mk -j 4 OPT_FAST=-O1 OPT_GLOBAL=-O1 > "$out/compile.log" 2>&1 \
-    || { tail -20 "$out/compile.log"; echo "power activity: compile failed"; exit 1; }
+    || { tail -20 "$out/compile.log"; echo "power $monitor: compile failed"; exit 1; }
 
 # Workload run
 prlimit --fsize=50000000 --core=0 --stack=1000000000 "$out/obj/bench" +verilator+seed+1 +test=workload +period_ns=10 \
     > "$out/run.log" 2>&1 || true
-grep -q "^BENCH PASS" "$out/run.log" || { tail -20 "$out/run.log"; echo "power activity: the workload run failed"; exit 1; }
-grep -q "^ACTIVITY DONE" "$out/run.log" || { grep "^ACTIVITY" "$out/run.log" | tail -3; echo "power activity: no table"; exit 1; }
+grep -q "^BENCH PASS" "$out/run.log" || { tail -20 "$out/run.log"; echo "power $monitor: the workload run failed"; exit 1; }
+grep -q "^$tag DONE" "$out/run.log" || { grep "^$tag" "$out/run.log" | tail -3; echo "power $monitor: no table"; exit 1; }
 {
-    echo "Unit activity in the workload run of $source_root"
+    echo "$title"
     echo
-    sed -n 's/^ACTIVITY //p' "$out/run.log" | grep -v "^DONE"
-} > "$out/activity.txt"
-cat "$out/activity.txt"
+    sed -n "s/^$tag //p" "$out/run.log" | grep -v "^DONE"
+} > "$table"
+cat "$table"
