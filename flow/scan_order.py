@@ -116,9 +116,10 @@ def neighbour_lists(flops):
 
 
 class Path:
-    def __init__(self, flops, order):
+    def __init__(self, flops, order, pinned=False):
         self.flops = flops
         self.order = list(order)
+        self.pinned = pinned
         self.position = {}
         self.renumber(0, len(order))
 
@@ -139,7 +140,7 @@ class Path:
     def try_reverse(self, i, j):
         order = self.order
         n = len(order)
-        if j <= i:
+        if j <= i or (self.pinned and i < 0):
             return False
         old = self.edge(i) + self.edge(j)
         new = 0.0
@@ -157,6 +158,8 @@ class Path:
         order = self.order
         n = len(order)
         if i <= u < i + length or u == i - 1 or u < -1 or u >= n:
+            return False
+        if self.pinned and (i == 0 or u == -1):
             return False
         cost = self.flops.cost
         first, last = order[i], order[i + length - 1]
@@ -372,14 +375,50 @@ def within_limits(flops, chains):
     return max(hops) <= HOP_LIMIT and max(lengths) - min(lengths) <= BALANCE
 
 
+# Chains of equal length, one in each region of a recursive halving of the
+# core along its longer side, each ordered on its own with both ends free
+def order_regions(flops, neighbours, ports, chains, variant):
+    regions = [list(range(len(flops.names)))]
+    while len(regions) < chains:
+        halves = []
+        for region in regions:
+            xs = [flops.x[i] for i in region]
+            ys = [flops.y[i] for i in region]
+            along_x = (max(xs) - min(xs) >= max(ys) - min(ys)) != bool(variant & 4 and len(regions) == 1)
+            region.sort(key=lambda i: (flops.x[i], flops.y[i]) if along_x else (flops.y[i], flops.x[i]))
+            middle = len(region) // 2
+            halves += [region[:middle], region[middle:]]
+        regions = halves
+    pieces = []
+    try:
+        for region in regions:
+            path = improve(Path(flops, initial_path(flops, region, variant)), neighbours)
+            fix_launches(flops, path)
+            order = path.order
+            if not flops.can_end[order[-1]]:
+                if not flops.can_end[order[0]]:
+                    raise Unorderable(f"both ends of a chain are first synchronizer stages")
+                order.reverse()
+            pieces.append(order)
+    except Unorderable as reason:
+        print(f"scan_order: regional variant {variant}: {reason}")
+        return None
+    return assign(flops, pieces, ports)
+
+
 def longest_hop(flops, chains):
     return max(flops.distance(chain[k], chain[k + 1]) for chain in chains.values() for k in range(len(chain) - 1))
 
 
 # One order over all flops, from one variant of the initial curve, or None
-# where a synchronizer's first stage cannot be kept off a chain's domain change
-def order_all(flops, neighbours, ports, chains, variant):
-    path = improve(Path(flops, initial_path(flops, list(range(len(flops.names))), variant)), neighbours)
+# where a synchronizer's first stage cannot be kept off a chain's domain change.
+# With a seed flop, the path starts there and keeps that start.
+def order_all(flops, neighbours, ports, chains, variant, seed=None):
+    order = initial_path(flops, list(range(len(flops.names))), variant)
+    if seed is not None:
+        start = order.index(seed)
+        order = order[start:] + order[:start]
+    path = improve(Path(flops, order, pinned=seed is not None), neighbours)
     try:
         fix_launches(flops, path)
         return assign(flops, cut(flops, path.order, chains), ports)
@@ -432,11 +471,26 @@ def main():
             tries = list(pool.map(order_all, *zip(*[(flops, neighbours, ports, args.chains, variant)
                                                     for variant in range(8)])))
         tries = [found for found in tries if found is not None]
-        if not tries:
-            sys.exit("scan_order: no curve variant gives a legal order")
         for found in tries:
             print(f"scan_order: longest hop {longest_hop(flops, found):.1f} um")
         fitting = [found for found in tries if within_limits(flops, found)]
+
+        # A pocket that the path can reach from one side only, such as the
+        # PHY capture flops at the end of the west pad row, needs an end of a
+        # chain in it. Chains made one per region of the core have sixteen
+        # ends where the single path has two.
+        if not fitting:
+            print("scan_order: no single path fits, ordering one chain per region")
+            with concurrent.futures.ProcessPoolExecutor(max_workers=jobs) as pool:
+                regional = list(pool.map(order_regions, *zip(*[(flops, neighbours, ports, args.chains, variant)
+                                                               for variant in range(8)])))
+            regional = [found for found in regional if found is not None]
+            for found in regional:
+                print(f"scan_order: regional, longest hop {longest_hop(flops, found):.1f} um")
+            tries += regional
+            fitting = [found for found in regional if within_limits(flops, found)]
+        if not tries:
+            sys.exit("scan_order: no variant gives a legal order")
         chains = fitting[0] if fitting else min(tries, key=lambda found: longest_hop(flops, found))
 
     with open(args.chains_out, "w") as out:
