@@ -20,6 +20,12 @@ max = 25.5
 sources.VDD = [["TopMetal2", 300.0, 746.0], ["TopMetal2", 2380.0, 904.0], ["TopMetal2", 704.0, 2380.0], ["TopMetal2", 1592.0, 2380.0], ["TopMetal2", 1892.0, 300.0]]
 sources.VSS = [["TopMetal2", 310.0, 772.65], ["TopMetal2", 2370.0, 930.65], ["TopMetal2", 730.65, 2370.0], ["TopMetal2", 1618.65, 2370.0], ["TopMetal2", 1918.65, 310.0]]
 
+# CSC coefficients and offsets changed one bit at a time in traffic, and RGB against YCbCr
+[[extra_bench]]
+top = "csc_update_tb"
+files = ["tests/csc_update/csc_update_tb.sv"]
+plusargs = ["+first=0 +last=5", "+first=6 +last=11"]
+
 # The 10 pF board load lies above the output pads' own Liberty limits but inside their tables
 [[timing.macro_pin]]
 name = ["u_pad_phy_bc_clk/pad", "u_pad_phy_bc_data_*/pad", "u_pad_pix_clk_out/pad", "u_pad_pix_de/pad", "u_pad_pix_hsync/pad", "u_pad_pix_vsync/pad", "u_pad_pix_data_*/pad", "u_pad_spi_miso/pad", "u_pad_tdo/pad", "u_pad_syn_*/pad"]
