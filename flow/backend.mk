@@ -3,7 +3,7 @@
 ROUTE_CORES ?= 8
 KLAYOUT_ENV := PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 
-.PHONY: cts route final gds signoff clock-report
+.PHONY: cts route final gds signoff signoff-reports clock-report
 
 cts: $(OUT_DIR)/cts.odb
 route: $(OUT_DIR)/route.odb
@@ -71,4 +71,9 @@ signoff: gds clock-report views
 	status=0; \
 	timeout 36000 signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --record || status=1; \
 	$(MAKE) signoff-checks || status=1; \
+	$(MAKE) signoff-reports || status=1; \
 	exit $$status
+
+# Power by unit and kind, port figures and the clock gates' expected saving
+signoff-reports: power-units port-figures gate-shares
+	$(MAKE) gate-report GATE_DATABASE=$(OUT_DIR)/cts.odb

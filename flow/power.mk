@@ -6,7 +6,7 @@ POWER_OUT ?= build/power
 POWER_SOURCE ?= .
 NUM_CORES ?= 4
 
-.PHONY: power-units power-activity gate-shares gate-report
+.PHONY: power-units power-activity port-figures gate-shares gate-report
 
 # The sign-off report.json one level above POWER_DIR holds the totals to match
 power-units:
@@ -31,3 +31,8 @@ gate-report:
 	@mkdir -p $(POWER_OUT)
 	DATABASE=$(GATE_DATABASE) SHARES=$(GATE_SHARES) REPORT=$(POWER_OUT)/gate_report.txt \
 		timeout 1800 openroad -exit -no_init -threads $(NUM_CORES) flow/gate_report.tcl
+
+# Worst slack of each port group in sign-off's timing tables
+port-figures:
+	@mkdir -p $(POWER_OUT)
+	python3 flow/port_figures.py build/signoff/hdbtrx/timing | tee $(POWER_OUT)/port_figures.txt
