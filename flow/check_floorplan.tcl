@@ -51,16 +51,21 @@ set sized_core [expr {($macro_area + $growth * $scan_area) / $final_utilization}
 verdict [expr {abs($core_area / $sized_core - 1.0) <= 0.03}] "core size" \
     [format "%.3f mm2 against %.3f mm2 from synthesis" [expr {$core_area / 1e6}] [expr {$sized_core / 1e6}]]
 
+# Spare cells are not in the synthesis figures, so they are counted apart
 set used 0.0
+set spare_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[string match PAD* [$master getType]] || [string match COVER* [$master getType]] ||
         [$master getType] eq "CORE_SPACER"} continue
     set area [expr {[$master getWidth] * [$master getHeight] / $dbu / $dbu}]
-    if {[string match {sg13g2_df*} [$master getName]]} {
-        set area $scan_flop_area
+    if {[string match spare_* [$inst getName]]} {
+        set spare_area [expr {$spare_area + $area}]
+    } elseif {[string match {sg13g2_df*} [$master getName]]} {
+        set used [expr {$used + $scan_flop_area}]
+    } else {
+        set used [expr {$used + $area}]
     }
-    set used [expr {$used + $area}]
 }
 set measured [expr {$used / $core_area}]
 set stage "at placement"
@@ -71,8 +76,8 @@ if {[info exists ::env(FINAL_LAYOUT)] && $::env(FINAL_LAYOUT)} {
     set stage "on the final layout"
 }
 verdict [expr {abs($measured - $expected) <= $utilization_tolerance}] "utilization $stage" \
-    [format "%.1f%% against %.1f%% expected (tolerance %.0f points)" [expr {100 * $measured}] \
-        [expr {100 * $expected}] [expr {100 * $utilization_tolerance}]]
+    [format "%.1f%% against %.1f%% expected (tolerance %.0f points), spare cells %.1f%% more" [expr {100 * $measured}] \
+        [expr {100 * $expected}] [expr {100 * $utilization_tolerance}] [expr {100 * $spare_area / $core_area}]]
 
 # Macros
 set macros {}
@@ -307,6 +312,79 @@ foreach net [$block getNets] {
 }
 verdict [expr {[llength $stray] == 0}] "signal wires" "[llength $stray] nets above Metal5 [lrange $stray 0 4]"
 
+# Spare clusters
+#
+# A cluster's place is the centre of its cells, and every other logic cell
+# must lie within spare_reach of one.
+set cluster_cells [dict create]
+set logic_cells {}
+foreach inst [$block getInsts] {
+    set type [[$inst getMaster] getType]
+    if {![string match CORE* $type] || $type in {CORE_SPACER CORE_ANTENNACELL}} continue
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    if {[regexp {^(spare_[^_]+)_} [$inst getName] match cluster]} {
+        dict lappend cluster_cells $cluster [list $x $y]
+    } else {
+        lappend logic_cells [list $x $y]
+    }
+}
+set centres {}
+dict for {cluster points} $cluster_cells {
+    lappend centres [list [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}] \
+        [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]]
+}
+set farthest 0.0
+set beyond 0
+foreach cell $logic_cells {
+    lassign $cell x y
+    set nearest 1e12
+    foreach centre $centres {
+        set nearest [expr {min($nearest, hypot([lindex $centre 0] - $x, [lindex $centre 1] - $y))}]
+    }
+    set farthest [expr {max($farthest, $nearest)}]
+    if {$nearest > $spare_reach * $dbu} {
+        incr beyond
+    }
+}
+verdict [expr {[dict size $cluster_cells] > 0 && $beyond == 0}] "spare reach" \
+    [format "%d clusters, %d logic cells, farthest %s um from a cluster, %d beyond %.0f um" \
+        [dict size $cluster_cells] [llength $logic_cells] [microns $farthest] $beyond $spare_reach]
+
+# Revision ties: both cells of every bit kept, beside the load
+set revision_bits 8
+set revision_reach 20.0
+set bits {}
+set apart {}
+foreach high [$block getInsts] {
+    if {![string match *.u_revision.g_bit*.u_high [$high getName]]} continue
+    set bit [string range [$high getName] 0 end-7]
+    set low [$block findInst $bit.u_low]
+    if {$low eq "NULL"} continue
+    set loads {}
+    foreach term [concat [$high getITerms] [$low getITerms]] {
+        if {![$term isOutputSignal] || [$term getNet] eq "NULL"} continue
+        foreach other [[$term getNet] getITerms] {
+            if {[$other isInputSignal]} {
+                lappend loads $other
+            }
+        }
+    }
+    if {[llength $loads] != 1} continue
+    lappend bits $bit
+    lassign [[lindex $loads 0] getAvgXY] found load_x load_y
+    foreach tie [list $high $low] {
+        set box [$tie getBBox]
+        set distance [expr {hypot(([$box xMin] + [$box xMax]) / 2.0 - $load_x, ([$box yMin] + [$box yMax]) / 2.0 - $load_y)}]
+        if {$distance > $revision_reach * $dbu} {
+            lappend apart "[$tie getName] [microns $distance] um"
+        }
+    }
+}
+verdict [expr {[llength $bits] == $revision_bits && [llength $apart] == 0}] "revision ties" \
+    "[llength $bits] of $revision_bits bits with both ties and one load, ties beyond $revision_reach um of the load: $apart"
+
 # Scan chains, traced from the scan-in pads to the scan-out mux bits
 source flow/scan_common.tcl
 
@@ -314,16 +392,16 @@ proc first_stage {inst} {
     return [regexp {stage_reg\\?\[0\\?\]} [$inst getName]]
 }
 
-# Spare flops have their clock pin on a tie cell and no function to test.
-# Flops that a metal-only fix put on spare flops are off the chains, and
-# OFF_CHAIN lists them with their reason.
+# Spare flops have their clock pin on a tie cell and no function to test, so
+# they are counted apart. A spare flop that a metal-only fix puts to use is
+# off the chains, and OFF_CHAIN lists it with its reason.
 set off_chain_flops {}
 if {[info exists ::env(OFF_CHAIN)] && $::env(OFF_CHAIN) ne ""} {
     source $::env(OFF_CHAIN)
 }
 set scan_flops 0
 set plain {}
-set unclocked 0
+set spare_flops 0
 set off_chain {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
@@ -332,8 +410,9 @@ foreach inst [$block getInsts] {
     } elseif {[string match sg13g2_df* $master]} {
         set clock_net [[$inst findITerm CLK] getNet]
         set clock_driver [expr {$clock_net eq "NULL" ? "" : [driver_of $clock_net]}]
-        if {$clock_driver ne "" && [string match sg13g2_tie* [[[$clock_driver getInst] getMaster] getName]]} {
-            incr unclocked
+        set tied [expr {$clock_driver ne "" && [string match sg13g2_tie* [[[$clock_driver getInst] getMaster] getName]]}]
+        if {$tied && [string match spare_* [$inst getName]]} {
+            incr spare_flops
         } elseif {[dict exists $off_chain_flops [$inst getName]]} {
             lappend off_chain [$inst getName]
         } elseif {![string match tck* [clock_domain $inst CLK]]} {
@@ -342,7 +421,7 @@ foreach inst [$block getInsts] {
     }
 }
 verdict [expr {$scan_flops > 0 && [llength $plain] == 0}] "full scan" \
-    "$scan_flops scan flops, [llength $plain] plain flops off tck [lrange $plain 0 4], $unclocked with a tied clock"
+    "$scan_flops scan flops, [llength $plain] plain flops off tck [lrange $plain 0 4], $spare_flops spare flops"
 dict for {name reason} $off_chain_flops {
     verdict [expr {$name in $off_chain}] "off-chain flop" "$name: $reason"
 }

@@ -2,8 +2,7 @@
 source flow/setup.tcl
 read_db $out_dir/route.odb
 
-# Plain fillers only, because the decap cells break Metal1 spacing (M1.b)
-# next to some routed wires
+# Plain fillers in the gaps that the decap cells of the route stage left
 filler_placement $filler_cells
 check_placement
 

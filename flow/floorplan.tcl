@@ -49,8 +49,14 @@ remove_io_rows
 remove_buffers
 
 # One tie cell for each constant pin
+#
+# The revision ties are kept as the RTL has them, since repair_tie_fanout
+# would replace the driven one of each pair and delete the other.
+set revision_ties [get_cells -hierarchical *.u_revision.g_bit*]
+set_dont_touch $revision_ties
 repair_tie_fanout -separation 0 [lindex $tie_low 0]/[lindex $tie_low 1]
 repair_tie_fanout -separation 0 [lindex $tie_high 0]/[lindex $tie_high 1]
+unset_dont_touch $revision_ties
 
 # Scan flops, which must be in before the power grid
 source flow/scan_swap.tcl

@@ -184,6 +184,242 @@ foreach inst [$block getInsts] {
 }
 puts "inserted $sram_buffer_count SRAM input buffers"
 
+# Revision ties
+#
+# Each revision bit has a tie-high and a tie-low cell, and a metal-only change
+# moves the bit's load from one to the other. Both go beside the load, and
+# dont_touch keeps repair from removing the free one or copying the other.
+set revision_bits 0
+foreach high [$block getInsts] {
+    if {![string match *.u_revision.g_bit*.u_high [$high getName]]} continue
+    set bit [string range [$high getName] 0 end-7]
+    set low [$block findInst $bit.u_low]
+    if {$low eq "NULL"} {
+        error "revision bit $bit has no tie-low cell"
+    }
+    set load ""
+    foreach term [concat [$high getITerms] [$low getITerms]] {
+        if {![$term isOutputSignal] || [$term getNet] eq "NULL"} continue
+        foreach other [[$term getNet] getITerms] {
+            if {[$other isInputSignal]} {
+                set load [$other getInst]
+            }
+        }
+    }
+    if {$load eq ""} {
+        error "revision bit $bit drives no load"
+    }
+    foreach tie [list $high $low] {
+        $tie setLocation {*}[$load getLocation]
+        $tie setPlacementStatus PLACED
+        $tie setDoNotTouch 1
+    }
+    incr revision_bits
+}
+puts "revision ties placed beside their loads: $revision_bits bits"
+
+# Spare clusters
+#
+# Keep-outs are the hard blockages over the macros and their halos. The pin
+# channel in front of each macro's pin edge takes the smaller clusters.
+set core [$block getCoreArea]
+set keepouts {}
+foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} continue
+    set box [$blockage getBBox]
+    lappend keepouts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set channels {}
+set depth [expr {round($pin_channel * $dbu)}]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    switch [macro_pin_edge $inst] {
+        bottom { lappend channels [list [$box xMin] [expr {[$box yMin] - $depth}] [$box xMax] [$box yMin]] }
+        top { lappend channels [list [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $depth}]] }
+        left { lappend channels [list [expr {[$box xMin] - $depth}] [$box yMin] [$box xMin] [$box yMax]] }
+        right { lappend channels [list [$box xMax] [$box yMin] [expr {[$box xMax] + $depth}] [$box yMax]] }
+    }
+}
+
+proc inside {x y boxes margin} {
+    foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x > $x0 - $margin && $x < $x1 + $margin && $y > $y0 - $margin && $y < $y1 + $margin} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc blocked {x y} {
+    set edge [expr {$::spare_edge * $::dbu}]
+    set core $::core
+    if {$x < [$core xMin] + $edge || $x > [$core xMax] - $edge || $y < [$core yMin] + $edge || $y > [$core yMax] - $edge} {
+        return 1
+    }
+    return [inside $x $y $::keepouts [expr {$::spare_clearance * $::dbu}]]
+}
+
+# Nearest free point on a 5 um spiral, or nothing within 300 um
+proc free_point {x y} {
+    set step [expr {5 * $::dbu}]
+    for {set ring 0} {$ring <= 60} {incr ring} {
+        set best {}
+        for {set i -$ring} {$i <= $ring} {incr i} {
+            foreach {dx dy} [list $i -$ring $i $ring -$ring $i $ring $i] {
+                set px [expr {$x + $dx * $step}]
+                set py [expr {$y + $dy * $step}]
+                if {[blocked $px $py]} continue
+                set distance [expr {hypot($dx, $dy)}]
+                if {$best eq "" || $distance < [lindex $best 0]} {
+                    set best [list $distance $px $py]
+                }
+            }
+        }
+        if {$best ne ""} {
+            return [lrange $best 1 2]
+        }
+    }
+    return {}
+}
+
+set pitch [expr {$spare_pitch * $dbu}]
+set columns [expr {max(1, round([$core dx] / $pitch))}]
+set rows [expr {max(1, round([$core dy] / $pitch))}]
+set clusters {}
+for {set row 0} {$row < $rows} {incr row} {
+    for {set column 0} {$column < $columns} {incr column} {
+        set x [expr {round([$core xMin] + ($column + 0.5) * [$core dx] / $columns)}]
+        set y [expr {round([$core yMin] + ($row + 0.5) * [$core dy] / $rows)}]
+        set point [free_point $x $y]
+        if {$point eq ""} continue
+        set duplicate 0
+        foreach cluster $clusters {
+            if {hypot([lindex $cluster 1] - [lindex $point 0], [lindex $cluster 2] - [lindex $point 1]) < $pitch / 2} {
+                set duplicate 1
+            }
+        }
+        if {!$duplicate} {
+            lappend clusters [list spare_r${row}c${column} {*}$point]
+        }
+    }
+}
+
+# Logic cells still out of reach get a cluster at the nearest free point.
+# Each cell keeps its distance to the nearest cluster so far. Cells that
+# repair left over a keep-out are passed by, since legalization moves them to
+# its edge.
+set logic_x {}
+set logic_y {}
+foreach inst [$block getInsts] {
+    set type [[$inst getMaster] getType]
+    if {![string match CORE* $type] || $type eq "CORE_SPACER"} continue
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {[inside $x $y $keepouts 0]} continue
+    lappend logic_x $x
+    lappend logic_y $y
+}
+set nearest [lrepeat [llength $logic_x] 1e12]
+
+proc cover {x y} {
+    set index 0
+    foreach cell_x $::logic_x cell_y $::logic_y distance $::nearest {
+        set new [expr {hypot($cell_x - $x, $cell_y - $y)}]
+        if {$new < $distance} {
+            lset ::nearest $index $new
+        }
+        incr index
+    }
+}
+
+foreach cluster $clusters {
+    cover {*}[lrange $cluster 1 2]
+}
+set planned [expr {($spare_reach - $spare_margin) * $dbu}]
+set extra 0
+while {1} {
+    set farthest [lindex [lsort -real -decreasing -indices $nearest] 0]
+    if {[lindex $nearest $farthest] <= $planned} break
+    set x [lindex $logic_x $farthest]
+    set y [lindex $logic_y $farthest]
+    set point [free_point $x $y]
+    if {$point eq "" || hypot([lindex $point 0] - $x, [lindex $point 1] - $y) > $planned} {
+        error "no free place for a spare cluster within [expr {$spare_reach - $spare_margin}] um of the cell at $x $y"
+    }
+    lappend clusters [list spare_extra[incr extra] {*}$point]
+    cover {*}$point
+}
+
+# Cells and their ties
+#
+# Each input of a cell goes to a different tie net, the least loaded one
+# first. With two pins of one cell on one net, the router once joined them by
+# a wire that a branch met in its middle, and the extraction then left the
+# branch unconnected.
+set db [ord::get_db]
+set untouchable {}
+set spare_count 0
+set tie_count 0
+set channel_clusters 0
+foreach cluster $clusters {
+    lassign $cluster prefix x y
+    set roles [dict keys $spare_cells]
+    if {[inside $x $y $channels 0]} {
+        set roles $spare_channel_cells
+        incr channel_clusters
+    }
+    set cells {}
+    set pins 0
+    set widest 0
+    foreach role $roles {
+        set inst [odb::dbInst_create $block [$db findMaster [dict get $spare_cells $role]] ${prefix}_$role]
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        incr spare_count
+        set inputs [lmap term [$inst getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]
+        lappend cells [list [llength $inputs] $inputs $inst]
+        incr pins [llength $inputs]
+        set widest [expr {max($widest, [llength $inputs])}]
+    }
+    set ties [expr {max($widest, ($pins + $spare_tie_fanout - 1) / $spare_tie_fanout)}]
+    set loads [lrepeat $ties 0]
+    set nets {}
+    for {set number 0} {$number < $ties} {incr number} {
+        set tie [odb::dbInst_create $block [$db findMaster $spare_tie] ${prefix}_tie$number]
+        $tie setLocation $x $y
+        $tie setPlacementStatus PLACED
+        lappend untouchable $tie
+        set net [odb::dbNet_create $block ${prefix}_tie${number}_net]
+        [$tie findITerm L_LO] connect $net
+        lappend nets $net
+        incr tie_count
+    }
+    foreach cell [lsort -integer -decreasing -index 0 $cells] {
+        lassign $cell count inputs inst
+        foreach term $inputs number [lrange [lsort -integer -indices $loads] 0 $count-1] {
+            $term connect [lindex $nets $number]
+            lset loads $number [expr {[lindex $loads $number] + 1}]
+        }
+        if {![string match sg13g2_df* [[$inst getMaster] getName]]} {
+            lappend untouchable $inst
+        }
+    }
+}
+
+# Gates and ties are dont_touch, the flops not, because a dont_touch flop
+# stops the tree builder (ODB-0370). global_connect passes dont_touch cells
+# by, so the supplies are joined first.
+global_connect
+foreach inst $untouchable {
+    $inst setDoNotTouch 1
+}
+puts "spare clusters: [llength $clusters] ($channel_clusters in pin channels, $extra added for reach),\
+ spare cells: $spare_count, spare tie cells: $tie_count"
+puts [format "farthest logic cell from a planned cluster: %.1f um" [expr {[tcl::mathfunc::max {*}$nearest] / $dbu}]]
+
 # Electrical repair
 estimate_parasitics -placement
 repair_design

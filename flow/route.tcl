@@ -138,6 +138,28 @@ global_route -end_incremental -congestion_report_file $out_dir/reports/congestio
 
 # Antennas at global route
 repair_antennas $antenna_diode -iterations 5 -ratio_margin $antenna_margin
+
+# Decap cells
+#
+# They go into the free sites now, before detailed routing, so the router
+# keeps its wires clear of them. filler_placement fails on a gap that its
+# cells cannot close, so the narrow gaps take plain fillers here, which are
+# then taken out again. That leaves room for the antenna diodes of the
+# rounds below, and the finishing stage fills the rest.
+filler_placement -prefix DECAP_ [concat $decap_cells {sg13g2_fill_2 sg13g2_fill_1}]
+set decaps [dict create]
+set decap_area 0.0
+foreach inst [$block getInsts] {
+    if {![string match DECAP_* [$inst getName]]} continue
+    set master [$inst getMaster]
+    if {[$master getName] ni $decap_cells} {
+        odb::dbInst_destroy $inst
+        continue
+    }
+    dict incr decaps [$master getName]
+    set decap_area [expr {$decap_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+}
+puts [format "decap cells: %s, %.4f mm2" $decaps [expr {$decap_area / 1e6}]]
 check_placement -verbose
 global_connect
 

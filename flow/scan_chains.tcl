@@ -35,6 +35,16 @@ if {[llength $entries]} {
     puts $out "  \],"
     puts $out "  \"off_chain_capture\": \"$off_chain_capture\","
 }
+
+# Unused spare flops, off the chains and counted apart
+set spare_flops 0
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]] && [string match sg13g2_df* [[$inst getMaster] getName]] &&
+        ![dict exists $off_chain_flops [$inst getName]]} {
+        incr spare_flops
+    }
+}
+puts $out "  \"spare_flops\": $spare_flops,"
 puts $out "  \"chains\": \["
 
 set failed 0
@@ -79,4 +89,5 @@ if {$failed} {
     puts "scan_chains: $failed chains broken"
     exit 1
 }
+puts "scan_chains: $spare_flops spare flops off the chains"
 puts "scan_chains: written $chain_file"

@@ -129,6 +129,36 @@ set phy_flop_offset 6.0
 set sram_input_buffer sg13g2_buf_4
 set sram_buffer_reach 100.0
 
+# Spare cells
+#
+# A cluster holds the gates of a small logic fix and two flops with reset,
+# every input tied low. Clusters start on a grid of spare_pitch, and a logic
+# cell that is then further than spare_reach less spare_margin from every
+# cluster gets one of its own, since legalization spreads a cluster by some
+# 20 um. A cluster in a macro pin channel holds fewer cells, to leave the
+# channel's rows and tracks to the macro pins.
+set spare_cells {
+    inv sg13g2_inv_1
+    buffer sg13g2_buf_4
+    nand sg13g2_nand2_1
+    nor sg13g2_nor2_1
+    and sg13g2_and2_1
+    or sg13g2_or2_1
+    xor sg13g2_xor2_1
+    mux sg13g2_mux2_1
+    aoi sg13g2_a21oi_1
+    flop0 sg13g2_dfrbpq_1
+    flop1 sg13g2_dfrbpq_1
+}
+set spare_channel_cells {inv nand nor mux aoi flop0}
+set spare_tie sg13g2_tielo
+set spare_tie_fanout 8
+set spare_pitch 260.0
+set spare_reach 200.0
+set spare_margin 25.0
+set spare_clearance 15.0
+set spare_edge 10.0
+
 # Clock tree
 #
 # The liberty fanout limit of 8 covers clock nets too, which sets the
@@ -173,6 +203,7 @@ set route_iterations 64
 set antenna_diode sg13g2_antennanp
 set antenna_margin 20
 set antenna_rounds 3
+set decap_cells {sg13g2_decap_8 sg13g2_decap_4}
 
 # Finishing
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
