@@ -122,9 +122,15 @@ if {![dict exists $instructions [lindex [localparam $tap $start_instruction] 1]]
 }
 
 # IDCODE, in the layout of IEEE 1149.1
+#
+# The version field comes from the revision ties, which revision_code sets to
+# IDCODE_VALUE's own top four bits.
 lassign [localparam $tap IDCODE_VALUE] idcode_width idcode
+lassign [match {revision_code #\(\s*\.WIDTH \(4\),\s*\.VALUE \(IDCODE_VALUE\[31:28\]\)\s*\) \w+ \(\s*\.value \((\w+)\)} \
+    $tap "the IDCODE version ties"] version_net
 if {![dict exists $registers IDCODE] || [lindex [dict get $registers IDCODE] 0] != $idcode_width
-    || [lindex [dict get $registers IDCODE] 1] ne "IDCODE_VALUE" || $idcode_width != 32 || !($idcode & 1)} {
+    || [lindex [dict get $registers IDCODE] 1] ne "{$version_net, IDCODE_VALUE\[27:0\]}"
+    || $idcode_width != 32 || !($idcode & 1)} {
     error "views_tap: IDCODE register does not load a 32-bit IDCODE_VALUE with bit 0 set"
 }
 set idcode_fields [list \
