@@ -172,10 +172,12 @@ set clock_buffer_distance 150
 # A clock pin slower than this at the slow corner, by the placement
 # estimate, gets a copy of its tree buffer, shared with such pins of its
 # net within the group distance (um). A register farther than the reach
-# (um) from its buffer gets one above the lower slew.
+# (um) from its buffer gets one whatever the estimate says, because a leaf
+# buffer that legalization pushed across a macro from its registers was
+# estimated under 0.15 ns and read 195 ps at typical once routed (signoff-18).
 set clock_sink_slew 0.3
 set clock_sink_reach 300
-set clock_sink_reach_slew 0.15
+set clock_sink_reach_slew 0.0
 set clock_sink_group 100
 set bc_data_delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1}
 set pixel_delay_cell sg13g2_dlygate4sd1_1
