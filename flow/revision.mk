@@ -13,6 +13,6 @@ revision-check: $(OUT_DIR)/final.odb
 revision-check-bad: $(OUT_DIR)/final.odb
 	if tests/revision/run.sh $(OUT_DIR)/revision_bad $(OUT_DIR)/final.v 2DB80001 DB02 \
 		> $(LOG_DIR)/revision_bad.log 2>&1; then echo "revision check passed release 1.2's codes"; exit 1; fi
-	grep 'FAIL IDCODE after trst_n differs in bits 28' $(LOG_DIR)/revision_bad.log
+	grep 'FAIL IDCODE after trst_n differs in bit 28 (version)' $(LOG_DIR)/revision_bad.log
 
 OWN_CHECKS += revision-check revision-check-bad
