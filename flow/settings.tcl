@@ -175,8 +175,10 @@ set clock_buffer_distance 150
 # (um) from its buffer gets one whatever the estimate says, because a leaf
 # buffer that legalization pushed across a macro from its registers was
 # estimated under 0.15 ns and read 195 ps at typical once routed (signoff-18).
+# The reach is less than the height of a line buffer row, since a register
+# 303 um away across one still read 160 ps (signoff-20).
 set clock_sink_slew 0.3
-set clock_sink_reach 300
+set clock_sink_reach 180
 set clock_sink_reach_slew 0.0
 set clock_sink_group 100
 set bc_data_delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1}
