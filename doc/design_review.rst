@@ -312,9 +312,10 @@ check that shows the fix once the RTL exists.
        corner.
      - low
      - Every pin of the tree, the gates' and the FIFO read clock mux's
-       included, is held to 150 ps at the typical corner by sign-off, and
-       the tree is built for it at the slow corner.
-     - sign-off ``clocks``
+       included, is held to 150 ps at the typical corner. Sign-off's check
+       covers the register clock pins only.
+     - sign-off ``clocks`` for the registers; the gates' pins were measured
+       once on the final layout (``runs/2026-12-26-release-2.0.rst``)
    * - P11
      - Found while writing the RTL. The filter window also loads its newest
        eol flag on ``eol_mark``, a line end that comes a cycle after the

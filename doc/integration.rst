@@ -51,19 +51,23 @@ The IR limit is 2% per rail at 1.25 times the power of the sustained 1080p30
 file checks 1.6% per rail at the workload's own power, taken at the slow
 corner (``signoff/hdbtrx.limits.toml``).
 
-=====================================  =======  ============  =========
-Figure                                 Limit    Value         Run
-=====================================  =======  ============  =========
-Power on the ``workload`` run                   63.6 mW       signoff-17
-1.25 times the workload power                   79.5 mW       signoff-17
-Static IR drop, VDD                    1.6%     0.47%         signoff-17
-Static IR drop, VSS                    1.6%     0.42%         signoff-17
-=====================================  =======  ============  =========
+=====================================  =======  ============  ============
+Figure                                 Limit    Release 2.0   Release 1.2
+=====================================  =======  ============  ============
+Power on the ``workload`` run                   50.9 mW       63.6 mW
+Core power, pads aside                 25.5 mW  17.4 mW       30.1 mW
+1.25 times the workload power                   63.6 mW       79.5 mW
+Static IR drop, VDD                    1.6%     0.38%         0.47%
+Static IR drop, VSS                    1.6%     0.26%         0.42%
+=====================================  =======  ============  ============
 
-In signoff-17 the worst drop is 5.04 mV on VDD, at a link clock buffer near
-(1136, 1666) um, and 4.58 mV on VSS, at another near (1156, 1626) um, with
-the ten core supply pads as the only sources. The pads' own current is left
-out of the analysis.
+Release 2.0 figures are from signoff-22 and release 1.2 figures from
+signoff-17. The pads draw the same in both, 33.5 mW, and clock gating cuts
+the core's share (``doc/plan.rst``, Power). In signoff-22 the worst drop is
+4.08 mV on VDD, at a clock buffer of the FIFO read clock near (1438, 1099)
+um, and 2.78 mV on VSS, at a back-channel clock buffer near (1226, 1572) um,
+with the ten core supply pads as the only sources. The pads' own current is
+left out of the analysis.
 
 Clocks
 ======
@@ -196,35 +200,36 @@ Timing margins
 --------------
 
 The figures are sign-off's own, with extracted parasitics and 5% OCV, in the
-func mode (mbist is within 10 ps).
+func mode.
 
 ============================================  ==========  ================  ===========
 Path group                                    Slow setup  Fast hold         Run
 ============================================  ==========  ================  ===========
-PHY receive inputs                            +0.044 ns   +0.428 ns         signoff-17
-Scan-in of chain 7 from ``phy_rx_data[7]``    +0.069 ns   +0.541 (shift)    signoff-17
-Back-channel outputs against ``phy_bc_clk``   +0.353 ns   +0.214 ns         signoff-17
-Pixel bus against ``pix_clk_out``             +2.723 ns   +0.269 ns         signoff-17
-SPI and synthesizer outputs                   +0.509 ns   +1.211 ns         signoff-17
-SPI inputs against their bound                +0.707 ns   no hold check     signoff-17
-Register paths, every clock                   met         +0.092 ns         signoff-17
+PHY receive inputs                            +0.377 ns   +0.404 ns         signoff-22
+Scan-in of chain 7 from ``phy_rx_data[7]``    +0.668 ns   +0.324 (shift)    signoff-22
+Back-channel outputs against ``phy_bc_clk``   +0.474 ns   +0.239 ns         signoff-22
+Pixel bus against ``pix_clk_out``             +3.082 ns   +0.169 ns         signoff-22
+SPI and synthesizer outputs                   +0.709 ns   +1.058 ns         signoff-22
+SPI inputs against their bound                +1.382 ns   no hold check     signoff-22
+Register paths, func and mbist                met         +0.091 ns         signoff-22
+Register paths, shift and capture             met         +0.050 ns         signoff-22
 ============================================  ==========  ================  ===========
 
 Each figure is the worst endpoint of its group in sign-off's per-endpoint
-timing tables (``sta.tsv`` of each mode and corner) of signoff-17, for
-release 1.2. The scan
-flops have no condition on their scan-in setup and hold checks, so the paths
-from the PHY inputs into the scan-in pins of the chains' first flops are
-timed in func and mbist as well, where ``scan_en`` is 0. The flow's hold
-pass in shift now keeps each of them within its functional setup budget
-(``runs/2026-12-25-fifth-closure.rst``); the one of chain 7 was 30 ps short
-in signoff-8.
+timing tables (``sta.tsv`` of each mode and corner) of signoff-22, for
+release 2.0 (``make port-figures``). The scan flops have no condition on
+their scan-in setup and hold checks, so the paths from the PHY inputs into
+the scan-in pins of the chains' first flops are timed in func and mbist as
+well, where ``scan_en`` is 0. The flow's hold pass in shift keeps each of
+them within its functional setup budget (``runs/2026-12-25-fifth-closure.rst``).
 
-The PHY receive window is the tightest functional spot, with 44 ps left for
-setup at slow in releases 1.1 and 1.2 (42 ps in release 1.0). The SPI and
-synthesizer outputs lost 6 ps from release 1.1 to 1.2, because the metal-only
-change moved a clock trunk net above their registers. The port skew of the link registers is 0.450 ns against
-0.5 ns (mbist, slow).
+Release 2.0 keeps every setup margin of release 1.2 or better. The PHY
+receive window has 377 ps of setup at slow, where release 1.2 had 44 ps.
+Three hold figures fell by more than 10 ps and stay positive: the PHY
+inputs by 25 ps, the pixel bus by 100 ps and the SPI and synthesizer
+outputs by 153 ps, because the rebuilt trees clock the pixel and SPI
+registers earlier. The record of signoff-22 gives each path. The port skew
+of the link registers is 0.398 ns against 0.5 ns (mbist, slow).
 
 Utilization
 -----------
@@ -245,6 +250,7 @@ Final layout                   52.9%        signoff-10
 Final layout                   52.9%        signoff-11
 Release 1.1                    53.3%        signoff-14
 Release 1.2                    53.3%        signoff-17
+Release 2.0                    53.3%       signoff-22
 =============================  ===========  ============
 
 Scan on the tester
@@ -253,19 +259,20 @@ Scan on the tester
 Chain n runs from ``phy_rx_data[n]`` to ``pix_data[n]`` for n from 0 to 7. The
 last flop of each chain reaches its pad through ``u_scan_out_mux``, which
 ``scan_mode`` selects (``flow/scan_stitch.tcl``). The 62 TAP flops are not on
-the chains, and from release 1.2 neither is the SPI target's
-``cs_seen_high`` (``spare_r1c3_flop0``), a spare flop without scan input that
-holds 1 in capture after the first shift cycles. A lockup latch (``sg13g2_dllrq_1``) sits wherever a chain changes
+the chains. In release 1.2 neither was the SPI target's ``cs_seen_high``
+(``spare_r1c3_flop0``), a spare flop without scan input. In release 2.0 it is
+an ordinary scan flop, and only the spare flops (``spare_*``, clock tied) are
+off the chains. A lockup latch (``sg13g2_dllrq_1``) sits wherever a chain changes
 clock domain and adds no shift cycle.
 
 =========================  ============  ============
 Figure                     Value         Run
 =========================  ============  ============
-Scan flops                 4,260         scan-stitch
-Chain length               532 to 533    signoff-17
-Lockup latches             25            signoff-17
-Longest hop                260.8 um      signoff-17
-Flops off the chains       1             signoff-17
+Scan flops                 4,267         signoff-22
+Chain length               533 to 534    signoff-22
+Lockup latches             27     signoff-22
+Longest hop                240.1 um      signoff-22
+Spare flops, off chains    97            signoff-22
 =========================  ============  ============
 
 To run scan:
@@ -350,7 +357,8 @@ Revision, spare cells and decoupling
 The revision shows in two places. The IDCODE version field (bits 31:28) and
 ID[3:0] read 0x1 in releases 1.0 and 1.1, so a board tells release 1.1 from
 1.0 by nothing it can read. Release 1.2 reads 0x2 in both (IDCODE
-0x2DB80001, ID 0xDB02), so either read tells it from the earlier two. From release 1.1 both fields sit on tie cells
+0x2DB80001, ID 0xDB02), and release 2.0 reads 0x3 (IDCODE 0x3DB80001, ID
+0xDB03), so either read tells each of them from the others. From release 1.1 both fields sit on tie cells
 (``u_core.u_jtag_tap.u_revision`` and ``u_core.u_regfile.u_revision``), and a
 metal-only revision changes them by moving each bit's net to the bit's other
 tie cell. ``make revision-check`` reads both fields at the pins of the final
@@ -358,18 +366,25 @@ netlist.
 
 Release 1.1 adds 55 spare clusters (``spare_*``) for metal-only fixes, each
 with nine gates, two flops with reset and three tie cells, and 106,149 decap
-cells (``ECO_DECAP_*``) in the free sites, 3.40 nF at the slow corner
-(``build/eco/reports/decap.txt``). ``eco/metal_change.tcl`` is the procedure
-for a later metal-only change. It moves pins of existing cells between nets,
-routes only those nets again and checks that no cell or place has changed.
-Release 1.2 is its first use (``make metal``). It takes the two flops and five
-gates of cluster ``spare_r1c3`` and moves the revision ties.
+cells (``ECO_DECAP_*``) in the free sites, 3.40 nF at the slow corner.
+``eco/metal_change.tcl`` (in commit bd19295) is the procedure for a later
+metal-only change. It moves pins of existing cells between nets, routes only
+those nets again and checks that no cell or place has changed. Release 1.2
+is its first use. It takes the two flops and five gates of cluster
+``spare_r1c3`` and moves the revision ties.
+
+Release 2.0 makes the same additions in its own flow. Its 56 spare clusters
+include small ones in the macros' pin channels, so every logic cell lies
+within 200 um of a cluster, and its decap cells (``DECAP_*``) go in before
+detailed routing (``doc/plan.rst``, Release 2.0). A metal-only change of
+release 2.0 would follow the procedure of release 1.2 on its final
+database.
 
 SPI port from release 1.2
 =========================
 
-Release 1.2 ignores an SPI frame whose ``spi_cs_n`` is already low when
-``rst_n`` rises, and decodes frames only once ``spi_cs_n`` has been high at a
+Releases 1.2 and 2.0 ignore an SPI frame whose ``spi_cs_n`` is already low
+when ``rst_n`` rises, and decode frames only once ``spi_cs_n`` has been high at a
 ``phy_rx_clk`` edge after ``rst_n`` rose. Releases 1.0 and 1.1 decode such a frame two link cycles
 after the release, so 24 rising ``spi_sck`` edges then write whatever MOSI
 holds to the address it spells. On those releases a host whose chip select
@@ -402,10 +417,10 @@ File                                          Contents
 ============================================  ==================================
 
 The views of release 1.1 (signoff-14) were written into ``build/eco/views``
-and those of release 1.2 (signoff-17) into ``build/metal/views``, inside
-``make signoff`` and by the same rules as ``make views`` for release 1.0.
-From release 1.2 on, ``scan_chains.json`` lists the flop that is off the
-chains under ``off_chain``, with the cone that it feeds.
+and those of release 1.2 (signoff-17) into ``build/metal/views``, by the
+same rules. Release 2.0 writes them into ``build/hdbtrx/views`` again, and
+its ``scan_chains.json`` counts the spare flops that are off the chains
+under ``spare_flops``.
 
 Known misses
 ============
@@ -416,13 +431,11 @@ with its figure from the run named.
 ===========  =================================================  ===========
 Item         Figure                                             Run
 ===========  =================================================  ===========
-mutants      25 of 30 caught (83.3%, bar 85%); the five left    signoff-17
-             change no port under legal inputs (see
-             ``runs/2026-12-25-event-handshake.rst``)
-routing      68 bond-pad connections on TopMetal2, which the    signoff-17
+mutants      24 of 30 caught (80%, bar 85%) with the extra      signoff-22
+             bench, 23 with the locked bench alone; the six
+             left are read in
+             ``runs/2026-12-26-release-2.0.rst``
+routing      68 bond-pad connections on TopMetal2, which the    signoff-22
              Metal5 limit counts (a fault of the command for a
              padded chip; ``flow/check_top_layer.tcl`` passes)
-spi_reset    releases 1.0 and 1.1 decode an SPI frame that is   function-6,
-             under way when ``rst_n`` rises; release 1.2        function-7
-             fixes it
 ===========  =================================================  ===========

@@ -981,7 +981,9 @@ Release 1.1 additions
 Release 1.1 is release 1.0's layout with three additions for later
 metal-only changes: revision ties, spare cells and decoupling cells. They go
 in by an ECO on release 1.0's final database (``make eco``), because once the
-base layers are frozen none of them can be added. Every cell of release 1.0
+base layers are frozen none of them can be added. The ECO files named here
+and in Release 1.2 change are in commit bd19295, which builds release 1.2.
+Release 2.0 makes the same additions in its own flow. Every cell of release 1.0
 keeps its place, its master and its clock tree, and the RTL of release 1.0
 stays as it is. The RTL change is ``eco/revision.patch``, which make applies
 to a copy.
@@ -1147,6 +1149,38 @@ an ordinary scan flop on the chains. The revision is 3 (IDCODE 0x3DB80001,
 ID 0xDB03). The register groups of the power plan below are clock gated. The
 flow makes the spare clusters, the decap cells and the revision ties itself,
 so there is no ECO stage.
+
+Revision ties in the flow
+-------------------------
+
+The RTL's ``revision_code`` puts one ``sg13g2_tiehi`` and one
+``sg13g2_tielo`` per bit, as in release 1.1. The floorplan stage's
+``repair_tie_fanout`` would replace the driven tie of each pair with a new
+cell and delete the other, so the 16 revision ties are dont_touch across it.
+The placement stage puts both ties of each bit beside the register that
+loads the bit, and the floorplan and scan check fails unless all 16 are
+there with one load each, within 20 um of it.
+
+Spare and decap cells in the flow
+---------------------------------
+
+Spare clusters are made in the placement stage, after scan stitching, so
+their flops stay off the chains. They start on a grid of 260 um, moved off
+the macros and their halos. A grid point in a macro pin channel keeps a small
+cluster (inverter, NAND, NOR, mux, AOI and one flop) so that the channel's
+rows stay free for the macro pins' buffers and flops. A logic cell that is
+then further than 175 um from every cluster gets a cluster of its own,
+which leaves 25 um for legalization to spread it. In signoff-18 the stage
+made 56 clusters (15 in pin channels, 13 added for reach), 541 spare cells
+and 168 tie cells, and the farthest logic cell was 173.8 um from a cluster
+at placement.
+
+Decap cells go into the free sites after global routing and the antenna
+repair, before detailed routing, so the router keeps its wires clear of
+them and no Metal1 spacing is broken. The finishing stage fills the gaps
+left with plain fillers. In signoff-18 they were 95,838 ``decap_8`` and
+10,782 ``decap_4`` cells, 1.296 mm2 and 3.42 nF at the slow corner, for
+20 uW of leakage, against 3.40 nF in release 1.1.
 
 Power
 =====
@@ -1497,10 +1531,29 @@ closed. The tree builder sees a gate's output as a clock net and clusters
 its registers in eights (the Liberty fanout limit), with ``sg13g2_buf_8``
 and ``sg13g2_buf_16`` from the gate to the leaves. Free branches and gated
 branches are balanced against each other. The link port registers stay on
-free leaves, whose skew must stay within 0.5 ns. Every clock pin must stay
-within 150 ps of slew at the typical corner, which sign-off checks, and the
-tree is built for it at the slow corner. That covers the gates' own clock
-pins and the FIFO read clock mux.
+free leaves, whose skew must stay within 0.5 ns. Every register clock pin must
+stay within 150 ps of slew at the typical corner, which sign-off checks over
+the 4,356 register clock pins. The gates' own clock pins and the FIFO read
+clock mux are held to the same figure here, though sign-off's check does not
+count them. The tree stage gives every register over 180 um from its leaf
+buffer a nearer copy of the buffer, because a leaf that legalization pushes
+into the pin channel on the far side of a line buffer row routes round the
+macro.
+
+Result
+------
+
+Sign-off measured release 2.0 in signoff-22 (commit 2943375). The core
+draws 17.39 mW on the workload, 42% below release 1.2's 30.08 mW and under
+the goal of 25.5 mW. The clock tree fell from 16.16 to 8.90 mW and the
+registers' own power from 11.66 to 6.27 mW, with logic and macros unchanged
+at 1.85 and 0.38 mW. Before routing, ``make gate-report`` on the clock tree
+stage had expected 19.1 mW from the gates' register counts and their
+enables' shares in an RTL run of the workload. The tree has 1,543 buffers
+and dummy loads besides its 84 gates, against 1,464 and 47 in release 1.2,
+since the gated subtrees and the nearer leaf copies add buffers. The record
+(``runs/2026-12-26-release-2.0.rst``) gives the power of every unit before
+and after.
 
 Test plan
 =========

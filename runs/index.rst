@@ -416,3 +416,75 @@ synthesized logic cells without ABC's buffers, pads and macros.
      - 0
      - 29,771
      - `release 1.2 <2026-12-25-release-1.2-metal.rst>`_
+   * - function-9 to function-12
+     - bench, coverage, mutants on the 2.0 RTL
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `release 2.0 <2026-12-26-release-2.0.rst>`_
+   * - trial-1
+     - GDS, timing, clocks and power checks, d8186e0
+     - +0.255 / met
+     - 0
+     - +0.090
+     - 0
+     - not run
+     - not counted
+     - `release 2.0 <2026-12-26-release-2.0.rst>`_
+   * - flowdev-1
+     - detailed route with spares and decaps, 0b961bd
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0
+     - n/a
+     - `release 2.0 <2026-12-26-release-2.0.rst>`_
+   * - signoff-18
+     - hand-off views, 8a4179f (stopped in views_tap)
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0
+     - 29,787
+     - `release 2.0 <2026-12-26-release-2.0.rst>`_
+   * - signoff-18b
+     - sign-off on signoff-18's build, 782fe99
+     - +0.191 / met
+     - 0
+     - +0.077
+     - 0
+     - 0
+     - 29,787
+     - `release 2.0 <2026-12-26-release-2.0.rst>`_
+   * - signoff-20
+     - sign-off, bb9a643 (clocks failed, stopped)
+     - met
+     - 0
+     - met
+     - 0
+     - not run
+     - 29,787
+     - `release 2.0 <2026-12-26-release-2.0.rst>`_
+   * - signoff-22
+     - clean clone of 2943375; release 2.0
+     - +0.226 / met
+     - 0
+     - +0.050 (shift, fast)
+     - 0
+     - 0
+     - 29,787
+     - `release 2.0 <2026-12-26-release-2.0.rst>`_
+   * - release-8
+     - ``--release`` on signoff-22's build, with its record
+     - as signoff-22
+     - as signoff-22
+     - as signoff-22
+     - 0
+     - 0
+     - 29,787
+     - `release 2.0 <2026-12-26-release-2.0.rst>`_

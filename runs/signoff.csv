@@ -1,19 +1,20 @@
 name,figure,value
 hdbtrx,bench_mbist_cycles,10435
 hdbtrx,bench_pixels_per_kcycle,1000
-hdbtrx,cell_area_um2,639561
+hdbtrx,cell_area_um2,650459
 hdbtrx,core_area_um2,3.30851e+06
+hdbtrx,core_power_mw,17.3931
 hdbtrx,die_area_um2,7.1824e+06
-hdbtrx,excepted_endpoints,19910
+hdbtrx,excepted_endpoints,19944
 hdbtrx,exceptions,22
-hdbtrx,hold_slack_ns,0.091932
-hdbtrx,max_delays_ns,213.308
+hdbtrx,hold_slack_ns,0.049903
+hdbtrx,max_delays_ns,213.028
 hdbtrx,period_ns,10
-hdbtrx,power_mw,63.5298
-hdbtrx,setup_slack_ns,0.04188
-hdbtrx,synth_cells,37454
-hdbtrx,timed_endpoints,54748
-hdbtrx,wire_length_um,1.96222e+06
+hdbtrx,power_mw,50.8725
+hdbtrx,setup_slack_ns,0.225687
+hdbtrx,synth_cells,37276
+hdbtrx,timed_endpoints,54977
+hdbtrx,wire_length_um,2.0643e+06
 hdbtrx-eco,bench_mbist_cycles,10435
 hdbtrx-eco,bench_pixels_per_kcycle,1000
 hdbtrx-eco,cell_area_um2,651658
