@@ -1528,11 +1528,12 @@ Clock tree
 Each gate is placed at the root of its group and drives the group's own
 subtree, so the tree above it toggles only its trunk while the gate is
 closed. The tree builder sees a gate's output as a clock net and clusters
-its registers in eights (the Liberty fanout limit), with ``sg13g2_buf_8``
-and ``sg13g2_buf_16`` from the gate to the leaves. Free branches and gated
-branches are balanced against each other. The link port registers stay on
-free leaves, whose skew must stay within 0.5 ns. Every register clock pin must
-stay within 150 ps of slew at the typical corner, which sign-off checks over
+its registers in eights (the Liberty fanout limit). It may choose
+``sg13g2_buf_4``, ``buf_8`` or ``buf_16``, and in releases 1.2 and 2.0 it
+took ``buf_16`` for every tree buffer. Free branches and gated branches are
+balanced against each other. The link port registers stay on free leaves,
+whose skew must stay within 0.5 ns. Every register clock pin must stay
+within 150 ps of slew at the typical corner, which sign-off checks over
 the 4,356 register clock pins. The gates' own clock pins and the FIFO read
 clock mux are held to the same figure here, though sign-off's check does not
 count them. The tree stage gives every register over 180 um from its leaf
