@@ -80,7 +80,8 @@ runs of this record:
        17.39 mW; every own check passed; ``make signoff`` exited 0
    * - release-8
      - ``--release`` on signoff-22's build
-     - running when this record was first written; see below
+     - SIGNOFF FAIL, 28 passed, failed mutants and routing only; record 18
+       of 18
 
 Clock gates
 -----------
@@ -487,5 +488,13 @@ to, and every other gate is under 106 ps. No make target checks these pins.
 release-8
 ---------
 
-``signoff run signoff/hdbtrx.toml --release`` on signoff-22's build was
-still running when this record was first written.
+``signoff run signoff/hdbtrx.toml --release --out build/signoff-release``
+on signoff-22's build gave::
+
+    SIGNOFF FAIL hdbtrx (not signed off): 28 passed; failed: mutants, routing;
+    not applicable: frozen, rebuilt, levels, faults
+
+A release allows no open item, and it counts the locked bench alone, which
+catches 23 of 30 mutants (76.7%). The record check passed all 18 items
+against ``runs/signoff.csv``. Release 2.0 therefore goes out not signed off,
+with the two open items of releases 1.x.
