@@ -28,9 +28,10 @@ ir_drop_pct = 1.6
 [power]
 corner = "slow_1p08V_125C"
 
-[routing]
-top_layer = "Metal5"
-top_supply_layer = "TopMetal2"
+# No routing layer limit: the requirements fix none for this padded chip,
+# whose ports are its bond pads on TopMetal2, and the command counts ports
+# against a signal top layer. The plan's rule that signals route on Metal1
+# to Metal5 is the project's own and is held by the project's own check.
 
 [decks]
 density = true
