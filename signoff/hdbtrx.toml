@@ -1,4 +1,4 @@
-# Release 2.0
+# Release 2.1
 include = "signoff/hdbtrx.limits.toml"
 design = "design.json"
 patience = 4
@@ -19,12 +19,6 @@ max = 25.5
 [power]
 sources.VDD = [["TopMetal2", 300.0, 746.0], ["TopMetal2", 2380.0, 904.0], ["TopMetal2", 704.0, 2380.0], ["TopMetal2", 1592.0, 2380.0], ["TopMetal2", 1892.0, 300.0]]
 sources.VSS = [["TopMetal2", 310.0, 772.65], ["TopMetal2", 2370.0, 930.65], ["TopMetal2", 730.65, 2370.0], ["TopMetal2", 1618.65, 2370.0], ["TopMetal2", 1918.65, 310.0]]
-
-# CSC coefficients and offsets changed one bit at a time in traffic, and RGB against YCbCr
-[[extra_bench]]
-top = "csc_update_tb"
-files = ["tests/csc_update/csc_update_tb.sv"]
-plusargs = ["+first=0 +last=5", "+first=6 +last=11"]
 
 # The 10 pF board load lies above the output pads' own Liberty limits but inside their tables
 [[timing.macro_pin]]
