@@ -3,7 +3,7 @@
 ROUTE_CORES ?= 8
 KLAYOUT_ENV := PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 
-.PHONY: cts route final gds signoff signoff-reports clock-report
+.PHONY: cts route final gds signoff signoff-reports clock-report clock-pin-check clock-pin-check-bad
 
 cts: $(OUT_DIR)/cts.odb
 route: $(OUT_DIR)/route.odb
@@ -53,9 +53,11 @@ $(OUT_DIR)/final.gds: $(OUT_DIR)/gds.hash
 		-r $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts/filler.py \
 		-rd output_file=$(OUT_DIR)/final.gds -rd no_activ -rd no_metal $(OUT_DIR)/filled.gds 2>&1 | tee -a $(LOG_DIR)/fill.log
 
-# Clock insertion, port-register skew, forwarded clocks and the FIFO read
-# clock on the routed layout, one corner a session
-CLOCK_REPORTS := $(foreach mode,func mbist,$(foreach corner,slow fast,$(OUT_DIR)/reports/clock_$(mode)_$(corner).rpt))
+# Clock insertion, clock pin slew, port-register skew, forwarded clocks and
+# the FIFO read # clock, one corner a session. Clock pin slew is held at typical, in function.
+CLOCK_REPORTS := $(foreach mode,func mbist,$(foreach corner,slow fast,$(OUT_DIR)/reports/clock_$(mode)_$(corner).rpt)) \
+	$(OUT_DIR)/reports/clock_func_typ.rpt
+CLOCK_PIN_SLEW := 0.150
 
 clock-report: $(CLOCK_REPORTS)
 
@@ -63,6 +65,18 @@ $(OUT_DIR)/reports/clock_%.rpt: $(OUT_DIR)/final.odb flow/clock_report.tcl $(SDC
 	MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) DATABASE=$(OUT_DIR)/final.odb PARASITICS=rcx \
 		$(OPENROAD) flow/clock_report.tcl > $@.log 2>&1
 	grep -v '^\[' $@.log > $@
+
+# Worst register and clock gate pins against the limit, and once against a
+# limit that the layout cannot meet
+clock-pin-check: $(OUT_DIR)/reports/clock_func_typ.rpt
+	python3 flow/clock_pins.py $< $(CLOCK_PIN_SLEW)
+
+clock-pin-check-bad: $(OUT_DIR)/reports/clock_func_typ.rpt
+	if python3 flow/clock_pins.py $< 0.010 > $(LOG_DIR)/clock_pin_bad.log 2>&1; then \
+		echo "clock-pin-check passed a 10 ps limit"; exit 1; fi
+	grep 'over the limit' $(LOG_DIR)/clock_pin_bad.log
+
+OWN_CHECKS += clock-pin-check clock-pin-check-bad
 
 # Everything from a clean checkout to the GDS and the hand-off views, then
 # sign-off and the project's own checks. Both parts always run, and the

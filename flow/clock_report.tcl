@@ -11,6 +11,12 @@ set_thread_count [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 4}]
 foreach lef $lef_files {
     read_lef $lef
 }
+set lib_files(typ) [list \
+    $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+    $kit_dir/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib]
+foreach name $sram_names {
+    lappend lib_files(typ) $kit_dir/sg13g2_sram/lib/${name}_typ_1p20V_25C.lib
+}
 define_corners $corner
 foreach lib $lib_files($corner) {
     read_liberty $lib
@@ -50,6 +56,22 @@ foreach clock {clk_link clk_pix tck} {
     puts [format "%-9s registers %5d  min %s  mean %s  max %s  spread %s" $clock [llength $times] \
         [ns [lindex $times 0]] [ns $mean] [ns [lindex $times end]] [ns [expr {[lindex $times end] - [lindex $times 0]}]]]
     set clock_mean($clock) $mean
+}
+
+# Clock pin slew, registers and clock gates apart
+puts "== $mode $corner: clock pin slew (ns)"
+set clock_gates [get_cells -hierarchical -filter "ref_name =~ sg13g2_slgcp*"]
+foreach {kind pins} [list registers [all_registers -clock_pins] gates [get_pins -of_objects $clock_gates -filter "lib_pin_name == CLK"]] {
+    set worst 0.0
+    set worst_pin none
+    foreach pin $pins {
+        set slew [get_property $pin slew_max]
+        if {$slew > $worst} {
+            set worst $slew
+            set worst_pin [get_full_name $pin]
+        }
+    }
+    puts [format "%-9s clock pins %5d  worst %.4f at %s" $kind [llength $pins] $worst $worst_pin]
 }
 
 # Port registers against their clock's mean
