@@ -1556,6 +1556,125 @@ since the gated subtrees and the nearer leaf copies add buffers. The record
 (``runs/2026-12-26-release-2.0.rst``) gives the power of every unit before
 and after.
 
+Release 2.1
+===========
+
+Release 2.1 closes the test gaps of release 2.0. Scan now observes every clock
+gate enable, the capture patterns are aimed at the enables, and the revision
+is 4 (IDCODE 0x4DB80001, ID 0xDB04), so a tester can tell the new chains from
+release 2.0's.
+
+Clock gate observation
+----------------------
+
+Scan holds all 84 gates open in shift and capture through their test enable,
+which stays as the modes require. An enable stuck at 0 would therefore stop
+its registers in the field and still pass every pattern. The flow now adds
+observation flops when it inserts scan (``flow/scan_observe.tcl``, at the
+floorplan stage, ahead of the scan swap):
+
+- The gates are grouped by the clock net on their CLK pin, which is the
+  clock of the registers that load their enables. Within a net they are
+  taken four at a time, in order of instance name, so that a group stays in
+  one unit.
+- The four enables of a group meet in a tree of three XOR gates
+  (sg13g2_xor2_1), whose output is the D input of a plain flop on the same
+  clock net. The flop has no reset, so its RESET_B is tied high.
+- The scan swap makes the flop a scan flop like any other, and the stitcher
+  places it on a chain by location, with a lockup latch wherever its chain
+  changes clock domain.
+
+A single stuck enable flips the group's XOR whenever its good value differs
+from the stuck one, whatever the other three enables do, so a group needs
+no more patterns than one gate would. The grouping gives 22 flops:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - Clock net
+     - Flops
+     - Gates
+   * - ``clk_link`` (``core_phy_bc_clk``)
+     - 20
+     - 79: resampler, color converter, DPLL, FIFO write packing, horizontal
+       filter, line buffer read data, link receiver, MBIST, 37 settings
+       registers
+   * - ``clk_pix`` (``core_pix_clk_in``)
+     - 1
+     - 2: FIFO read side front and back words
+   * - FIFO read clock (``u_core.fifo_read_clk``)
+     - 1
+     - 3: FIFO slice read data
+
+The flow writes the groups to ``reports/scan_observe.txt``. The cost is 22
+scan flops (1,397 um2), 62 XOR gates (900 um2) and one tie cell, 0.5% of the
+cell area. The flops are clocked in every cycle, and their D inputs follow
+the enables, so they add to the clock tree and register power in function;
+the record gives the measured figure.
+
+In each mode the flops behave as follows:
+
+- func: ``scan_en`` is low, so each flop loads its XOR every cycle. Its Q
+  reaches only the scan input of the next flop on its chain, which the scan
+  mux ignores, so nothing functional depends on it.
+- shift: the flops are ordinary chain stages.
+- capture: the gates are open by their test enable, and each observation
+  flop loads the XOR of its enables at the capture edge of its own clock.
+  The path from an enable through the XOR tree to the flop is a
+  single-cycle path of that clock, timed in every mode like any other, and
+  the FIFO read clock follows ``clk_pix`` in capture as before.
+- mbist: ``bist_mode`` moves the FIFO read clock to ``clk_link``, and the
+  FIFO read clock's observation flop follows it, so its path stays within
+  one clock.
+
+Capture patterns for the enables
+--------------------------------
+
+Random patterns rarely set some enables. A settings register's enable needs
+its seven-bit address and a write in the same cycle, about one capture in
+256. ``tests/scan/enable_faults.py`` therefore builds targeted patterns from
+the final netlist. For each enable it traces the combinational fan-in back
+to scan flops and to the inputs that the tester may set in capture
+(``phy_rx_data``, ``phy_rx_dv``, ``spi_sck``, ``spi_cs_n``, ``spi_mosi``),
+with the scan pins, ``rst_n`` and the held ``trst_n`` at their capture
+values. It then looks for a setting of those sources that drives the enable
+to 0 and one that drives it to 1. Cones with up to 18 free sources are
+searched exhaustively and larger ones with 16,384 random trials, and
+Yosys's SAT solver settles any value that the search misses. The settings
+are merged into as few patterns as their bits and capture clocks allow, and
+16 random patterns follow.
+
+The fault run (``make enable-faults``) simulates these patterns on the final
+netlist in Verilator, with no delays, once without a fault and once for each
+enable stuck at 0 and at 1 (168 faults). A fault is forced on the enable net
+from time zero, before reset. It is caught when any strobe (the eight
+scan-outs and the other outputs that are not tri-stated) differs from the
+good run. A fault that no pattern catches must be listed with its reason in
+``tests/scan/enable_misses.txt``, and a listed fault that is caught fails the
+run too, so the list stays true. The first four patterns of the good run
+are repeated in Icarus, and both simulators must give the same strobes.
+``make enable-faults-bad`` plants the resampler's pack gate enable stuck at
+0, as a defective chip would have it, and the run must report that its
+capture differs from the good netlist's.
+
+The fault is forced on the net that feeds both the gate and the XOR tree.
+A fault inside the gate cell, past that fork, is not observed. The XOR trees
+and the observation flops themselves are tested only as far as the shift
+test and the captures reach them, and no ATPG covers the rest of the logic
+(see the record for the attempt with fault-dft).
+
+Clock gate pins
+---------------
+
+Release 2.0's tree held register clock pins to 150 ps at typical but not
+the gates' own CLK pins, and ``u_chroma_resampler.u_chroma_pack_gate`` read
+157 ps at typical in signoff-22, 368 um from its leaf buffer. The tree stage
+now gives a gate farther than ``clock_sink_reach`` from its buffer a nearer
+copy of the buffer, as it does for registers. The clock report at typical
+(``reports/clock_func_typ.rpt``) lists the worst register pin beside the
+worst gate pin, and ``make clock-pin-check`` holds both to 150 ps.
+
 Test plan
 =========
 

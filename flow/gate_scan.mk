@@ -80,3 +80,40 @@ scan-gate-bad: $(GATE_SCAN_DIR)/zero/pass
 		$(GATE_SCAN_DIR)/zero/strobes.txt $(GATE_SCAN_BAD)/flipped.txt > $(GATE_SCAN_BAD)/flipped.log 2>&1; then \
 		echo "scan-gate compare passed a flipped bit"; exit 1; fi
 	grep 'differ' $(GATE_SCAN_BAD)/flipped.log
+
+# Stuck clock gate enables
+#
+# Targeted patterns set each enable to 0 and to 1 at a capture edge of its
+# clock, and random ones follow. Every enable stuck at 0 and at 1 is then
+# forced in a Verilator run of the final netlist, whose strobes must differ
+# from the good run's unless the fault is listed with its reason. The good
+# run's first patterns are repeated in Icarus and must give the same strobes.
+ENABLE_FAULT_DIR ?= build/enable_faults
+ENABLE_MISSES := tests/scan/enable_misses.txt
+ENABLE_FAULT_SOURCES := tests/scan/enable_faults.py tests/scan/enable_faults_tb.sv tests/gate_netlist.py flow/scan_sim.py
+ENABLE_FAULT_BAD_GATE := u_core.u_chroma_resampler.u_chroma_pack_gate.u_cell
+
+.PHONY: enable-faults enable-faults-bad
+
+OWN_CHECKS += enable-faults enable-faults-bad
+
+$(ENABLE_FAULT_DIR)/patterns.hex: $(FINAL_NETLIST) $(SCAN_CHAINS) $(ENABLE_FAULT_SOURCES)
+	@mkdir -p $(dir $@)
+	python3 tests/scan/enable_faults.py patterns --netlist $(FINAL_NETLIST) --chains $(SCAN_CHAINS) \
+		--output $@ --folder $(ENABLE_FAULT_DIR)/cones 2>&1 | tee $(ENABLE_FAULT_DIR)/patterns.log
+
+$(ENABLE_FAULT_DIR)/pass: $(ENABLE_FAULT_DIR)/patterns.hex $(ENABLE_MISSES)
+	rm -f $@
+	timeout 3600 python3 tests/scan/enable_faults.py run --netlist $(FINAL_NETLIST) --patterns $< \
+		--folder $(ENABLE_FAULT_DIR)/run --misses $(ENABLE_MISSES) --jobs $(NUM_CORES) 2>&1 \
+		| tee $(ENABLE_FAULT_DIR)/run.log
+	touch $@
+
+enable-faults: $(ENABLE_FAULT_DIR)/pass
+
+# A tester must reject a chip whose resampler pack gate enable is stuck at 0
+enable-faults-bad: $(ENABLE_FAULT_DIR)/pass
+	if python3 tests/scan/enable_faults.py test --patterns $(ENABLE_FAULT_DIR)/patterns.hex \
+		--folder $(ENABLE_FAULT_DIR)/run --gate $(ENABLE_FAULT_BAD_GATE) --stuck 0 \
+		> $(ENABLE_FAULT_DIR)/bad.log 2>&1; then echo "the scan test passed a stuck enable"; exit 1; fi
+	grep 'capture differs' $(ENABLE_FAULT_DIR)/bad.log
