@@ -381,7 +381,7 @@ Test-Logic-Reset.
    * - 0001
      - IDCODE
      - IDCODE, 32 bits
-     - reset instruction, captures 0x3DB80001
+     - reset instruction, captures 0x4DB80001
    * - 0010
      - SAMPLE/PRELOAD
      - BYPASS, 1 bit
@@ -403,7 +403,7 @@ Test-Logic-Reset.
      - BYPASS, 1 bit
      - 
 
-.. list-table:: IDCODE (0x3DB80001)
+.. list-table:: IDCODE (0x4DB80001)
    :header-rows: 1
    :widths: 20 20 60
 
@@ -411,7 +411,7 @@ Test-Logic-Reset.
      - Value
      - Field
    * - 31:28
-     - 0x3
+     - 0x4
      - version, on revision ties
    * - 27:12
      - 0xDB80
@@ -426,9 +426,10 @@ Test-Logic-Reset.
 From release 1.1 on, the IDCODE version field and ID[3:0] come from tie
 cells, one tie-high and one tie-low cell per bit with the bit's net on one of
 them. A metal-only revision can therefore set each bit either way without new
-base layers. Both fields read 0x1 in releases 1.0 and 1.1, 0x2 in release 1.2
-and 0x3 in release 2.0, a new build from the RTL. Each later revision, metal
-or full, raises both.
+base layers. Both fields read 0x1 in releases 1.0 and 1.1, 0x2 in release 1.2,
+0x3 in release 2.0 and 0x4 in release 2.1, whose scan chains and capture
+differ from release 2.0's. Releases 2.0 and 2.1 are new builds from the RTL.
+Each later revision, metal or full, raises both.
 
 MBIST_STATUS captures {2'b00, fail[6:0], done[6:0]}, bit 0 first out. Bit i of
 done and fail is macro i: 0 to 2 ``u_lb_chroma0..2``, 3 ``u_lb_luma``, 4 to 6
@@ -456,7 +457,7 @@ wraps, and the other counters saturate at 0xFFFF.
    * - 0x00
      - ID
      - RO
-     - 0xDB03
+     - 0xDB04
      - [15:4] chip identity 0xDB0, [3:0] revision on revision ties
    * - 0x01
      - CTRL

@@ -767,8 +767,10 @@ Minimum lengths
        synchronizer.
 
 The first access after each reset may come in the first cycle after release.
-An SPI frame must begin with cs_n falling after ``rst_n`` has risen. A frame
-already under way when ``rst_n`` rises is not decoded and must be repeated.
+An SPI frame is decoded only if ``spi_cs_n`` was high at a ``phy_rx_clk``
+edge after ``rst_n`` rose, so a frame may begin in the first cycle after the
+release. A frame already under way when ``rst_n`` rises is not decoded and
+must be repeated.
 
 Test
 ====
@@ -861,10 +863,11 @@ one edge. There is no boundary register, because board interconnect test is
 not in scope, so EXTEST and SAMPLE/PRELOAD select BYPASS. The other
 instructions are IDCODE (0001, 32 bits, the reset instruction), MBIST_RUN
 (1000, BYPASS register, starts a run at Update-IR), MBIST_STATUS (1001, 16
-bits) and BYPASS (1111 and every unused code). IDCODE is 0x1DB80001, which is
-version 1, part number 0xDB80, a manufacturer field of 0 until one is
-assigned, and bit 0 set. From release 1.1 the version field is on revision
-ties. The interface specification gives the register
+bits) and BYPASS (1111 and every unused code). IDCODE is 0x4DB80001 in
+release 2.1, which is version 4, part number 0xDB80, a manufacturer field of
+0 until one is assigned, and bit 0 set. From release 1.1 the version field is
+on revision ties, and it was 1 in releases 1.0 and 1.1, 2 in 1.2 and 3 in
+2.0. The interface specification gives the register
 layouts.
 
 Floorplan
@@ -1574,9 +1577,11 @@ observation flops when it inserts scan (``flow/scan_observe.tcl``, at the
 floorplan stage, ahead of the scan swap):
 
 - The gates are grouped by the clock net on their CLK pin, which is the
-  clock of the registers that load their enables. Within a net they are
-  taken four at a time, in order of instance name, so that a group stays in
-  one unit.
+  clock of the registers that load their enables. Within a net their
+  enable nets are taken four at a time, in order of the first gate's
+  instance name, so that most groups lie within one unit. An enable net
+  that drives two gates enters its group once, because it would cancel in
+  the XOR if it entered twice.
 - The four enables of a group meet in a tree of three XOR gates
   (sg13g2_xor2_1), whose output is the D input of a plain flop on the same
   clock net. The flop has no reset, so its RESET_B is tied high.

@@ -104,16 +104,19 @@ $(ENABLE_FAULT_DIR)/patterns.hex: $(FINAL_NETLIST) $(SCAN_CHAINS) $(ENABLE_FAULT
 
 $(ENABLE_FAULT_DIR)/pass: $(ENABLE_FAULT_DIR)/patterns.hex $(ENABLE_MISSES)
 	rm -f $@
-	timeout 3600 python3 tests/scan/enable_faults.py run --netlist $(FINAL_NETLIST) --patterns $< \
-		--folder $(ENABLE_FAULT_DIR)/run --misses $(ENABLE_MISSES) --jobs $(NUM_CORES) 2>&1 \
+	timeout 3600 python3 tests/scan/enable_faults.py run --netlist $(FINAL_NETLIST) --chains $(SCAN_CHAINS) \
+		--patterns $< --folder $(ENABLE_FAULT_DIR)/run --misses $(ENABLE_MISSES) --jobs $(NUM_CORES) 2>&1 \
 		| tee $(ENABLE_FAULT_DIR)/run.log
 	touch $@
 
 enable-faults: $(ENABLE_FAULT_DIR)/pass
 
-# A tester must reject a chip whose resampler pack gate enable is stuck at 0
+# A tester must reject a chip whose resampler pack gate enable is tied low at
+# its driver, simulated from a copy of the netlist
 enable-faults-bad: $(ENABLE_FAULT_DIR)/pass
-	if python3 tests/scan/enable_faults.py test --patterns $(ENABLE_FAULT_DIR)/patterns.hex \
-		--folder $(ENABLE_FAULT_DIR)/run --gate $(ENABLE_FAULT_BAD_GATE) --stuck 0 \
-		> $(ENABLE_FAULT_DIR)/bad.log 2>&1; then echo "the scan test passed a stuck enable"; exit 1; fi
+	if timeout 1800 python3 tests/scan/enable_faults.py test --netlist $(FINAL_NETLIST) --chains $(SCAN_CHAINS) \
+		--patterns $(ENABLE_FAULT_DIR)/patterns.hex --good $(ENABLE_FAULT_DIR)/run --folder $(ENABLE_FAULT_DIR)/bad \
+		--gate $(ENABLE_FAULT_BAD_GATE) --stuck 0 --jobs $(NUM_CORES) > $(ENABLE_FAULT_DIR)/bad.log 2>&1; then \
+		echo "the scan test passed a stuck enable"; exit 1; fi
 	grep 'capture differs' $(ENABLE_FAULT_DIR)/bad.log
+	grep -E 'bits differ from the good netlist, [1-9][0-9]* of them unloads of scan_observe_' $(ENABLE_FAULT_DIR)/bad.log

@@ -17,16 +17,34 @@ proc new_cell {master name} {
     return [odb::dbInst_create $::block [$::db findMaster $master] $name]
 }
 
+# Enable nets by clock net, each once, since a net that entered a tree twice
+# would cancel in the XOR
 set gates [dict create]
+set seen [dict create]
+set gate_names {}
 foreach inst [$block getInsts] {
     if {[string match sg13g2_slgcp_* [[$inst getMaster] getName]]} {
-        dict lappend gates [[[$inst findITerm CLK] getNet] getName] [$inst getName]
+        lappend gate_names [$inst getName]
     }
+}
+foreach name [lsort $gate_names] {
+    set inst [$block findInst $name]
+    set enable [[$inst findITerm GATE] getNet]
+    if {$enable eq "NULL"} {
+        error "clock gate [$inst getName] has no enable net"
+    }
+    set clock_name [[[$inst findITerm CLK] getNet] getName]
+    if {[dict exists $seen $clock_name [$enable getName]]} {
+        puts "scan: [$inst getName] shares its enable [$enable getName] with an observed gate"
+        continue
+    }
+    dict set seen $clock_name [$enable getName] 1
+    dict lappend gates $clock_name [$inst getName]
 }
 
 # The flops keep no reset, so their RESET_B goes to a tie cell of their own
 set tie [new_cell sg13g2_tiehi scan_observe_tie]
-set tie_net [odb::dbNet_create $block scan_observe_tie]
+set tie_net [odb::dbNet_create $block scan_observe_tie_net]
 [$tie findITerm L_HI] connect $tie_net
 
 set flops 0
@@ -34,13 +52,9 @@ set xors 0
 set listing [open $out_dir/reports/scan_observe.txt w]
 dict for {clock_name names} $gates {
     set clock_net [$block findNet $clock_name]
-    set names [lsort $names]
     for {set first 0} {$first < [llength $names]} {incr first $observe_group} {
         set group [lrange $names $first [expr {$first + $observe_group - 1}]]
         set nets [lmap name $group {[[$block findInst $name] findITerm GATE] getNet}]
-        if {"NULL" in $nets} {
-            error "a clock gate of $group has no enable net"
-        }
 
         # XOR tree
         while {[llength $nets] > 1} {
@@ -52,7 +66,7 @@ dict for {clock_name names} $gates {
                 }
                 incr xors
                 set xor [new_cell $observe_xor scan_observe_xor_$xors]
-                set out [odb::dbNet_create $block scan_observe_xor_$xors]
+                set out [odb::dbNet_create $block scan_observe_xor_${xors}_out]
                 [$xor findITerm A] connect $left
                 [$xor findITerm B] connect $right
                 [$xor findITerm X] connect $out
@@ -63,7 +77,7 @@ dict for {clock_name names} $gates {
 
         incr flops
         set flop [new_cell $observe_flop scan_observe_$flops]
-        set q_net [odb::dbNet_create $block scan_observe_$flops]
+        set q_net [odb::dbNet_create $block scan_observe_${flops}_q]
         [$flop findITerm D] connect [lindex $nets 0]
         [$flop findITerm CLK] connect $clock_net
         [$flop findITerm RESET_B] connect $tie_net

@@ -369,6 +369,9 @@ def make_patterns(args):
 
 # Simulation
 
+FILLS = ["0", "ffffffff", "3c96a5e1"]
+
+
 def fault_list(netlist):
     cells = read_netlist(netlist)
     faults = []
@@ -382,51 +385,88 @@ def hierarchical(net):
     return "dut." + (net + " " if net.startswith("\\") else net)
 
 
-def build(args):
-    os.makedirs(args.folder, exist_ok=True)
-    netlist, _ = plain_netlist(args.netlist, args.folder, "enable_faults")
-    faults = fault_list(args.netlist)
-    with open(os.path.join(args.folder, "faults.svh"), "w") as out:
+# The observation flop that each enable net reaches through its XOR tree
+def observers(netlist):
+    cells = read_netlist(netlist)
+    loads = {}
+    for name, (cell, pins) in cells.items():
+        for pin, net in pins.items():
+            if net is not None:
+                loads.setdefault(net, []).append((name.lstrip("\\"), cell, pin))
+    found = {}
+    for gate, enable, _ in enable_nets(cells):
+        nets = [enable]
+        while nets:
+            net = nets.pop()
+            for name, cell, pin in loads.get(net, []):
+                if name.startswith("scan_observe_xor_") and pin in ("A", "B"):
+                    nets.append(cells[name][1]["X"])
+                elif name.startswith("scan_observe_") and pin == "D":
+                    found[gate] = name
+                elif cell.startswith(("sg13g2_buf", "sg13g2_dlygate")) and pin == "A":
+                    nets.append(cells[name][1]["X"])
+    return found
+
+
+# Strobe lines and scan-out column at which a flop unloads after each capture
+def unload_points(chains, flop, count, longest):
+    for chain in chains:
+        flops = [cell["name"] for cell in chain["cells"] if cell["kind"] == "flop"]
+        if flop in flops:
+            place, length = flops.index(flop), len(flops)
+            port = int(chain["scan_out"].split("[")[1].rstrip("]"))
+            points = []
+            for pattern in range(count):
+                capture = pattern * (longest + 1) + longest
+                line = capture if place == length - 1 else (pattern + 1) * (longest + 1) + (length - 2 - place)
+                points.append((line, port))
+            return points
+    return []
+
+
+def build(netlist_path, folder, jobs, faults):
+    os.makedirs(folder, exist_ok=True)
+    netlist, _ = plain_netlist(netlist_path, folder, "enable_faults")
+    with open(os.path.join(folder, "faults.svh"), "w") as out:
         out.write("task automatic apply_fault(input int index);\n    case (index)\n")
         for index, (gate, enable, stuck) in enumerate(faults, start=1):
             out.write(f"        {index}: force {hierarchical(enable)} = 1'b{stuck};\n")
         out.write("        default: ;\n    endcase\nendtask\n")
-    with open(os.path.join(args.folder, "faults.txt"), "w") as out:
+    with open(os.path.join(folder, "faults.txt"), "w") as out:
         for index, (gate, enable, stuck) in enumerate(faults, start=1):
             out.write(f"{index} {gate} {enable} {stuck}\n")
 
     kit = kit_folder()
-    cells = os.path.join(args.folder, "cells.v")
+    cells = os.path.join(folder, "cells.v")
     liberty = f"{kit}/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
     subprocess.run(["yosys", "-q", "-p", f"read_liberty -ignore_miss_func {liberty}; write_verilog -noattr {cells}"],
                    check=True)
-    extra = os.path.join(args.folder, "models.v")
+    extra = os.path.join(folder, "models.v")
     with open(extra, "w") as out:
         out.write(CLOCK_GATE + PADS)
     models = [cells, extra] + sram_models()
-    shells = physical_shells(netlist, models, args.folder)
+    shells = physical_shells(netlist, models, folder)
     with open(shells) as source:
         text = source.read().replace("inout", "input")
     with open(shells, "w") as out:
         out.write(text)
     models.append(shells)
 
-    with open(os.path.join(args.folder, "sources.txt"), "w") as out:
+    with open(os.path.join(folder, "sources.txt"), "w") as out:
         out.write("\n".join([BENCH, netlist] + models) + "\n")
-    command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-j", str(args.jobs),
-               "--top-module", "enable_faults_tb", "--Mdir", os.path.join(args.folder, "obj"), "-o", "sim",
-               f"+incdir+{args.folder}", BENCH, netlist] + models
-    with open(os.path.join(args.folder, "build.log"), "w") as log:
+    command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-j", str(jobs),
+               "--top-module", "enable_faults_tb", "--Mdir", os.path.join(folder, "obj"), "-o", "sim",
+               f"+incdir+{folder}", BENCH, netlist] + models
+    with open(os.path.join(folder, "build.log"), "w") as log:
         if subprocess.run(command, stdout=log, stderr=subprocess.STDOUT).returncode != 0:
-            sys.exit(f"enable_faults: Verilator failed, see {args.folder}/build.log")
-    return faults
+            sys.exit(f"enable_faults: Verilator failed, see {folder}/build.log")
 
 
-def simulate(folder, patterns, fault, strobes, timeout=600):
+def simulate(folder, patterns, fault, strobes, fill="0", timeout=600):
     with open(patterns + ".json") as source:
         shape = json.load(source)
     command = [os.path.join(folder, "obj", "sim"), f"+patterns={patterns}", f"+count={shape['patterns']}",
-               f"+longest={shape['longest']}", f"+fault={fault}", f"+log={strobes}"]
+               f"+longest={shape['longest']}", f"+fault={fault}", f"+fill={fill}", f"+log={strobes}"]
     try:
         run = subprocess.run(command, capture_output=True, text=True, timeout=timeout)
     except subprocess.TimeoutExpired:
@@ -436,12 +476,45 @@ def simulate(folder, patterns, fault, strobes, timeout=600):
     return None
 
 
-def differ(expected, found):
-    with open(expected) as left, open(found) as right:
-        good, bad = left.read().splitlines(), right.read().splitlines()
-    if len(good) != len(bad):
-        return -1
-    return sum(1 for a, b in zip(good, bad) if a != b)
+def read_strobes(path):
+    with open(path) as source:
+        return [line.split(" ", 2)[2] for line in source.read().splitlines()]
+
+
+# Strobe bits that follow the SRAM contents, which a tester cannot know
+def unknown_mask(runs):
+    first = runs[0]
+    if any(len(run) != len(first) for run in runs):
+        sys.exit("enable_faults: the good runs have different lengths")
+    mask = {}
+    for index, line in enumerate(first):
+        bits = {position for run in runs[1:] for position, (a, b) in enumerate(zip(line, run[index])) if a != b}
+        if bits:
+            mask[index] = bits
+    return mask
+
+
+def differences(good, found, mask):
+    if len(good) != len(found):
+        return None
+    points = set()
+    for index, (a, b) in enumerate(zip(good, found)):
+        if a != b:
+            masked = mask.get(index, set())
+            points |= {(index, position) for position, (x, y) in enumerate(zip(a, b))
+                       if x != y and position not in masked}
+    return points
+
+
+def good_runs(folder, patterns):
+    runs = []
+    for fill in FILLS:
+        strobes = os.path.join(folder, f"good_{fill}.txt")
+        error = simulate(folder, patterns, 0, strobes, fill)
+        if error:
+            sys.exit(f"enable_faults: good run with fill {fill} failed: {error}")
+        runs.append(read_strobes(strobes))
+    return runs
 
 
 def cross_check(folder, patterns, good, count):
@@ -456,28 +529,31 @@ def cross_check(folder, patterns, good, count):
         sys.exit(f"enable_faults: iverilog failed: {build.stderr[-2000:]}")
     strobes = os.path.join(folder, "icarus.txt")
     run = subprocess.run(["vvp", "-n", image, f"+patterns={patterns}", f"+count={count}", f"+longest={longest}",
-                          "+fault=0", f"+log={strobes}"], capture_output=True, text=True, timeout=3600)
+                          "+fault=0", "+fill=0", f"+log={strobes}"], capture_output=True, text=True, timeout=3600)
     if run.returncode != 0 or "ENABLE FAULTS RUN DONE" not in run.stdout:
         sys.exit(f"enable_faults: Icarus run failed: {(run.stdout + run.stderr)[-1000:]}")
     lines = count * (longest + 1)
-    with open(good) as left, open(strobes) as right:
-        verilator, icarus = left.read().splitlines()[:lines], right.read().splitlines()[:lines]
+    verilator, icarus = good[:lines], read_strobes(strobes)[:lines]
     different = [index for index, (a, b) in enumerate(zip(verilator, icarus)) if a != b]
     if len(icarus) != lines or len(verilator) != lines or different:
         for index in different[:5]:
-            print(f"  Verilator: {verilator[index]}\n  Icarus:    {icarus[index]}")
+            print(f"  strobe {index}\n  Verilator: {verilator[index]}\n  Icarus:    {icarus[index]}")
         sys.exit(f"enable_faults: {len(different)} of {lines} strobes differ between Icarus and Verilator")
     return lines
 
 
 def run_faults(args):
     with open(args.patterns + ".json") as source:
-        count = json.load(source)["patterns"]
-    faults = build(args)
-    good = os.path.join(args.folder, "good.txt")
-    error = simulate(args.folder, args.patterns, 0, good)
-    if error:
-        sys.exit(f"enable_faults: good run failed: {error}")
+        shape = json.load(source)
+    with open(args.chains) as source:
+        chains = json.load(source)["chains"]
+    faults = fault_list(args.netlist)
+    observed = observers(args.netlist)
+    build(args.netlist, args.folder, args.jobs, faults)
+    runs = good_runs(args.folder, args.patterns)
+    good, mask = runs[0], unknown_mask(runs)
+    print(f"enable_faults: {sum(len(bits) for bits in mask.values())} strobe bits follow the SRAM contents "
+          "and are masked")
 
     # The first patterns again in Icarus, whose strobes must equal Verilator's
     checked = cross_check(args.folder, args.patterns, good, args.icarus)
@@ -500,10 +576,11 @@ def run_faults(args):
         for job in concurrent.futures.as_completed(jobs):
             index, strobes = jobs[job]
             error = job.result()
-            results[index] = error if error else differ(good, strobes)
+            results[index] = error if error else differences(good, read_strobes(strobes), mask)
 
     failed = False
     caught = 0
+    at_observer = 0
     lines = []
     for gate, stuck in misses:
         if not any(gate == fault[0] and stuck == fault[2] for fault in faults):
@@ -511,45 +588,78 @@ def run_faults(args):
             failed = True
     for index, (gate, enable, stuck) in enumerate(faults, start=1):
         result = results[index]
-        if isinstance(result, str) or result < 0:
+        flop = observed.get(gate)
+        points = set(unload_points(chains, flop, shape["patterns"], shape["longest"])) if flop else set()
+        if isinstance(result, str) or result is None:
             lines.append(f"{gate} stuck-at-{stuck}: run failed: {result}")
             failed = True
-        elif result > 0:
+        elif result:
             caught += 1
-            lines.append(f"{gate} stuck-at-{stuck}: caught, {result} strobes differ")
+            seen = {(line, 23 - port) for line, port in points} & result
+            at_observer += bool(seen)
+            where = f"at {flop} in {len(seen)} unloads" if seen else "elsewhere only"
+            lines.append(f"{gate} stuck-at-{stuck}: caught, {len(result)} strobe bits differ, {where}")
             if (gate, stuck) in misses:
                 lines.append(f"{gate} stuck-at-{stuck}: caught, but listed as a miss")
                 failed = True
         elif (gate, stuck) in misses:
             lines.append(f"{gate} stuck-at-{stuck}: not caught, listed: {misses[(gate, stuck)]}")
         else:
-            lines.append(f"{gate} stuck-at-{stuck}: not caught, and not listed")
+            lines.append(f"{gate} stuck-at-{stuck}: not caught ({flop or 'no observation flop'}), and not listed")
             failed = True
     with open(os.path.join(args.folder, "report.txt"), "w") as out:
         out.write("\n".join(lines) + "\n")
     for line in lines:
-        if "strobes differ" not in line:
+        if "strobe bits differ" not in line or "elsewhere only" in line:
             print(line)
-    print(f"enable_faults: {caught} of {len(faults)} stuck enables caught by {count} patterns")
+    print(f"enable_faults: {caught} of {len(faults)} stuck enables caught by {shape['patterns']} patterns, "
+          f"{at_observer} of them at their observation flop")
     if failed:
         sys.exit("enable_faults: a fault was missed that is not listed, or a run failed")
     print("ENABLE FAULTS PASS")
 
 
-# A planted stuck enable against the good responses, as a tester would see it
-def test_one(args):
-    faults = [line.split() for line in open(os.path.join(args.folder, "faults.txt"))]
-    index = next((int(fields[0]) for fields in faults if fields[1] == args.gate and fields[3] == str(args.stuck)),
-                 None)
-    if index is None:
+# A netlist whose enable net is tied at its driver, as a defective chip would
+# have it, tested with the same patterns against the good run
+def plant(netlist, net, value, output):
+    with open(netlist) as source:
+        text = source.read()
+    token = net + " " if net.startswith("\\") else net
+    pattern = re.compile(r"(\.(?:X|Y|Q|Q_N|p2c|L_HI|L_LO)\s*\()" + re.escape(token) + r"\s*\)")
+    text, count = pattern.subn(lambda match: match.group(1) + "planted_open)", text, count=1)
+    if count != 1:
+        sys.exit(f"enable_faults: no driver of {net} in {netlist}")
+    end = text.rindex("endmodule")
+    text = text[:end] + f"  wire planted_open;\n  assign {token} = 1'b{value};\n" + text[end:]
+    with open(output, "w") as out:
+        out.write(text)
+
+
+def test_planted(args):
+    with open(args.patterns + ".json") as source:
+        shape = json.load(source)
+    with open(args.chains) as source:
+        chains = json.load(source)["chains"]
+    enables = {gate: enable for gate, enable, _ in enable_nets(read_netlist(args.netlist))}
+    if args.gate not in enables:
         sys.exit(f"enable_faults: no clock gate {args.gate}")
+    os.makedirs(args.folder, exist_ok=True)
+    planted = os.path.join(args.folder, "planted.v")
+    plant(args.netlist, enables[args.gate], args.stuck, planted)
+    build(planted, args.folder, args.jobs, [])
     strobes = os.path.join(args.folder, "planted.txt")
-    error = simulate(args.folder, args.patterns, index, strobes)
+    error = simulate(args.folder, args.patterns, 0, strobes)
     if error:
         sys.exit(f"enable_faults: run failed: {error}")
-    different = differ(os.path.join(args.folder, "good.txt"), strobes)
-    print(f"enable_faults: {args.gate} stuck-at-{args.stuck}: {different} strobes differ from the good netlist")
-    if different != 0:
+    runs = [read_strobes(os.path.join(args.good, f"good_{fill}.txt")) for fill in FILLS]
+    result = differences(runs[0], read_strobes(strobes), unknown_mask(runs))
+    if result is None:
+        sys.exit("enable_faults: the planted run has a different length")
+    flop = observers(args.netlist).get(args.gate)
+    points = {(line, 23 - port) for line, port in unload_points(chains, flop, shape["patterns"], shape["longest"])}
+    print(f"enable_faults: {args.gate} tied to {args.stuck} at its driver: {len(result)} strobe bits differ from "
+          f"the good netlist, {len(points & result)} of them unloads of {flop}")
+    if result:
         sys.exit("enable_faults: capture differs")
     print("SCAN TEST PASS")
 
@@ -568,20 +678,25 @@ def main():
 
     run = commands.add_parser("run")
     run.add_argument("--netlist", required=True)
+    run.add_argument("--chains", required=True)
     run.add_argument("--patterns", required=True)
     run.add_argument("--folder", required=True)
     run.add_argument("--misses", help="faults that no pattern catches, with their reasons")
     run.add_argument("--jobs", type=int, default=4)
     run.add_argument("--icarus", type=int, default=4, help="patterns repeated in Icarus")
 
-    test = commands.add_parser("test")
+    test = commands.add_parser("test", help="a stuck enable tied in a copy of the netlist")
+    test.add_argument("--netlist", required=True)
+    test.add_argument("--chains", required=True)
     test.add_argument("--patterns", required=True)
-    test.add_argument("--folder", required=True, help="folder of a finished run")
+    test.add_argument("--good", required=True, help="folder of a finished run")
+    test.add_argument("--folder", required=True)
     test.add_argument("--gate", required=True)
     test.add_argument("--stuck", type=int, choices=[0, 1], required=True)
+    test.add_argument("--jobs", type=int, default=4)
 
     args = parser.parse_args()
-    {"patterns": make_patterns, "run": run_faults, "test": test_one}[args.command](args)
+    {"patterns": make_patterns, "run": run_faults, "test": test_planted}[args.command](args)
 
 
 if __name__ == "__main__":

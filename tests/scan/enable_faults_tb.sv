@@ -78,28 +78,30 @@ module enable_faults_tb;
     endtask
 
     task automatic strobe(string kind);
-        $fdisplay(log_file, "%0d %s %b %b %b %b %b %b %b %b %b %b", cycle, kind, pix_data, phy_bc_clk,
-                  phy_bc_data, pix_clk_out, pix_de, pix_hsync, pix_vsync, syn_sclk, syn_sdata, syn_le);
+        $fdisplay(log_file, "%0d %s %b %b %b %b %b %b %b %b", cycle, kind, pix_data, phy_bc_data, pix_de,
+                  pix_hsync, pix_vsync, syn_sclk, syn_sdata, syn_le);
         cycle++;
         #(PERIOD - STROBE_TIME);
     endtask
 
-    // SRAM words from their address, the same in every simulator
-    task automatic fill_memories;
+    // SRAM words from their address, the same in every simulator. A tester
+    // cannot know them, so the runs with two fills show which strobes to mask.
+    task automatic fill_memories(input logic [31:0] fill);
         for (int address = 0; address < 512; address++) begin
-            dut.u_core_u_lb_chroma0_u_macro.i_SRAM_1P_behavioral_bm_bist.memory[address] = address * 32'h9E3779B1;
-            dut.u_core_u_lb_chroma1_u_macro.i_SRAM_1P_behavioral_bm_bist.memory[address] = address * 32'h85EBCA77;
-            dut.u_core_u_lb_chroma2_u_macro.i_SRAM_1P_behavioral_bm_bist.memory[address] = address * 32'hC2B2AE3D;
-            dut.u_core_u_lb_luma_u_macro.i_SRAM_1P_behavioral_bm_bist.memory[address] = address * 32'h27D4EB2F;
+            dut.u_core_u_lb_chroma0_u_macro.i_SRAM_1P_behavioral_bm_bist.memory[address] = address * 32'h9E3779B1 ^ fill;
+            dut.u_core_u_lb_chroma1_u_macro.i_SRAM_1P_behavioral_bm_bist.memory[address] = address * 32'h85EBCA77 ^ fill;
+            dut.u_core_u_lb_chroma2_u_macro.i_SRAM_1P_behavioral_bm_bist.memory[address] = address * 32'hC2B2AE3D ^ fill;
+            dut.u_core_u_lb_luma_u_macro.i_SRAM_1P_behavioral_bm_bist.memory[address] = address * 32'h27D4EB2F ^ fill;
         end
         for (int address = 0; address < 1024; address++) begin
-            dut.u_core_u_fifo_ram0_u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr[address] = address * 32'h165667B1;
-            dut.u_core_u_fifo_ram1_u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr[address] = address * 32'hD3A2646C;
-            dut.u_core_u_fifo_ram2_u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr[address] = address * 32'hFD7046C5;
+            dut.u_core_u_fifo_ram0_u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr[address] = address * 32'h165667B1 ^ fill;
+            dut.u_core_u_fifo_ram1_u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr[address] = address * 32'hD3A2646C ^ fill;
+            dut.u_core_u_fifo_ram2_u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr[address] = address * 32'hFD7046C5 ^ fill;
         end
     endtask
 
     int fault = 0;
+    logic [31:0] fill = '0;
     int count = 0;
     int longest = 0;
     int next;
@@ -114,6 +116,7 @@ module enable_faults_tb;
             $finish;
         end
         void'($value$plusargs("fault=%d", fault));
+        void'($value$plusargs("fill=%h", fill));
         if (count * (longest + 1) > MAX_ROWS) begin
             $display("FAIL: %0d patterns of %0d rows exceed the bench's %0d", count, longest + 1, MAX_ROWS);
             $finish;
@@ -124,7 +127,7 @@ module enable_faults_tb;
             $finish;
         end
         apply_fault(fault);
-        fill_memories();
+        fill_memories(fill);
         log_file = $fopen(log_name, "w");
 
         // Reset with the pins held as in shift; trst_n stays low
