@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Worst clock pin slew of registers and clock gates against a limit (ns)."""
+"""Worst clock pin slew of registers, SRAMs, clock gates and the clock mux against a limit (ns)."""
 
 import re
 import sys
@@ -13,10 +13,10 @@ def main():
         text = source.read()
 
     found = {}
-    for kind, count, slew, pin in re.findall(r"^(registers|gates)\s+clock pins\s+(\d+)\s+worst (\S+) at (\S+)$",
+    for kind, count, slew, pin in re.findall(r"^(registers|macros|gates|muxes)\s+clock pins\s+(\d+)\s+worst (\S+) at (\S+)$",
                                              text, re.M):
         found[kind] = (int(count), float(slew), pin)
-    missing = [kind for kind in ("registers", "gates") if kind not in found or found[kind][0] == 0]
+    missing = [kind for kind in ("registers", "macros", "gates", "muxes") if kind not in found or found[kind][0] == 0]
     if missing:
         sys.exit(f"clock_pins: no clock pin slew for {' and '.join(missing)} in {report}")
 

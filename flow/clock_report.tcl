@@ -61,7 +61,16 @@ foreach clock {clk_link clk_pix tck} {
 # Clock pin slew, registers and clock gates apart
 puts "== $mode $corner: clock pin slew (ns)"
 set clock_gates [get_cells -hierarchical -filter "ref_name =~ sg13g2_slgcp*"]
-foreach {kind pins} [list registers [all_registers -clock_pins] gates [get_pins -of_objects $clock_gates -filter "lib_pin_name == CLK"]] {
+set register_pins {}
+foreach pin [all_registers -clock_pins] {
+    if {![string match RM_* [get_property [$pin instance] ref_name]]} {
+        lappend register_pins $pin
+    }
+}
+set macro_pins [get_pins -of_objects [get_cells -filter "ref_name =~ RM_*" *] -filter "lib_pin_name =~ *CLK"]
+set mux_pins [get_pins -of_objects [get_cells u_core.u_fifo_rclk_mux.*] -filter "lib_pin_name =~ A*"]
+foreach {kind pins} [list registers $register_pins macros $macro_pins gates \
+    [get_pins -of_objects $clock_gates -filter "lib_pin_name == CLK"] muxes $mux_pins] {
     set worst 0.0
     set worst_pin none
     foreach pin $pins {

@@ -125,8 +125,9 @@ estimate_parasitics -placement
 # routed, from an estimate of 0.185 ns at slow here). The estimate misses
 # the detours of such long leaf wires, so a register farther than
 # clock_sink_reach from its driver is held to clock_sink_reach_slew, and so
-# is a clock gate (u_chroma_pack_gate, 368 um from its buffer, read 157 ps at
-# typical in signoff-22, while gates twice as far read 63 ps). Each
+# are a clock gate (u_chroma_pack_gate, 368 um from its buffer, read 157 ps at
+# typical in signoff-22, while gates twice as far read 63 ps) and an SRAM
+# clock pin (u_fifo_ram2 A_CLK, 456 um away, read 245 ps in trial23a). Each
 # clock pin over its bound gets a copy of its driver, which it shares with
 # the other such pins of its net within clock_sink_group.
 set dbu [$block getDbUnitsPerMicron]
@@ -145,7 +146,7 @@ foreach net [$block getNets] {
         set slew [get_property $pin slew_max]
         lassign [$term getAvgXY] found x y
         set reach [expr {double(abs($x - $driver_x) + abs($y - $driver_y)) / $dbu}]
-        set register [regexp {^sg13g2_(s?df|dll|dlh|slgcp)} [$master getName]]
+        set register [regexp {^(sg13g2_(s?df|dll|dlh|slgcp)|RM_IHPSG13)} [$master getName]]
         if {$slew > $clock_sink_slew || ($register && $reach > $clock_sink_reach && $slew > $clock_sink_reach_slew)} {
             dict lappend far_sinks [$net getName] [list $x $y $term $slew $reach]
         }
