@@ -326,3 +326,136 @@ check that shows the fix once the RTL exists.
      - a random comparison of the gated filter against release 1.2's, run
        once while the RTL was written and not kept, found the difference
        with ``push`` alone and none with the fix; the bench passes
+
+Test review
+-----------
+
+The test plan of release 2.1 (``doc/plan.rst``, Release 2.1) was reviewed
+before the observation flops were built, by a reader who had only the
+requirements, the plan and the interface specification. The reader was
+given a plan without the grouping by enable net and an interface still at
+revision 3. The "Covered by" column names the check that shows the fix, or
+says that the point stays open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - The interface still gave ID 0xDB03 and IDCODE 0x3DB80001, and the
+       plan's TAP section 0x1DB80001, so a bench written from them fails on
+       a correct revision 4 chip.
+     - high
+     - Interface and plan at revision 4 (0xDB04, 0x4DB80001), with the
+       history of the field.
+     - ``registers`` (REVISION 4 in the bench package); ``make
+       revision-check`` on the final netlist
+   * - T2
+     - The clock pin check read only the worst register and gate pin at
+       typical in function, so a slow SRAM clock pin or the FIFO read clock
+       mux could pass unseen.
+     - high
+     - The clock report lists the worst register, SRAM clock, gate and
+       mux input pin in every report, and ``make clock-pin-check`` holds
+       all four kinds to 150 ps at typical, the specification's figure. The
+       tree stage gives far SRAM clock pins a nearer buffer copy too. The
+       SDC limits no clock path slew, so the rule for every tree pin at
+       every corner does not apply.
+     - ``make clock-pin-check`` (and its bad case at 10 ps)
+   * - T3
+     - In capture the SRAM read-data flops load whatever the macros hold,
+       which a tester cannot know, so a strobe that follows it can tell a
+       good chip from a good chip.
+     - high
+     - The good run is made with three SRAM fills, and every strobe bit
+       that differs between them is masked. The forwarded clocks left the
+       strobes. The macros are not held idle in scan.
+     - ``make enable-faults`` (masked bit count in its log)
+   * - T4
+     - A fault counted as caught on any differing strobe, so a wiring error
+       in the XOR tree could hide behind an unrelated difference.
+     - medium
+     - Every detection is traced to the unloads of the fault's own
+       observation flop, and the report counts the faults caught there. The
+       planted fault ties the enable at its driver in a copy of the netlist,
+       and must differ at the observation flop's unloads.
+     - ``make enable-faults``, ``make enable-faults-bad``
+   * - T5
+     - An enable net that drives two gates of one group enters the XOR
+       twice and cancels.
+     - high
+     - Each enable net enters one tree once. The three FIFO slice read data
+       gates share one enable, which the floorplan log names.
+     - ``flow/scan_observe.tcl`` log; ``make enable-faults``
+   * - T6
+     - A repair buffer between the fork and a gate's enable pin, or a fault
+       inside the gate cell, stops registers and is not observed.
+     - medium
+     - The fault run forces the net on each gate's enable pin of the final
+       netlist, so such a buffer would show as a miss. Faults inside the
+       gate cell stay untested and are listed as such.
+     - ``make enable-faults``; open for the cell's own pins
+   * - T7
+     - Faults in the enable logic that make an enable fire in the wrong
+       cycle (an address decode bit, a compare bit) change function and are
+       neither aimed at nor counted.
+     - medium
+     - None in this release. Stuck-at coverage of the rest of the logic
+       needs ATPG.
+     - open (no ATPG; see the fault-dft attempt in the record)
+   * - T8
+     - ``bist_mode`` falling close to a link edge may reach a sequencer's
+       busy flop and the MBIST gate enable in different cycles.
+     - low
+     - None in this release. The port table calls ``bist_mode`` static,
+       and the interface specifies a fall during a run as an abort. The RTL
+       runs drop it during a run, but no run with delays drops it at offsets
+       across a link period.
+     - ``mbist`` (RTL only); open at gate level with delays
+   * - T9
+     - A second MBIST_RUN while the instruction is already MBIST_RUN may
+       give no new request edge.
+     - low
+     - The bench's cases of MBIST_RUN during and after a run stand as they
+       are.
+     - ``mbist``
+   * - T10
+     - Resets are not swept over every cycle of every crossing (restart
+       handshake, underflow and frame-missing toggles, MBIST start and
+       done).
+     - medium
+     - Partly covered. The sweep of each reset around a frame start stays,
+       and the new reset-in-traffic runs add the pixel clock stopped across
+       ``rst_n``.
+     - ``resets`` and the new runs; the rest open
+   * - T11
+     - The plan said a frame may begin with chip select falling after
+       ``rst_n`` rose, looser than the interface's rule.
+     - medium
+     - The plan now gives the interface's rule (chip select high at a link
+       edge after the release).
+     - ``spi_reset`` and the new chip-select cases
+   * - T12
+     - The first pixel that uses a CSC write and the pointer crossing
+       latency are not given, so a check of either compares the RTL with
+       itself.
+     - medium
+     - See the bench notes in the record for the form each check takes.
+     - the CSC update runs; crossing latency open
+   * - T13
+     - No run makes MBIST see a miscompare.
+     - none in the plan
+     - MBIST runs with planted macro faults already exist.
+     - ``make mbist-rtl`` and ``mbist-netlist`` (stuck and last-address
+       faults in macros 1, 3, 4 and 6, each with its status word)
+   * - T14
+     - The ``dpll`` run's scan shift could leave shifted state on a
+       netlist.
+     - low
+     - None needed so far.
+     - gatesim on the synthesized and final netlists
