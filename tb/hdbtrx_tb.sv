@@ -84,12 +84,21 @@ module hdbtrx_tb;
     $finish;
   endtask
 
-  task automatic start_watchdog(real limit_us);
+  // Each call gives the phase that follows its own limit and retires the previous one
+  int watchdog_phase = 0;
+
+  task automatic start_watchdog(real limit_us, string phase_name = "");
+    int phase;
+    watchdog_phase++;
+    phase = watchdog_phase;
     fork
       begin
         #(limit_us * 1000.0);
-        fail($sformatf("watchdog time-out after %0.0f us in test %s", limit_us, test_name));
-        finish_run();
+        if (phase == watchdog_phase) begin
+          fail($sformatf("watchdog time-out after %0.0f us in test %s%s", limit_us, test_name,
+                         phase_name == "" ? "" : {", ", phase_name}));
+          finish_run();
+        end
       end
     join_none
   endtask
@@ -2515,6 +2524,271 @@ module hdbtrx_tb;
              pin_run_cycles, pin_hsync_cycles, pin_vsync_cycles, pin_wait_cycles, pin_reset_cycles, pin_release_worst, delivered_fields);
   endtask
 
+  // Color converter settings changed one bit at a time in YCbCr 4:4:4 traffic. Every frame must
+  // match the converter arithmetic for the settings from before or after the last change.
+  localparam int CSC_H_ACTIVE = 16;
+  localparam int CSC_H_FRONT = 8;
+  localparam int CSC_H_SYNC = 8;
+  localparam int CSC_H_BACK = 8;
+  localparam int CSC_H_TOTAL = CSC_H_ACTIVE + CSC_H_FRONT + CSC_H_SYNC + CSC_H_BACK;
+  localparam int CSC_V_ACTIVE = 4;
+  localparam int CSC_V_FRONT = 2;
+  localparam int CSC_V_SYNC = 1;
+  localparam int CSC_V_BACK = 3;
+  localparam int CSC_V_TOTAL = CSC_V_ACTIVE + CSC_V_FRONT + CSC_V_SYNC + CSC_V_BACK;
+  localparam int CSC_START_FILL = 8;
+  localparam int CSC_FRAME_PIXELS = CSC_H_ACTIVE * CSC_V_ACTIVE;
+  localparam int CSC_REGISTERS = 12;
+  localparam logic [15:0] CTRL_RGB = 16'h0000;
+  localparam logic [15:0] CTRL_YCBCR = 16'h0010;
+
+  // settings as programmed, and the ones before the last change
+  logic [15:0] csc_now [CSC_REGISTERS];
+  logic [15:0] csc_before [CSC_REGISTERS];
+  bit csc_rgb_now = 1'b0;
+  bit csc_rgb_before = 1'b0;
+
+  // source pixel, the same in every frame
+  function automatic logic [23:0] csc_source_pixel(int index);
+    int x;
+    int y;
+    x = index % CSC_H_ACTIVE;
+    y = index / CSC_H_ACTIVE;
+    return {8'(16 + (13 * x + 59 * y) % 220), 8'(16 + (37 * x + 11 * y + 90) % 225), 8'(16 + (23 * x + 71 * y + 40) % 225)};
+  endfunction
+
+  // converter arithmetic, with the unit matrix and no offset for RGB
+  function automatic logic [23:0] csc_converted(bit rgb, logic [15:0] csc [CSC_REGISTERS], int index);
+    logic [23:0] pixel;
+    int centered [3];
+    int coefficient;
+    int sum;
+    pixel = csc_source_pixel(index);
+    if (rgb)
+      return pixel;
+    for (int j = 0; j < 3; j++)
+      centered[j] = int'(pixel[23 - 8 * j -: 8]) + int'($signed(csc[9 + j][8:0]));
+    for (int i = 0; i < 3; i++) begin
+      sum = 512;
+      for (int j = 0; j < 3; j++) begin
+        coefficient = int'($signed(csc[3 * i + j][13:0]));
+        sum += coefficient * centered[j];
+      end
+      sum = sum >>> 10;
+      pixel[23 - 8 * i -: 8] = sum < 0 ? 8'd0 : sum > 255 ? 8'd255 : 8'(sum);
+    end
+    return pixel;
+  endfunction
+
+  function automatic bit csc_frames_differ(bit rgb_a, logic [15:0] csc_a [CSC_REGISTERS],
+                                           bit rgb_b, logic [15:0] csc_b [CSC_REGISTERS]);
+    for (int i = 0; i < CSC_FRAME_PIXELS; i++)
+      if (csc_converted(rgb_a, csc_a, i) != csc_converted(rgb_b, csc_b, i))
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic string csc_name(int index);
+    return index < 9 ? $sformatf("CSC_M%0d%0d", index / 3, index % 3) : $sformatf("CSC_OFF%0d", index - 9);
+  endfunction
+
+  // source
+  event csc_blanking_start;
+  bit csc_source_on = 1'b0;
+  bit csc_source_active = 1'b0;
+
+  task automatic csc_send_line(int line);
+    logic [7:0] bytes [3 * CSC_H_ACTIVE];
+    logic [31:0] crc;
+    for (int x = 0; x < CSC_H_ACTIVE; x++)
+      {bytes[3 * x], bytes[3 * x + 1], bytes[3 * x + 2]} = csc_source_pixel(line * CSC_H_ACTIVE + x);
+    crc = 32'hFFFFFFFF;
+    send_checked({4'h1, 12'(3 * CSC_H_ACTIVE / 2)}, crc);
+    send_checked({line == 0, 4'b0000, 11'(line)}, crc);
+    for (int i = 0; i < 3 * CSC_H_ACTIVE / 2; i++)
+      send_checked({bytes[2 * i + 1], bytes[2 * i]}, crc);
+    send_crc(crc);
+  endtask
+
+  // Line starts follow the raster's line period exactly, so the FIFO fill stays put
+  task automatic csc_source_loop();
+    longint cycle;
+    cycle = 0;
+    csc_source_active = 1'b1;
+    for (longint line = 0; csc_source_on || line % CSC_V_TOTAL != 0; line++) begin
+      if (line % CSC_V_TOTAL == CSC_V_ACTIVE)
+        -> csc_blanking_start;
+      if (line % CSC_V_TOTAL < CSC_V_ACTIVE) begin
+        csc_send_line(int'(line % CSC_V_TOTAL));
+        cycle += 3 * CSC_H_ACTIVE / 2 + 4;
+      end
+      for (; cycle < (line + 1) * CSC_H_TOTAL * 13468 / 10000; cycle++)
+        send_word(1'b0, 16'h0000);
+    end
+    csc_source_active = 1'b0;
+  endtask
+
+  // pixel bus monitor
+  bit csc_monitor_on = 1'b0;
+  bit csc_frame_open = 1'b0;
+  logic csc_prev_de = 1'b0;
+  logic csc_prev_vsync = 1'b0;
+  int csc_column = 0;
+  int csc_row = 0;
+  int csc_new_frames = 0;
+  logic [23:0] csc_captured [CSC_FRAME_PIXELS];
+
+  // The first frame that matches the new settings retires the old ones
+  task automatic csc_judge_frame();
+    bit is_new;
+    bit is_old;
+    int miss;
+    is_new = 1'b1;
+    is_old = 1'b1;
+    miss = -1;
+    for (int i = 0; i < CSC_FRAME_PIXELS; i++) begin
+      is_new &= (csc_captured[i] === csc_converted(csc_rgb_now, csc_now, i));
+      is_old &= (csc_captured[i] === csc_converted(csc_rgb_before, csc_before, i));
+      if (miss < 0 && !is_new)
+        miss = i;
+    end
+
+    if (csc_row != CSC_V_ACTIVE) begin
+      fail($sformatf("converter test: frame of %0d lines", csc_row));
+    end else if (is_new) begin
+      csc_new_frames++;
+      csc_rgb_before = csc_rgb_now;
+      csc_before = csc_now;
+    end else if (!is_old) begin
+      fail($sformatf("converter test: pixel x %0d y %0d is 0x%06h, expected 0x%06h (0x%06h before the last change)",
+                     miss % CSC_H_ACTIVE, miss / CSC_H_ACTIVE, csc_captured[miss], csc_converted(csc_rgb_now, csc_now, miss),
+                     csc_converted(csc_rgb_before, csc_before, miss)));
+    end
+  endtask
+
+  always @(negedge pix_clk_out) begin
+    if (csc_monitor_on) begin
+      if (!pix_de && pix_data !== 24'h0)
+        fail($sformatf("converter test: pix_data 0x%06h while pix_de is low", pix_data));
+
+      if (pix_de) begin
+        if (csc_column < CSC_H_ACTIVE && csc_row < CSC_V_ACTIVE)
+          csc_captured[csc_row * CSC_H_ACTIVE + csc_column] = pix_data;
+        csc_column++;
+      end else if (csc_prev_de) begin
+        if (csc_column != CSC_H_ACTIVE)
+          fail($sformatf("converter test: line of %0d pixels", csc_column));
+        csc_row++;
+        csc_column = 0;
+      end
+
+      if (pix_vsync && !csc_prev_vsync) begin
+        if (csc_frame_open)
+          csc_judge_frame();
+        csc_frame_open = 1'b1;
+        csc_row = 0;
+      end
+      csc_prev_de = pix_de;
+      csc_prev_vsync = pix_vsync;
+    end
+  end
+
+  task automatic csc_wait_new_frame(string what);
+    int seen;
+    seen = csc_new_frames;
+    for (int cycle = 0; cycle < 5 * CSC_V_TOTAL * CSC_H_TOTAL && csc_new_frames == seen; cycle++)
+      @(posedge pix_clk_in);
+    if (csc_new_frames == seen)
+      fail($sformatf("converter test, %s: no frame with the new setting within 5 frames", what));
+  endtask
+
+  // A write that starts with the vertical blanking at the link input lands 235 link cycles
+  // later, inside the 323 cycles of blanking, so every frame is converted with one setting.
+  // With must_show the new setting has to change the picture, or the check would prove nothing.
+  task automatic csc_change(logic [6:0] address, logic [15:0] value, bit must_show, string what);
+    @(csc_blanking_start);
+    csc_before = csc_now;
+    csc_rgb_before = csc_rgb_now;
+    if (address == REG_CTRL)
+      csc_rgb_now = (value == CTRL_RGB);
+    else
+      csc_now[address - REG_CSC_M00] = value;
+    if (must_show && !csc_frames_differ(csc_rgb_now, csc_now, csc_rgb_before, csc_before))
+      fail($sformatf("converter test: %s leaves the test picture unchanged", what));
+    spi_write(address, value);
+    csc_wait_new_frame(what);
+  endtask
+
+  task automatic test_csc_update();
+    logic [15:0] reset_value [CSC_REGISTERS];
+    logic [15:0] restarts_before;
+    logic [15:0] restarts_after;
+    int changes;
+
+    for (int index = 0; index < CSC_REGISTERS; index++)
+      reset_value[index] = register_reset(REG_CSC_M00 + 7'(index));
+    csc_now = reset_value;
+    csc_before = reset_value;
+    csc_rgb_now = 1'b0;
+    csc_rgb_before = 1'b0;
+
+    // raster and format while both soft resets hold, main monitor off
+    power_on(1'b1);
+    monitor_on = 1'b0;
+    spi_write(REG_H_ACTIVE, 16'(CSC_H_ACTIVE));
+    spi_write(REG_H_FRONT, 16'(CSC_H_FRONT));
+    spi_write(REG_H_SYNC, 16'(CSC_H_SYNC));
+    spi_write(REG_H_BACK, 16'(CSC_H_BACK));
+    spi_write(REG_V_ACTIVE, 16'(CSC_V_ACTIVE));
+    spi_write(REG_V_FRONT, 16'(CSC_V_FRONT));
+    spi_write(REG_V_SYNC, 16'(CSC_V_SYNC));
+    spi_write(REG_V_BACK, 16'(CSC_V_BACK));
+    spi_write(REG_START_FILL, 16'(CSC_START_FILL));
+    spi_write(REG_CTRL, CTRL_YCBCR | 16'h0006);
+    clear_pix_reset();
+    write_ctrl(1'b0, 1'b0);
+    wait_link(32);
+
+    // traffic with the reset settings
+    csc_monitor_on = 1'b1;
+    csc_source_on = 1'b1;
+    fork
+      csc_source_loop();
+    join_none
+    csc_wait_new_frame("reset settings");
+    spi_read(REG_RESTARTS, restarts_before);
+
+    // YCbCr to RGB and back, with settings written while RGB ignores them
+    csc_change(REG_CTRL, CTRL_RGB, 1'b1, "format RGB");
+    csc_change(REG_CSC_M00 + 6, reset_value[6] ^ 16'h0100, 1'b0, "CSC_M20 bit 8 in RGB");
+    csc_change(REG_CSC_M00 + 11, reset_value[11] ^ 16'h0001, 1'b0, "CSC_OFF2 bit 0 in RGB");
+    csc_change(REG_CTRL, CTRL_YCBCR, 1'b1, "format YCbCr");
+    csc_change(REG_CSC_M00 + 6, reset_value[6], 1'b1, "CSC_M20 restored");
+    csc_change(REG_CSC_M00 + 11, reset_value[11], 1'b1, "CSC_OFF2 restored");
+
+    // Bit walk from CSC_M00 to CSC_OFF2. A broken converter fails every change, so the walk
+    // ends early rather than run into the watchdog.
+    changes = 6;
+    for (int index = 0; index < CSC_REGISTERS && errors < 20; index++) begin
+      for (int bit_index = 0; bit_index < (index < 9 ? 14 : 9) && errors < 20; bit_index++) begin
+        csc_change(REG_CSC_M00 + 7'(index), reset_value[index] ^ 16'(1 << bit_index), 1'b1,
+                   $sformatf("%s bit %0d flipped", csc_name(index), bit_index));
+        csc_change(REG_CSC_M00 + 7'(index), reset_value[index], 1'b1,
+                   $sformatf("%s bit %0d restored", csc_name(index), bit_index));
+        changes += 2;
+      end
+    end
+
+    // no FIFO restart
+    spi_read(REG_RESTARTS, restarts_after);
+    if (restarts_after != restarts_before)
+      fail($sformatf("converter test: RESTARTS went from %0d to %0d", restarts_before, restarts_after));
+    csc_source_on = 1'b0;
+    wait (!csc_source_active);
+    csc_monitor_on = 1'b0;
+    $display("converter test: %0d changes, %0d frames shown with a new setting", changes, csc_new_frames);
+  endtask
+
   // Test selection
   initial begin
     $timeformat(-9, 1, " ns", 0);
@@ -2540,6 +2814,8 @@ module hdbtrx_tb;
         start_watchdog(2500.0);
         run_case("ycc444", 1'b1, 1'b0);
         run_case("i1080_420", 1'b1, 1'b0);
+        start_watchdog(8000.0, "converter settings in traffic");
+        test_csc_update();
       end
       "errors_420": begin
         start_watchdog(2500.0);
