@@ -2070,6 +2070,14 @@ module hdbtrx_tb;
     wait_link(100);
     expect_register(REG_FILL, 16'h0000, "FILL with the pixel clock stopped after a whole frame was read");
 
+    // fifo_running does not watch the pixel clock, so it stays up until the overflow
+    spi_read(REG_STATUS, value);
+    if (!value[STATUS_FIFO_RUNNING] || !value[STATUS_CLOCK_STOPPED] || value[STATUS_PIX_IN_RESET])
+      fail($sformatf("STATUS 0x%02h with the pixel clock stopped and the FIFO running, expected fifo_running and pix_clock_stopped", value));
+    @(negedge phy_rx_clk);
+    if (phy_bc_data[1] !== 1'b1)
+      fail("back-channel bit 1 (FIFO running) fell when the pixel clock stopped");
+
     // Each line of the next frame adds its words until the FIFO holds 1024, and the next word overflows
     for (int line = 0; line < source_v_active; line++) begin
       wait_source_line(line, QUIET_OFFSET);
@@ -2087,6 +2095,10 @@ module hdbtrx_tb;
       if (value[EVENT_OVERFLOW] !== ((line + 1) * BIG_LINE_WORDS > 1024))
         fail($sformatf("EVENTS 0x%03h after %0d lines written with the pixel clock stopped, overflow expected %0d",
                        value, line + 1, (line + 1) * BIG_LINE_WORDS > 1024));
+      @(negedge phy_rx_clk);
+      if (phy_bc_data[1] !== ((line + 1) * BIG_LINE_WORDS <= 1024))
+        fail($sformatf("back-channel bit 1 (FIFO running) is %b after %0d lines written with the pixel clock stopped, expected %0d",
+                       phy_bc_data[1], line + 1, (line + 1) * BIG_LINE_WORDS <= 1024));
     end
     spi_read(REG_STATUS, value);
     if (value[STATUS_FIFO_RUNNING] || !value[STATUS_CLOCK_STOPPED])
@@ -2426,6 +2438,59 @@ module hdbtrx_tb;
       expect_reset_values($sformatf("after undecoded sck periods with spi_mosi held %0d", level));
       spi_write(REG_LOCK_LIMIT, 16'h5A3C);
       expect_register(REG_LOCK_LIMIT, 16'h5A3C, "LOCK_LIMIT written in a frame of its own");
+    end
+  endtask
+
+  // rst_n released 3 ns after a link edge with spi_cs_n low, and spi_cs_n high across exactly
+  // one link edge: the last before rst_n rises (offset -1), the first after it (0, so cs_n rises
+  // in the same link cycle as rst_n) or the second (1, the cycle after). It falls again 3 ns
+  // after that edge, which starts the next frame.
+  task automatic reset_with_cs_edge(int offset);
+    stop_requiring_frames();
+    spi_cs_n = 1'b0;
+    @(posedge phy_rx_clk);
+    #3;
+    rst_n = 1'b0;
+    #1;
+    pixel_reset_expected = 1'b1;
+    link_reset_expected = 1'b1;
+    reset_applied = 1'b1;
+    repeat (20) @(posedge phy_rx_clk);
+    #3;
+    spi_cs_n = (offset == -1);
+
+    @(posedge phy_rx_clk);
+    #3;
+    link_reset_expected = 1'b0;
+    rst_n = 1'b1;
+    rst_release_cycle = link_cycle;
+    reset_shadow();
+    spi_cs_n = (offset == 0);
+
+    @(posedge phy_rx_clk);
+    #3;
+    spi_cs_n = (offset == 1);
+    @(posedge phy_rx_clk);
+    #3;
+    spi_cs_n = 1'b0;
+  endtask
+
+  // A frame is decoded once spi_cs_n has been high at any link edge after rst_n rose, and a
+  // high level seen only before that leaves the frame under way
+  task automatic test_spi_reset_edges();
+    logic [15:0] value;
+    for (int offset = -1; offset <= 1; offset++) begin
+      value = 16'h0440 + 16'(offset + 1);
+      reset_with_cs_edge(offset);
+      if (offset < 0) begin
+        clock_undecoded(24, 32'({1'b0, REG_H_ACTIVE, value}), "an H_ACTIVE write with spi_cs_n high only before rst_n rose");
+        expect_register(REG_H_ACTIVE, register_reset(REG_H_ACTIVE), "H_ACTIVE after a frame whose spi_cs_n was high only before rst_n rose");
+      end else begin
+        spi_write(REG_H_ACTIVE, value);
+        expect_register(REG_H_ACTIVE, value,
+                        $sformatf("H_ACTIVE written right after spi_cs_n was high at link edge %0d after rst_n rose, and only there", offset + 1));
+      end
+      expect_register(REG_CTRL, register_reset(REG_CTRL), "CTRL after the frames around the release of rst_n");
     end
   endtask
 
@@ -2852,6 +2917,8 @@ module hdbtrx_tb;
         start_watchdog(300.0);
         test_spi_reset_frame();
         test_spi_reset_sck();
+        start_watchdog(100.0, "spi_cs_n around the release of rst_n");
+        test_spi_reset_edges();
       end
       default: fail({"unknown test ", test_name});
     endcase
