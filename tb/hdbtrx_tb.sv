@@ -1871,6 +1871,30 @@ module hdbtrx_tb;
       fail("MBIST run after an aborted one not done within 30000 link cycles");
     else if (status[15:7] != 9'h000)
       fail($sformatf("MBIST_STATUS 0x%04h after the run that follows an aborted one, expected 0x007F", status[15:0]));
+
+    // rst_n in mid-run ends it with no status, and the next run passes
+    load_instruction(4'b1000);
+    start_cycle = update_ir_cycle;
+    wait_link(figure / 2);
+    pulse_rst_n();
+    load_instruction(4'b1001);
+    while (link_cycle < start_cycle + longint'(figure) + 400)
+      @(posedge phy_rx_clk);
+    tap_shift_dr(16, 64'h0, status);
+    if (status[15:0] != 16'h0000)
+      fail($sformatf("MBIST_STATUS 0x%04h when a run cut by rst_n would have been done, expected 0", status[15:0]));
+    load_instruction(4'b1000);
+    start_cycle = update_ir_cycle;
+    load_instruction(4'b1001);
+    seen_done = 1'b0;
+    while (!seen_done && link_cycle - start_cycle < 30000) begin
+      tap_shift_dr(16, 64'h0, status);
+      seen_done = (status[6:0] == 7'h7F);
+    end
+    if (!seen_done)
+      fail("MBIST run after one cut by rst_n not done within 30000 link cycles");
+    else if (status[15:7] != 9'h000)
+      fail($sformatf("MBIST_STATUS 0x%04h after the run that follows one cut by rst_n, expected 0x007F", status[15:0]));
   endtask
 
   // DPLL and synthesizer port
@@ -2018,6 +2042,26 @@ module hdbtrx_tb;
     wait_required(4 * GEN_FRAME_CYCLES, "end of own traffic");
     check_all_required_shown();
     $display("dpll: %0d frequency words, %0d fields shown", syn_word_count, delivered_fields);
+  endtask
+
+  // Pixel clock stopped while the raster waits for a frame, and the first field written
+  // meanwhile. When the clock returns, the read side fetches its first two words back to back.
+  task automatic test_wait_clock_stop();
+    stop_requiring_frames();
+    wait_link(2 * GEN_FRAME_CYCLES);
+    pix_clock_on = 1'b0;
+    wait_link(100);
+
+    // the field sent first must be shown
+    required_after = link_cycle;
+    required_from_index = expected_count;
+    start_source(0);
+    wait_link(4 * GEN_LINE_PERIOD);
+    pix_clock_on = 1'b1;
+    wait_shown(2, 3 * GEN_FRAME_CYCLES, "fields written while the pixel clock was stopped in the raster's wait");
+    stop_source();
+    wait_required(4 * GEN_FRAME_CYCLES, "end of own traffic after the clock stop");
+    check_all_required_shown();
   endtask
 
   // FIFO overflow with the pixel clock stopped. Frames of 1536 words are larger than the FIFO, and
@@ -2347,6 +2391,34 @@ module hdbtrx_tb;
     for (int kind = 0; kind < 3; kind++)
       for (int step = 0; step < sweep_steps; step++)
         reset_in_transfer(kind, sweep_first + step);
+
+    // rst_n in traffic with the pixel clock stopped across it and until both soft resets are
+    // cleared again. The pixel outputs drop at once, and the pixel side leaves reset only on
+    // the clock's return.
+    stop_requiring_frames();
+    wait_link($urandom_range(0, GEN_FRAME_CYCLES));
+    pix_clock_on = 1'b0;
+    wait_link(100);
+    pulse_rst_n();
+    wait_link(RESET_SYNC_CYCLES);
+    expect_register(REG_ID, CHIP_ID, "ID in the first cycle after rst_n with the pixel clock stopped");
+    for (int address = int'(REG_EVENTS); address <= int'(REG_PACKETS); address++)
+      expect_register(7'(address), 16'h0000, "event or counter register after rst_n with the pixel clock stopped");
+    expect_register(REG_FREQ_WORD_HI, 16'h0080, "FREQ_WORD_HI after rst_n with the pixel clock stopped");
+    expect_register(REG_FREQ_WORD_LO, 16'h0000, "FREQ_WORD_LO after rst_n with the pixel clock stopped");
+    expect_register(REG_PHASE_ERROR, 16'h0000, "PHASE_ERROR after rst_n with the pixel clock stopped");
+    expect_register(REG_FILL, 16'h0000, "FILL after rst_n with the pixel clock stopped");
+    expect_register(REG_STATUS, 16'h0014, "STATUS after rst_n with the pixel clock stopped");
+    reprogram_after_rst_n();
+
+    // the write side waits for the restart handshake, so nothing sent meanwhile is kept
+    stop_requiring_frames();
+    wait_link(3 * GEN_LINE_PERIOD);
+    expect_register(REG_STATUS, 16'h0014, "STATUS with both soft resets cleared and the pixel clock still stopped");
+    expect_register(REG_FILL, 16'h0000, "FILL with the pixel clock stopped since rst_n");
+    pix_clock_on = 1'b1;
+    require_frames_from_now();
+    wait_shown(2, 6 * GEN_FRAME_CYCLES, "after rst_n with the pixel clock stopped");
 
     stop_source();
     wait_required(4 * GEN_FRAME_CYCLES, "end of own traffic");
@@ -2906,6 +2978,7 @@ module hdbtrx_tb;
       "dpll": begin
         start_watchdog(6000.0);
         test_dpll();
+        test_wait_clock_stop();
         test_overflow();
         test_scan_out();
       end
