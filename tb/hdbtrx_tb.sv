@@ -2514,9 +2514,9 @@ module hdbtrx_tb;
   endtask
 
   // rst_n released 3 ns after a link edge with spi_cs_n low, and spi_cs_n high across exactly
-  // one link edge: the last before rst_n rises (offset -1), the first after it (0, so cs_n rises
-  // in the same link cycle as rst_n) or the second (1, the cycle after). It falls again 3 ns
-  // after that edge, which starts the next frame.
+  // one link edge: the last before rst_n rises (offset -1, falling 2 ns before the release), the
+  // first after it (0, so cs_n rises in the same link cycle as rst_n) or the second (1, the cycle
+  // after). It falls again 3 ns after that edge, which starts the next frame.
   task automatic reset_with_cs_edge(int offset);
     stop_requiring_frames();
     spi_cs_n = 1'b0;
@@ -2532,7 +2532,9 @@ module hdbtrx_tb;
     spi_cs_n = (offset == -1);
 
     @(posedge phy_rx_clk);
-    #3;
+    #1;
+    spi_cs_n = 1'b0;
+    #2;
     link_reset_expected = 1'b0;
     rst_n = 1'b1;
     rst_release_cycle = link_cycle;
