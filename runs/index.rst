@@ -488,3 +488,12 @@ synthesized logic cells without ABC's buffers, pads and macros.
      - 0
      - 29,787
      - `release 2.0 <2026-12-26-release-2.0.rst>`_
+   * - function-13, function-14
+     - bench, coverage, mutants on the 2.1 RTL, locked bench and then the main bench alone
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `bench mutants <2026-12-26-bench-mutants.rst>`_
