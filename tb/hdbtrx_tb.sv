@@ -84,12 +84,21 @@ module hdbtrx_tb;
     $finish;
   endtask
 
-  task automatic start_watchdog(real limit_us);
+  // Each call gives the phase that follows its own limit and retires the previous one
+  int watchdog_phase = 0;
+
+  task automatic start_watchdog(real limit_us, string phase_name = "");
+    int phase;
+    watchdog_phase++;
+    phase = watchdog_phase;
     fork
       begin
         #(limit_us * 1000.0);
-        fail($sformatf("watchdog time-out after %0.0f us in test %s", limit_us, test_name));
-        finish_run();
+        if (phase == watchdog_phase) begin
+          fail($sformatf("watchdog time-out after %0.0f us in test %s%s", limit_us, test_name,
+                         phase_name == "" ? "" : {", ", phase_name}));
+          finish_run();
+        end
       end
     join_none
   endtask
@@ -1862,6 +1871,30 @@ module hdbtrx_tb;
       fail("MBIST run after an aborted one not done within 30000 link cycles");
     else if (status[15:7] != 9'h000)
       fail($sformatf("MBIST_STATUS 0x%04h after the run that follows an aborted one, expected 0x007F", status[15:0]));
+
+    // rst_n in mid-run ends it with no status, and the next run passes
+    load_instruction(4'b1000);
+    start_cycle = update_ir_cycle;
+    wait_link(figure / 2);
+    pulse_rst_n();
+    load_instruction(4'b1001);
+    while (link_cycle < start_cycle + longint'(figure) + 400)
+      @(posedge phy_rx_clk);
+    tap_shift_dr(16, 64'h0, status);
+    if (status[15:0] != 16'h0000)
+      fail($sformatf("MBIST_STATUS 0x%04h when a run cut by rst_n would have been done, expected 0", status[15:0]));
+    load_instruction(4'b1000);
+    start_cycle = update_ir_cycle;
+    load_instruction(4'b1001);
+    seen_done = 1'b0;
+    while (!seen_done && link_cycle - start_cycle < 30000) begin
+      tap_shift_dr(16, 64'h0, status);
+      seen_done = (status[6:0] == 7'h7F);
+    end
+    if (!seen_done)
+      fail("MBIST run after one cut by rst_n not done within 30000 link cycles");
+    else if (status[15:7] != 9'h000)
+      fail($sformatf("MBIST_STATUS 0x%04h after the run that follows one cut by rst_n, expected 0x007F", status[15:0]));
   endtask
 
   // DPLL and synthesizer port
@@ -2011,6 +2044,26 @@ module hdbtrx_tb;
     $display("dpll: %0d frequency words, %0d fields shown", syn_word_count, delivered_fields);
   endtask
 
+  // Pixel clock stopped while the raster waits for a frame, and the first field written
+  // meanwhile. When the clock returns, the read side fetches its first two words back to back.
+  task automatic test_wait_clock_stop();
+    stop_requiring_frames();
+    wait_link(2 * GEN_FRAME_CYCLES);
+    pix_clock_on = 1'b0;
+    wait_link(100);
+
+    // the field sent first must be shown
+    required_after = link_cycle;
+    required_from_index = expected_count;
+    start_source(0);
+    wait_link(4 * GEN_LINE_PERIOD);
+    pix_clock_on = 1'b1;
+    wait_shown(2, 3 * GEN_FRAME_CYCLES, "fields written while the pixel clock was stopped in the raster's wait");
+    stop_source();
+    wait_required(4 * GEN_FRAME_CYCLES, "end of own traffic after the clock stop");
+    check_all_required_shown();
+  endtask
+
   // FIFO overflow with the pixel clock stopped. Frames of 1536 words are larger than the FIFO, and
   // the long horizontal blanking leaves room for two SPI reads while no pixel reaches the write side.
   localparam int BIG_H_ACTIVE = 1024;
@@ -2061,6 +2114,14 @@ module hdbtrx_tb;
     wait_link(100);
     expect_register(REG_FILL, 16'h0000, "FILL with the pixel clock stopped after a whole frame was read");
 
+    // fifo_running does not watch the pixel clock, so it stays up until the overflow
+    spi_read(REG_STATUS, value);
+    if (!value[STATUS_FIFO_RUNNING] || !value[STATUS_CLOCK_STOPPED] || value[STATUS_PIX_IN_RESET])
+      fail($sformatf("STATUS 0x%02h with the pixel clock stopped and the FIFO running, expected fifo_running and pix_clock_stopped", value));
+    @(negedge phy_rx_clk);
+    if (phy_bc_data[1] !== 1'b1)
+      fail("back-channel bit 1 (FIFO running) fell when the pixel clock stopped");
+
     // Each line of the next frame adds its words until the FIFO holds 1024, and the next word overflows
     for (int line = 0; line < source_v_active; line++) begin
       wait_source_line(line, QUIET_OFFSET);
@@ -2078,6 +2139,10 @@ module hdbtrx_tb;
       if (value[EVENT_OVERFLOW] !== ((line + 1) * BIG_LINE_WORDS > 1024))
         fail($sformatf("EVENTS 0x%03h after %0d lines written with the pixel clock stopped, overflow expected %0d",
                        value, line + 1, (line + 1) * BIG_LINE_WORDS > 1024));
+      @(negedge phy_rx_clk);
+      if (phy_bc_data[1] !== ((line + 1) * BIG_LINE_WORDS <= 1024))
+        fail($sformatf("back-channel bit 1 (FIFO running) is %b after %0d lines written with the pixel clock stopped, expected %0d",
+                       phy_bc_data[1], line + 1, (line + 1) * BIG_LINE_WORDS <= 1024));
     end
     spi_read(REG_STATUS, value);
     if (value[STATUS_FIFO_RUNNING] || !value[STATUS_CLOCK_STOPPED])
@@ -2327,6 +2392,34 @@ module hdbtrx_tb;
       for (int step = 0; step < sweep_steps; step++)
         reset_in_transfer(kind, sweep_first + step);
 
+    // rst_n in traffic with the pixel clock stopped across it and until both soft resets are
+    // cleared again. The pixel outputs drop at once, and the pixel side leaves reset only on
+    // the clock's return.
+    stop_requiring_frames();
+    wait_link($urandom_range(0, GEN_FRAME_CYCLES));
+    pix_clock_on = 1'b0;
+    wait_link(100);
+    pulse_rst_n();
+    wait_link(RESET_SYNC_CYCLES);
+    expect_register(REG_ID, CHIP_ID, "ID in the first cycle after rst_n with the pixel clock stopped");
+    for (int address = int'(REG_EVENTS); address <= int'(REG_PACKETS); address++)
+      expect_register(7'(address), 16'h0000, "event or counter register after rst_n with the pixel clock stopped");
+    expect_register(REG_FREQ_WORD_HI, 16'h0080, "FREQ_WORD_HI after rst_n with the pixel clock stopped");
+    expect_register(REG_FREQ_WORD_LO, 16'h0000, "FREQ_WORD_LO after rst_n with the pixel clock stopped");
+    expect_register(REG_PHASE_ERROR, 16'h0000, "PHASE_ERROR after rst_n with the pixel clock stopped");
+    expect_register(REG_FILL, 16'h0000, "FILL after rst_n with the pixel clock stopped");
+    expect_register(REG_STATUS, 16'h0014, "STATUS after rst_n with the pixel clock stopped");
+    reprogram_after_rst_n();
+
+    // the write side waits for the restart handshake, so nothing sent meanwhile is kept
+    stop_requiring_frames();
+    wait_link(3 * GEN_LINE_PERIOD);
+    expect_register(REG_STATUS, 16'h0014, "STATUS with both soft resets cleared and the pixel clock still stopped");
+    expect_register(REG_FILL, 16'h0000, "FILL with the pixel clock stopped since rst_n");
+    pix_clock_on = 1'b1;
+    require_frames_from_now();
+    wait_shown(2, 6 * GEN_FRAME_CYCLES, "after rst_n with the pixel clock stopped");
+
     stop_source();
     wait_required(4 * GEN_FRAME_CYCLES, "end of own traffic");
     check_all_required_shown();
@@ -2417,6 +2510,61 @@ module hdbtrx_tb;
       expect_reset_values($sformatf("after undecoded sck periods with spi_mosi held %0d", level));
       spi_write(REG_LOCK_LIMIT, 16'h5A3C);
       expect_register(REG_LOCK_LIMIT, 16'h5A3C, "LOCK_LIMIT written in a frame of its own");
+    end
+  endtask
+
+  // rst_n released 3 ns after a link edge with spi_cs_n low, and spi_cs_n high across exactly
+  // one link edge: the last before rst_n rises (offset -1, falling 2 ns before the release), the
+  // first after it (0, so cs_n rises in the same link cycle as rst_n) or the second (1, the cycle
+  // after). It falls again 3 ns after that edge, which starts the next frame.
+  task automatic reset_with_cs_edge(int offset);
+    stop_requiring_frames();
+    spi_cs_n = 1'b0;
+    @(posedge phy_rx_clk);
+    #3;
+    rst_n = 1'b0;
+    #1;
+    pixel_reset_expected = 1'b1;
+    link_reset_expected = 1'b1;
+    reset_applied = 1'b1;
+    repeat (20) @(posedge phy_rx_clk);
+    #3;
+    spi_cs_n = (offset == -1);
+
+    @(posedge phy_rx_clk);
+    #1;
+    spi_cs_n = 1'b0;
+    #2;
+    link_reset_expected = 1'b0;
+    rst_n = 1'b1;
+    rst_release_cycle = link_cycle;
+    reset_shadow();
+    spi_cs_n = (offset == 0);
+
+    @(posedge phy_rx_clk);
+    #3;
+    spi_cs_n = (offset == 1);
+    @(posedge phy_rx_clk);
+    #3;
+    spi_cs_n = 1'b0;
+  endtask
+
+  // A frame is decoded once spi_cs_n has been high at any link edge after rst_n rose, and a
+  // high level seen only before that leaves the frame under way
+  task automatic test_spi_reset_edges();
+    logic [15:0] value;
+    for (int offset = -1; offset <= 1; offset++) begin
+      value = 16'h0440 + 16'(offset + 1);
+      reset_with_cs_edge(offset);
+      if (offset < 0) begin
+        clock_undecoded(24, 32'({1'b0, REG_H_ACTIVE, value}), "an H_ACTIVE write with spi_cs_n high only before rst_n rose");
+        expect_register(REG_H_ACTIVE, register_reset(REG_H_ACTIVE), "H_ACTIVE after a frame whose spi_cs_n was high only before rst_n rose");
+      end else begin
+        spi_write(REG_H_ACTIVE, value);
+        expect_register(REG_H_ACTIVE, value,
+                        $sformatf("H_ACTIVE written right after spi_cs_n was high at link edge %0d after rst_n rose, and only there", offset + 1));
+      end
+      expect_register(REG_CTRL, register_reset(REG_CTRL), "CTRL after the frames around the release of rst_n");
     end
   endtask
 
@@ -2515,6 +2663,271 @@ module hdbtrx_tb;
              pin_run_cycles, pin_hsync_cycles, pin_vsync_cycles, pin_wait_cycles, pin_reset_cycles, pin_release_worst, delivered_fields);
   endtask
 
+  // Color converter settings changed one bit at a time in YCbCr 4:4:4 traffic. Every frame must
+  // match the converter arithmetic for the settings from before or after the last change.
+  localparam int CSC_H_ACTIVE = 16;
+  localparam int CSC_H_FRONT = 8;
+  localparam int CSC_H_SYNC = 8;
+  localparam int CSC_H_BACK = 8;
+  localparam int CSC_H_TOTAL = CSC_H_ACTIVE + CSC_H_FRONT + CSC_H_SYNC + CSC_H_BACK;
+  localparam int CSC_V_ACTIVE = 4;
+  localparam int CSC_V_FRONT = 2;
+  localparam int CSC_V_SYNC = 1;
+  localparam int CSC_V_BACK = 3;
+  localparam int CSC_V_TOTAL = CSC_V_ACTIVE + CSC_V_FRONT + CSC_V_SYNC + CSC_V_BACK;
+  localparam int CSC_START_FILL = 8;
+  localparam int CSC_FRAME_PIXELS = CSC_H_ACTIVE * CSC_V_ACTIVE;
+  localparam int CSC_REGISTERS = 12;
+  localparam logic [15:0] CTRL_RGB = 16'h0000;
+  localparam logic [15:0] CTRL_YCBCR = 16'h0010;
+
+  // settings as programmed, and the ones before the last change
+  logic [15:0] csc_now [CSC_REGISTERS];
+  logic [15:0] csc_before [CSC_REGISTERS];
+  bit csc_rgb_now = 1'b0;
+  bit csc_rgb_before = 1'b0;
+
+  // source pixel, the same in every frame
+  function automatic logic [23:0] csc_source_pixel(int index);
+    int x;
+    int y;
+    x = index % CSC_H_ACTIVE;
+    y = index / CSC_H_ACTIVE;
+    return {8'(16 + (13 * x + 59 * y) % 220), 8'(16 + (37 * x + 11 * y + 90) % 225), 8'(16 + (23 * x + 71 * y + 40) % 225)};
+  endfunction
+
+  // converter arithmetic, with the unit matrix and no offset for RGB
+  function automatic logic [23:0] csc_converted(bit rgb, logic [15:0] csc [CSC_REGISTERS], int index);
+    logic [23:0] pixel;
+    int centered [3];
+    int coefficient;
+    int sum;
+    pixel = csc_source_pixel(index);
+    if (rgb)
+      return pixel;
+    for (int j = 0; j < 3; j++)
+      centered[j] = int'(pixel[23 - 8 * j -: 8]) + int'($signed(csc[9 + j][8:0]));
+    for (int i = 0; i < 3; i++) begin
+      sum = 512;
+      for (int j = 0; j < 3; j++) begin
+        coefficient = int'($signed(csc[3 * i + j][13:0]));
+        sum += coefficient * centered[j];
+      end
+      sum = sum >>> 10;
+      pixel[23 - 8 * i -: 8] = sum < 0 ? 8'd0 : sum > 255 ? 8'd255 : 8'(sum);
+    end
+    return pixel;
+  endfunction
+
+  function automatic bit csc_frames_differ(bit rgb_a, logic [15:0] csc_a [CSC_REGISTERS],
+                                           bit rgb_b, logic [15:0] csc_b [CSC_REGISTERS]);
+    for (int i = 0; i < CSC_FRAME_PIXELS; i++)
+      if (csc_converted(rgb_a, csc_a, i) != csc_converted(rgb_b, csc_b, i))
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic string csc_name(int index);
+    return index < 9 ? $sformatf("CSC_M%0d%0d", index / 3, index % 3) : $sformatf("CSC_OFF%0d", index - 9);
+  endfunction
+
+  // source
+  event csc_blanking_start;
+  bit csc_source_on = 1'b0;
+  bit csc_source_active = 1'b0;
+
+  task automatic csc_send_line(int line);
+    logic [7:0] bytes [3 * CSC_H_ACTIVE];
+    logic [31:0] crc;
+    for (int x = 0; x < CSC_H_ACTIVE; x++)
+      {bytes[3 * x], bytes[3 * x + 1], bytes[3 * x + 2]} = csc_source_pixel(line * CSC_H_ACTIVE + x);
+    crc = 32'hFFFFFFFF;
+    send_checked({4'h1, 12'(3 * CSC_H_ACTIVE / 2)}, crc);
+    send_checked({line == 0, 4'b0000, 11'(line)}, crc);
+    for (int i = 0; i < 3 * CSC_H_ACTIVE / 2; i++)
+      send_checked({bytes[2 * i + 1], bytes[2 * i]}, crc);
+    send_crc(crc);
+  endtask
+
+  // Line starts follow the raster's line period exactly, so the FIFO fill stays put
+  task automatic csc_source_loop();
+    longint cycle;
+    cycle = 0;
+    csc_source_active = 1'b1;
+    for (longint line = 0; csc_source_on || line % CSC_V_TOTAL != 0; line++) begin
+      if (line % CSC_V_TOTAL == CSC_V_ACTIVE)
+        -> csc_blanking_start;
+      if (line % CSC_V_TOTAL < CSC_V_ACTIVE) begin
+        csc_send_line(int'(line % CSC_V_TOTAL));
+        cycle += 3 * CSC_H_ACTIVE / 2 + 4;
+      end
+      for (; cycle < (line + 1) * CSC_H_TOTAL * 13468 / 10000; cycle++)
+        send_word(1'b0, 16'h0000);
+    end
+    csc_source_active = 1'b0;
+  endtask
+
+  // pixel bus monitor
+  bit csc_monitor_on = 1'b0;
+  bit csc_frame_open = 1'b0;
+  logic csc_prev_de = 1'b0;
+  logic csc_prev_vsync = 1'b0;
+  int csc_column = 0;
+  int csc_row = 0;
+  int csc_new_frames = 0;
+  logic [23:0] csc_captured [CSC_FRAME_PIXELS];
+
+  // The first frame that matches the new settings retires the old ones
+  task automatic csc_judge_frame();
+    bit is_new;
+    bit is_old;
+    int miss;
+    is_new = 1'b1;
+    is_old = 1'b1;
+    miss = -1;
+    for (int i = 0; i < CSC_FRAME_PIXELS; i++) begin
+      is_new &= (csc_captured[i] === csc_converted(csc_rgb_now, csc_now, i));
+      is_old &= (csc_captured[i] === csc_converted(csc_rgb_before, csc_before, i));
+      if (miss < 0 && !is_new)
+        miss = i;
+    end
+
+    if (csc_row != CSC_V_ACTIVE) begin
+      fail($sformatf("converter test: frame of %0d lines", csc_row));
+    end else if (is_new) begin
+      csc_new_frames++;
+      csc_rgb_before = csc_rgb_now;
+      csc_before = csc_now;
+    end else if (!is_old) begin
+      fail($sformatf("converter test: pixel x %0d y %0d is 0x%06h, expected 0x%06h (0x%06h before the last change)",
+                     miss % CSC_H_ACTIVE, miss / CSC_H_ACTIVE, csc_captured[miss], csc_converted(csc_rgb_now, csc_now, miss),
+                     csc_converted(csc_rgb_before, csc_before, miss)));
+    end
+  endtask
+
+  always @(negedge pix_clk_out) begin
+    if (csc_monitor_on) begin
+      if (!pix_de && pix_data !== 24'h0)
+        fail($sformatf("converter test: pix_data 0x%06h while pix_de is low", pix_data));
+
+      if (pix_de) begin
+        if (csc_column < CSC_H_ACTIVE && csc_row < CSC_V_ACTIVE)
+          csc_captured[csc_row * CSC_H_ACTIVE + csc_column] = pix_data;
+        csc_column++;
+      end else if (csc_prev_de) begin
+        if (csc_column != CSC_H_ACTIVE)
+          fail($sformatf("converter test: line of %0d pixels", csc_column));
+        csc_row++;
+        csc_column = 0;
+      end
+
+      if (pix_vsync && !csc_prev_vsync) begin
+        if (csc_frame_open)
+          csc_judge_frame();
+        csc_frame_open = 1'b1;
+        csc_row = 0;
+      end
+      csc_prev_de = pix_de;
+      csc_prev_vsync = pix_vsync;
+    end
+  end
+
+  task automatic csc_wait_new_frame(string what);
+    int seen;
+    seen = csc_new_frames;
+    for (int cycle = 0; cycle < 5 * CSC_V_TOTAL * CSC_H_TOTAL && csc_new_frames == seen; cycle++)
+      @(posedge pix_clk_in);
+    if (csc_new_frames == seen)
+      fail($sformatf("converter test, %s: no frame with the new setting within 5 frames", what));
+  endtask
+
+  // A write that starts with the vertical blanking at the link input lands 235 link cycles
+  // later, inside the 323 cycles of blanking, so every frame is converted with one setting.
+  // With must_show the new setting has to change the picture, or the check would prove nothing.
+  task automatic csc_change(logic [6:0] address, logic [15:0] value, bit must_show, string what);
+    @(csc_blanking_start);
+    csc_before = csc_now;
+    csc_rgb_before = csc_rgb_now;
+    if (address == REG_CTRL)
+      csc_rgb_now = (value == CTRL_RGB);
+    else
+      csc_now[address - REG_CSC_M00] = value;
+    if (must_show && !csc_frames_differ(csc_rgb_now, csc_now, csc_rgb_before, csc_before))
+      fail($sformatf("converter test: %s leaves the test picture unchanged", what));
+    spi_write(address, value);
+    csc_wait_new_frame(what);
+  endtask
+
+  task automatic test_csc_update();
+    logic [15:0] reset_value [CSC_REGISTERS];
+    logic [15:0] restarts_before;
+    logic [15:0] restarts_after;
+    int changes;
+
+    for (int index = 0; index < CSC_REGISTERS; index++)
+      reset_value[index] = register_reset(REG_CSC_M00 + 7'(index));
+    csc_now = reset_value;
+    csc_before = reset_value;
+    csc_rgb_now = 1'b0;
+    csc_rgb_before = 1'b0;
+
+    // raster and format while both soft resets hold, main monitor off
+    power_on(1'b1);
+    monitor_on = 1'b0;
+    spi_write(REG_H_ACTIVE, 16'(CSC_H_ACTIVE));
+    spi_write(REG_H_FRONT, 16'(CSC_H_FRONT));
+    spi_write(REG_H_SYNC, 16'(CSC_H_SYNC));
+    spi_write(REG_H_BACK, 16'(CSC_H_BACK));
+    spi_write(REG_V_ACTIVE, 16'(CSC_V_ACTIVE));
+    spi_write(REG_V_FRONT, 16'(CSC_V_FRONT));
+    spi_write(REG_V_SYNC, 16'(CSC_V_SYNC));
+    spi_write(REG_V_BACK, 16'(CSC_V_BACK));
+    spi_write(REG_START_FILL, 16'(CSC_START_FILL));
+    spi_write(REG_CTRL, CTRL_YCBCR | 16'h0006);
+    clear_pix_reset();
+    write_ctrl(1'b0, 1'b0);
+    wait_link(32);
+
+    // traffic with the reset settings
+    csc_monitor_on = 1'b1;
+    csc_source_on = 1'b1;
+    fork
+      csc_source_loop();
+    join_none
+    csc_wait_new_frame("reset settings");
+    spi_read(REG_RESTARTS, restarts_before);
+
+    // YCbCr to RGB and back, with settings written while RGB ignores them
+    csc_change(REG_CTRL, CTRL_RGB, 1'b1, "format RGB");
+    csc_change(REG_CSC_M00 + 6, reset_value[6] ^ 16'h0100, 1'b0, "CSC_M20 bit 8 in RGB");
+    csc_change(REG_CSC_M00 + 11, reset_value[11] ^ 16'h0001, 1'b0, "CSC_OFF2 bit 0 in RGB");
+    csc_change(REG_CTRL, CTRL_YCBCR, 1'b1, "format YCbCr");
+    csc_change(REG_CSC_M00 + 6, reset_value[6], 1'b1, "CSC_M20 restored");
+    csc_change(REG_CSC_M00 + 11, reset_value[11], 1'b1, "CSC_OFF2 restored");
+
+    // Bit walk from CSC_M00 to CSC_OFF2. A broken converter fails every change, so the walk
+    // ends early rather than run into the watchdog.
+    changes = 6;
+    for (int index = 0; index < CSC_REGISTERS && errors < 20; index++) begin
+      for (int bit_index = 0; bit_index < (index < 9 ? 14 : 9) && errors < 20; bit_index++) begin
+        csc_change(REG_CSC_M00 + 7'(index), reset_value[index] ^ 16'(1 << bit_index), 1'b1,
+                   $sformatf("%s bit %0d flipped", csc_name(index), bit_index));
+        csc_change(REG_CSC_M00 + 7'(index), reset_value[index], 1'b1,
+                   $sformatf("%s bit %0d restored", csc_name(index), bit_index));
+        changes += 2;
+      end
+    end
+
+    // no FIFO restart
+    spi_read(REG_RESTARTS, restarts_after);
+    if (restarts_after != restarts_before)
+      fail($sformatf("converter test: RESTARTS went from %0d to %0d", restarts_before, restarts_after));
+    csc_source_on = 1'b0;
+    wait (!csc_source_active);
+    csc_monitor_on = 1'b0;
+    $display("converter test: %0d changes, %0d frames shown with a new setting", changes, csc_new_frames);
+  endtask
+
   // Test selection
   initial begin
     $timeformat(-9, 1, " ns", 0);
@@ -2540,6 +2953,8 @@ module hdbtrx_tb;
         start_watchdog(2500.0);
         run_case("ycc444", 1'b1, 1'b0);
         run_case("i1080_420", 1'b1, 1'b0);
+        start_watchdog(8000.0, "converter settings in traffic");
+        test_csc_update();
       end
       "errors_420": begin
         start_watchdog(2500.0);
@@ -2565,6 +2980,7 @@ module hdbtrx_tb;
       "dpll": begin
         start_watchdog(6000.0);
         test_dpll();
+        test_wait_clock_stop();
         test_overflow();
         test_scan_out();
       end
@@ -2576,6 +2992,8 @@ module hdbtrx_tb;
         start_watchdog(300.0);
         test_spi_reset_frame();
         test_spi_reset_sck();
+        start_watchdog(100.0, "spi_cs_n around the release of rst_n");
+        test_spi_reset_edges();
       end
       default: fail({"unknown test ", test_name});
     endcase
