@@ -1711,7 +1711,10 @@ at the pixel bus.
    * - ``ycc444``
      - YCbCr 4:4:4 packing and conversion, then 1080i 4:2:0 (``i1080_420``)
        with both fields, the resampler per field and field parity at the
-       pixel bus
+       pixel bus. From release 2.1 its last phase flips and restores every
+       CSC coefficient and offset bit in YCbCr 4:4:4 traffic, and checks
+       RGB against YCbCr, each frame against the converter's arithmetic
+       (formerly the extra bench ``tests/csc_update``)
    * - ``i1080_rgb``
      - 1080i60 fields and interlaced vsync, start on field 0, then the case
        ``i1080_rgb_f2``, which starts on field 1
@@ -1741,7 +1744,8 @@ at the pixel bus.
        within the limit (``FIGURE mbist_cycles``, at most 20,000), a second
        MBIST_RUN during a run, ``trst_n`` in MBIST mode after a run and in
        the middle of one, ``rst_n`` with MBIST_RUN loaded, ``bist_mode``
-       dropped during a run that follows a completed one (status 0x0000)
+       dropped during a run that follows a completed one (status 0x0000),
+       a run cut by ``rst_n`` (status 0) followed by a clean run that passes
    * - ``dpll``
      - First word after ``rst_n`` without a pixel clock, resend every 65,536
        cycles, acquisition from a random source count, link soft reset keeps
@@ -1750,7 +1754,12 @@ at the pixel bus.
        (RESTARTS), reacquire after a source count jump, FIFO overflow with
        the pixel clock stopped (FILL read line by line up to 1024, EVENTS
        overflow, one restart, pixel-exact frames after the clock returns),
-       scan-out on ``pix_data[7:0]`` in scan shift while the RTL shows video
+       scan-out on ``pix_data[7:0]`` in scan shift while the RTL shows video.
+       From release 2.1, STATUS.fifo_running and back-channel bit 1 stay 1
+       after the pixel clock stops until the overflow, and a field written
+       while the clock was stopped in the raster's wait is shown pixel for
+       pixel when it returns, with the read side's first two words fetched
+       back to back
    * - ``resets``
      - Random state before the first reset, ``rst_n`` and ``trst_n`` together
        at their minimum, start at a random frame phase, ``trst_n`` alone in
@@ -1758,12 +1767,18 @@ at the pixel bus.
        in mid-packet with an access in the next cycle, PHY words ignored in
        reset, pixel soft reset alone, both soft resets together, ``rst_n`` in
        mid-traffic with an SPI read right after, SPI ignored during ``rst_n``,
-       and each reset at twelve cycle offsets around a frame start
+       and each reset at twelve cycle offsets around a frame start. From
+       release 2.1, ``rst_n`` in traffic with the pixel clock stopped across
+       it and across the release of both soft resets (reset values, STATUS
+       0x0014 and FILL 0 before the clock returns, then two fields shown)
    * - ``spi_reset``
      - SPI frames under way when ``rst_n`` rises: a CTRL write clocked three
        link cycles after a release with ``spi_cs_n`` low, and 30 ``spi_sck``
        periods with MOSI held 0 and then 1. Nothing is written, ``spi_miso``
-       stays released, and the next proper frames work
+       stays released, and the next proper frames work. From release 2.1,
+       ``spi_cs_n`` high across only the last link edge before ``rst_n``
+       rises (not decoded), only the first edge after it, in the same link
+       cycle as ``rst_n``, and only the second (both decoded at once)
 
 ``tests/revision`` reads IDCODE over the TAP and ID over SPI at the pins of
 a final netlist and compares them with given values (``make
