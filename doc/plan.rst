@@ -1573,25 +1573,34 @@ Clock gate observation
 Scan holds all 84 gates open in shift and capture through their test enable,
 which stays as the modes require. An enable stuck at 0 would therefore stop
 its registers in the field and still pass every pattern. The flow now adds
-observation flops when it inserts scan (``flow/scan_observe.tcl``, at the
-floorplan stage, ahead of the scan swap):
+observation flops after global placement, just ahead of the scan stitch
+(``flow/scan_observe.tcl``):
 
+- Each gate gets a buffer beside it (the tap), which drives the gate's
+  enable pin and one observation cell on a net of its own. The tap and its
+  net are marked dont-touch, so the later repairs may buffer the enable
+  logic's net but never split the net at the gate from its observation.
+  Without the taps, repair at the routing stage put a buffer between the
+  fork and the enable pin of five gates in trial23b, and the fault run
+  missed those ten faults.
 - The gates are grouped by the clock net on their CLK pin, which is the
-  clock of the registers that load their enables. Within a net their
-  enable nets are taken four at a time, in order of the first gate's
-  instance name, so that most groups lie within one unit. An enable net
-  that drives two gates enters its group once, because it would cancel in
-  the XOR if it entered twice.
-- The four enables of a group meet in a tree of three XOR gates
-  (sg13g2_xor2_1), whose output is the D input of a plain flop on the same
-  clock net. The flop has no reset, so its RESET_B is tied high.
-- The scan swap makes the flop a scan flop like any other, and the stitcher
-  places it on a chain by location, with a lockup latch wherever its chain
-  changes clock domain.
+  clock of the registers that load their enables. Within a net they are
+  ordered along a nearest-neighbour path from the westmost gate and taken
+  four at a time.
+- The observation cell of a group's first gate is a buffer, and each of
+  the others is an XOR of the running value with its enable, placed beside
+  its gate. The last cell feeds a scan flop (sg13g2_sdfrbpq_1) on the
+  group's clock net, whose reset is tied high by a tie cell beside it.
+- The stitcher then places the flop on a chain by location, with a lockup
+  latch wherever its chain changes clock domain.
 
-A single stuck enable flips the group's XOR whenever its good value differs
-from the stuck one, whatever the other three enables do, so a group needs
-no more patterns than one gate would. The grouping gives 22 flops:
+Every enable net thus gets its extra load next to its gate, and only the
+running value travels between the gates of a group. A single stuck enable
+flips the group's XOR whenever its good value differs from the stuck one,
+whatever the other three enables do, so a group needs no more patterns than
+one gate would. Gates that share an enable (the three FIFO slice read data
+gates) each have their own tap, so no net enters an XOR twice. The grouping
+gives 22 flops:
 
 .. list-table::
    :header-rows: 1
@@ -1613,8 +1622,8 @@ no more patterns than one gate would. The grouping gives 22 flops:
      - 3: FIFO slice read data
 
 The flow writes the groups to ``reports/scan_observe.txt``. The cost is 22
-scan flops (1,397 um2), 62 XOR gates (900 um2) and one tie cell, 0.5% of the
-cell area. The flops are clocked in every cycle, and their D inputs follow
+scan flops (1,397 um2), 62 XOR gates (900 um2), 106 buffers (84 taps and 22
+first cells, 769 um2) and 22 tie cells (160 um2), 0.7% of the cell area. The flops are clocked in every cycle, and their D inputs follow
 the enables, so they add to the clock tree and register power in function;
 the record gives the measured figure.
 
@@ -1663,8 +1672,9 @@ are repeated in Icarus, and both simulators must give the same strobes.
 0, as a defective chip would have it, and the run must report that its
 capture differs from the good netlist's.
 
-The fault is forced on the net that feeds both the gate and the XOR tree.
-A fault inside the gate cell, past that fork, is not observed. The XOR trees
+The fault is forced on the tap's net, which feeds the gate and its
+observation cell alone. A fault inside the gate cell is not observed, and a
+fault upstream of the tap is seen only where it reaches the tap. The XOR trees
 and the observation flops themselves are tested only as far as the shift
 test and the captures reach them, and no ATPG covers the rest of the logic
 (see the record for the attempt with fault-dft).

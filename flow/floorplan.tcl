@@ -48,9 +48,6 @@ remove_io_rows
 # ABC buffers go, so repair rebuilds only what placement needs
 remove_buffers
 
-# Observation flops on the clock gate enables, tied by the repair below
-source flow/scan_observe.tcl
-
 # One tie cell for each constant pin
 #
 # The revision ties are kept as the RTL has them, since repair_tie_fanout

@@ -126,6 +126,7 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_rou
 global_placement -density $place_density -timing_driven -pad_left 1 -pad_right 1
 
 # Scan chains, ordered by the placement
+source flow/scan_observe.tcl
 source flow/scan_stitch.tcl
 
 # SRAM input buffers

@@ -1,7 +1,7 @@
 # Scan insertion, chain definitions and the scan shift simulation
 
-INPUTS_floorplan += flow/scan_common.tcl flow/scan_observe.tcl flow/scan_swap.tcl
-INPUTS_place += flow/scan_common.tcl flow/scan_stitch.tcl flow/scan_order.py
+INPUTS_floorplan += flow/scan_common.tcl flow/scan_swap.tcl
+INPUTS_place += flow/scan_common.tcl flow/scan_observe.tcl flow/scan_stitch.tcl flow/scan_order.py
 
 .PHONY: scan-chains scan-sim
 

@@ -399,12 +399,10 @@ def observers(netlist):
         while nets:
             net = nets.pop()
             for name, cell, pin in loads.get(net, []):
-                if name.startswith("scan_observe_xor_") and pin in ("A", "B"):
-                    nets.append(cells[name][1]["X"])
-                elif name.startswith("scan_observe_") and pin == "D":
+                if re.fullmatch(r"scan_observe_\d+", name) and pin == "D":
                     found[gate] = name
-                elif cell.startswith(("sg13g2_buf", "sg13g2_dlygate")) and pin == "A":
-                    nets.append(cells[name][1]["X"])
+                elif cell.startswith(("sg13g2_xor2", "sg13g2_buf", "sg13g2_dlygate")) and pin in ("A", "B"):
+                    nets.append(cells["\\" + name if "\\" + name in cells else name][1]["X"])
     return found
 
 
