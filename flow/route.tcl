@@ -183,7 +183,7 @@ detailed_route {*}$route_args
 
 # Antennas after detailed route
 for {set round 0} {$round < $antenna_rounds && [check_antennas]} {incr round} {
-    repair_antennas $antenna_diode
+    repair_antennas $antenna_diode -ratio_margin $antenna_margin
     detailed_route {*}$route_args
 }
 check_antennas -report_file $out_dir/reports/antenna.rpt

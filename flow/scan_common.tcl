@@ -53,6 +53,26 @@ proc clock_domain {inst pin} {
     return unknown
 }
 
+# Whether a clock pin sits behind a clock gate
+proc clock_gated {inst pin} {
+    set net [[$inst findITerm $pin] getNet]
+    while {$net ne "NULL"} {
+        set driver [driver_of $net]
+        if {$driver eq ""} break
+        set source [$driver getInst]
+        switch -glob [[$source getMaster] getName] {
+            sg13g2_slgcp_* {
+                return 1
+            }
+            sg13g2_inv_* - sg13g2_buf_* {
+                set net [[$source findITerm A] getNet]
+            }
+            default break
+        }
+    }
+    return 0
+}
+
 # The core-side nets of the scan-in and scan-out pads
 proc scan_in_net {chain} {
     return [[[$::block findInst u_pad_phy_rx_data_$chain] findITerm p2c] getNet]

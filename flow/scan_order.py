@@ -19,12 +19,13 @@ BALANCE = 4
 
 
 class Flops:
-    def __init__(self, names, x, y, domain, can_end):
+    def __init__(self, names, x, y, domain, can_end, can_start):
         self.names = names
         self.x = x
         self.y = y
         self.domain = domain
         self.can_end = can_end
+        self.can_start = can_start
 
     def distance(self, a, b):
         return abs(self.x[a] - self.x[b]) + abs(self.y[a] - self.y[b])
@@ -40,7 +41,7 @@ class Flops:
 
 
 def read_input(path):
-    names, x, y, domain, can_end = [], [], [], [], []
+    names, x, y, domain, can_end, can_start = [], [], [], [], [], []
     ports = {"scan_in": {}, "scan_out": {}}
     with open(path) as source:
         for line in source:
@@ -53,9 +54,10 @@ def read_input(path):
                 y.append(float(fields[3]))
                 domain.append(fields[4])
                 can_end.append(fields[5] == "1")
+                can_start.append(len(fields) < 7 or fields[6] == "1")
             elif fields[0] in ports:
                 ports[fields[0]][int(fields[1])] = (float(fields[2]), float(fields[3]))
-    return Flops(names, x, y, domain, can_end), ports
+    return Flops(names, x, y, domain, can_end, can_start), ports
 
 
 def hilbert_index(order, x, y):
@@ -427,6 +429,31 @@ def order_all(flops, neighbours, ports, chains, variant, seed=None):
         return None
 
 
+# The first flop of a chain is a port register of its scan-in pin, whose
+# clock must arrive near the mean, so a chain that starts behind a clock gate
+# has its first run of one domain turned round up to the nearest free flop.
+def fix_starts(flops, chains, reach=64):
+    for chain, order in chains.items():
+        if flops.can_start[order[0]]:
+            continue
+        for k in range(1, min(reach, len(order) - 1)):
+            if flops.domain[order[k]] != flops.domain[order[0]]:
+                break
+            if not flops.can_start[order[k]]:
+                continue
+            following = order[k + 1]
+            if flops.domain[following] != flops.domain[order[0]] and not flops.can_end[order[0]]:
+                continue
+            trial = dict(chains)
+            trial[chain] = order[k::-1] + order[k + 1:]
+            if within_limits(flops, trial):
+                chains[chain] = trial[chain]
+                print(f"scan_order: chain {chain} started behind a clock gate, its first {k + 1} flops turned round")
+                break
+        else:
+            print(f"scan_order: chain {chain} starts behind a clock gate at {flops.names[order[0]]}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("flops", help="flop and port list written by scan_stitch.tcl")
@@ -492,6 +519,8 @@ def main():
         if not tries:
             sys.exit("scan_order: no variant gives a legal order")
         chains = fitting[0] if fitting else min(tries, key=lambda found: longest_hop(flops, found))
+
+    fix_starts(flops, chains)
 
     with open(args.chains_out, "w") as out:
         for chain in sorted(chains):

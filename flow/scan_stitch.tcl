@@ -55,7 +55,8 @@ foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $scan_flop_master} continue
     lassign [$inst getLocation] x y
     set can_end [expr {![regexp {stage_reg\\?\[0\\?\]} [$inst getName]]}]
-    puts $listing "flop [$inst getName] [microns $x] [microns $y] [clock_domain $inst CLK] $can_end"
+    set can_start [expr {![clock_gated $inst CLK]}]
+    puts $listing "flop [$inst getName] [microns $x] [microns $y] [clock_domain $inst CLK] $can_end $can_start"
 }
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
     puts $listing "scan_in $chain [centre [[$block findInst u_pad_phy_rx_data_$chain] findITerm p2c]]"
