@@ -137,6 +137,13 @@ global_connect
 global_route -end_incremental -congestion_report_file $out_dir/reports/congestion_sram_pins.rpt
 
 # Antennas at global route
+# The nets of the clock gate taps take antenna diodes like any other, since
+# no repair that could split them follows
+foreach net [[ord::get_db_block] getNets] {
+    if {[string match scan_observe_*_enable_* [$net getName]]} {
+        $net setDoNotTouch 0
+    }
+}
 repair_antennas $antenna_diode -iterations 5 -ratio_margin $antenna_margin
 
 # Decap cells
