@@ -51,23 +51,25 @@ The IR limit is 2% per rail at 1.25 times the power of the sustained 1080p30
 file checks 1.6% per rail at the workload's own power, taken at the slow
 corner (``signoff/hdbtrx.limits.toml``).
 
-=====================================  =======  ============  ============
-Figure                                 Limit    Release 2.0   Release 1.2
-=====================================  =======  ============  ============
-Power on the ``workload`` run                   50.9 mW       63.6 mW
-Core power, pads aside                 25.5 mW  17.4 mW       30.1 mW
-1.25 times the workload power                   63.6 mW       79.5 mW
-Static IR drop, VDD                    1.6%     0.38%         0.47%
-Static IR drop, VSS                    1.6%     0.26%         0.42%
-=====================================  =======  ============  ============
+=====================================  =======  ============  ============  ============
+Figure                                 Limit    Release 2.1   Release 2.0   Release 1.2
+=====================================  =======  ============  ============  ============
+Power on the ``workload`` run                   51.5 mW       50.9 mW       63.6 mW
+Core power, pads aside                 25.5 mW  18.0 mW       17.4 mW       30.1 mW
+1.25 times the workload power                   64.3 mW       63.6 mW       79.5 mW
+Static IR drop, VDD                    1.6%     0.30%         0.38%         0.47%
+Static IR drop, VSS                    1.6%     0.29%         0.26%         0.42%
+=====================================  =======  ============  ============  ============
 
-Release 2.0 figures are from signoff-22 and release 1.2 figures from
-signoff-17. The pads draw the same in both, 33.5 mW, and clock gating cuts
-the core's share (``doc/plan.rst``, Power). In signoff-22 the worst drop is
-4.08 mV on VDD, at a clock buffer of the FIFO read clock near (1438, 1099)
-um, and 2.78 mV on VSS, at a back-channel clock buffer near (1226, 1572) um,
-with the ten core supply pads as the only sources. The pads' own current is
-left out of the analysis.
+Release 2.1 figures are from signoff-26, release 2.0 figures from signoff-22 and
+release 1.2 figures from signoff-17. The pads draw the same in all three,
+33.5 mW, and clock gating cuts the core's share (``doc/plan.rst``, Power).
+Release 2.1 draws 0.59 mW more in the core than release 2.0, mostly in the
+clock tree's new buffer copies, and 0.10 mW in the observation flops. In
+signoff-26 the worst drop is 3.25 mV on VDD, at a clock load cell near (986,
+1357) um, and 3.08 mV on VSS, at a clock buffer of the resampler near
+(1082, 1754) um, with the ten core supply pads as the only sources. The
+pads' own current is left out of the analysis.
 
 Clocks
 ======
@@ -205,23 +207,31 @@ func mode.
 ============================================  ==========  ================  ===========
 Path group                                    Slow setup  Fast hold         Run
 ============================================  ==========  ================  ===========
-PHY receive inputs                            +0.377 ns   +0.404 ns         signoff-22
-Scan-in of chain 7 from ``phy_rx_data[7]``    +0.668 ns   +0.324 (shift)    signoff-22
-Back-channel outputs against ``phy_bc_clk``   +0.474 ns   +0.239 ns         signoff-22
-Pixel bus against ``pix_clk_out``             +3.082 ns   +0.169 ns         signoff-22
-SPI and synthesizer outputs                   +0.709 ns   +1.058 ns         signoff-22
-SPI inputs against their bound                +1.382 ns   no hold check     signoff-22
-Register paths, func and mbist                met         +0.091 ns         signoff-22
-Register paths, shift and capture             met         +0.050 ns         signoff-22
+PHY receive inputs                            +0.431 ns   +0.385 ns         signoff-26
+Scan-in of chain 7 from ``phy_rx_data[7]``    +0.661 ns   +0.346 (shift)    signoff-26
+Back-channel outputs against ``phy_bc_clk``   +0.581 ns   +0.225 ns         signoff-26
+Pixel bus against ``pix_clk_out``             +2.696 ns   +0.140 ns         signoff-26
+SPI and synthesizer outputs                   +0.660 ns   +1.104 ns         signoff-26
+SPI inputs against their bound                +1.313 ns   no hold check     signoff-26
+Register paths, func and mbist                met         +0.035 ns         signoff-26
+Register paths, shift and capture             met         +0.035 ns         signoff-26
 ============================================  ==========  ================  ===========
 
 Each figure is the worst endpoint of its group in sign-off's per-endpoint
-timing tables (``sta.tsv`` of each mode and corner) of signoff-22, for
-release 2.0 (``make port-figures``). The scan flops have no condition on
+timing tables (``sta.tsv`` of each mode and corner) of signoff-26, for
+release 2.1 (``make port-figures``). The scan flops have no condition on
 their scan-in setup and hold checks, so the paths from the PHY inputs into
 the scan-in pins of the chains' first flops are timed in func and mbist as
 well, where ``scan_en`` is 0. The flow's hold pass in shift keeps each of
 them within its functional setup budget (``runs/2026-12-25-fifth-closure.rst``).
+
+Against release 2.0, release 2.1 loses 386 ps of setup on the pixel bus,
+because a shift hold delay cell sits on ``pix_rgb[1]``, whose output is
+also chain 1's scan-out, and 56 ps of hold in func and mbist on a
+flop-to-flop path of the chroma resampler. The record
+(``runs/2026-12-26-release-2.1.rst``) gives each path that lost more than
+20 ps. The port skew of the link registers is 0.285 ns against 0.5 ns
+(mbist, slow).
 
 Release 2.0 keeps every setup margin of release 1.2 or better. The PHY
 receive window has 377 ps of setup at slow, where release 1.2 had 44 ps.
@@ -251,6 +261,7 @@ Final layout                   52.9%        signoff-11
 Release 1.1                    53.3%        signoff-14
 Release 1.2                    53.3%        signoff-17
 Release 2.0                    53.3%       signoff-22
+Release 2.1                    53.5%        signoff-26
 =============================  ===========  ============
 
 Scan on the tester
@@ -262,18 +273,22 @@ last flop of each chain reaches its pad through ``u_scan_out_mux``, which
 the chains. In release 1.2 neither was the SPI target's ``cs_seen_high``
 (``spare_r1c3_flop0``), a spare flop without scan input. In release 2.0 it is
 an ordinary scan flop, and only the spare flops (``spare_*``, clock tied) are
-off the chains. A lockup latch (``sg13g2_dllrq_1``) sits wherever a chain changes
+off the chains. Release 2.1 adds 22 observation flops (``scan_observe_1`` to
+``_22``) to the chains, each loading the XOR of up to four clock gate
+enables of one clock net at every capture edge of that clock
+(``doc/plan.rst``, Release 2.1). A lockup latch (``sg13g2_dllrq_1``) sits wherever a chain changes
 clock domain and adds no shift cycle.
 
-=========================  ============  ============
-Figure                     Value         Run
-=========================  ============  ============
-Scan flops                 4,267         signoff-22
-Chain length               533 to 534    signoff-22
-Lockup latches             27     signoff-22
-Longest hop                240.1 um      signoff-22
-Spare flops, off chains    97            signoff-22
-=========================  ============  ============
+=========================  ============  ============  ============
+Figure                     Release 2.1   Release 2.0   Run (2.1)
+=========================  ============  ============  ============
+Scan flops                 4,289         4,267         signoff-26
+Observation flops          22            none          signoff-26
+Chain length               536 to 537    533 to 534    signoff-26
+Lockup latches             19            27            signoff-26
+Longest hop                238.7 um      240.1 um      signoff-26
+Spare flops, off chains    99            97            signoff-26
+=========================  ============  ============  ============
 
 To run scan:
 
@@ -282,7 +297,7 @@ To run scan:
    directly.
 #. Shift with ``scan_en`` at 1, driving ``phy_rx_clk`` and ``pix_clk_in``
    together from one 25 MHz tester clock. A load of the longest chain takes
-   533 cycles (21.3 us). Scan-out is strobed against
+   537 cycles in release 2.1 (21.5 us), 534 in release 2.0. Scan-out is strobed against
    ``pix_clk_out``.
 #. Capture with ``scan_en`` at 0. Every capture cycle pulses exactly one of
    ``phy_rx_clk`` and ``pix_clk_in``, and a pattern that needs both uses two
@@ -294,9 +309,21 @@ simulations of the final netlist run in ``make signoff``. ``make scan-sim``
 flushes all eight chains without delays. ``make scan-gate`` shifts a flush and
 a walking one through every chain with the layout's SDF at slow and fast, and
 runs eight random capture patterns, one functional clock per capture cycle,
-whose 4,805 strobes must equal a zero-delay run of the same netlist
-(``runs/2026-12-24-gate-scan.rst``). No ATPG tool is installed, so stuck-at
-coverage has not been measured and no production pattern set exists.
+whose strobes must equal a zero-delay run of the same netlist
+(``runs/2026-12-24-gate-scan.rst``).
+
+``make enable-faults`` writes the capture patterns of release 2.1 for the
+clock gate enables into ``build/enable_faults/patterns.hex``: 57 patterns
+of 537 shift cycles and one capture each, 41 of them aimed at setting every
+enable to 0 and to 1 and 16 random. Each row holds the eight scan-in bits
+of one shift cycle, and each pattern's last row the capture cycle's
+functional inputs and which clock it pulses. The 477 strobe bits that
+follow the SRAM contents must be masked on a tester, and the run lists
+them by comparing three SRAM fills. In signoff-26 these patterns caught all 168
+enable stuck-at faults at the observation flops. This is not a production
+pattern set. No ATPG tool is installed, and Fault's random-pattern figure
+for release 2.0's netlist (80.71% of uncollapsed pin faults after 30
+patterns, ``runs/2026-12-26-stuck-at-fault.rst``) is not a test coverage.
 
 MBIST through the TAP
 =====================
@@ -308,7 +335,7 @@ least significant bit first, and ``tdo`` changes on the falling edge.
 =======================  ================  =====================================
 Code                     Instruction       Data register
 =======================  ================  =====================================
-0001                     IDCODE            32 bits, 0x1DB80001, after reset
+0001                     IDCODE            32 bits, 0x4DB80001, after reset
 1000                     MBIST_RUN         BYPASS, run starts at Update-IR
 1001                     MBIST_STATUS      16 bits, {2'b00, fail, done}
 0000, 0010               EXTEST, SAMPLE/   BYPASS, no boundary register
@@ -357,8 +384,11 @@ Revision, spare cells and decoupling
 The revision shows in two places. The IDCODE version field (bits 31:28) and
 ID[3:0] read 0x1 in releases 1.0 and 1.1, so a board tells release 1.1 from
 1.0 by nothing it can read. Release 1.2 reads 0x2 in both (IDCODE
-0x2DB80001, ID 0xDB02), and release 2.0 reads 0x3 (IDCODE 0x3DB80001, ID
-0xDB03), so either read tells each of them from the others. From release 1.1 both fields sit on tie cells
+0x2DB80001, ID 0xDB02), release 2.0 reads 0x3 (IDCODE 0x3DB80001, ID
+0xDB03) and release 2.1 reads 0x4 (IDCODE 0x4DB80001, ID 0xDB04), so
+either read tells each of them from the others. A tester must tell 2.1
+from 2.0 before it loads scan patterns, since 2.1's chains are three flops
+longer and hold the observation flops. From release 1.1 both fields sit on tie cells
 (``u_core.u_jtag_tap.u_revision`` and ``u_core.u_regfile.u_revision``), and a
 metal-only revision changes them by moving each bit's net to the bit's other
 tie cell. ``make revision-check`` reads both fields at the pins of the final
@@ -383,7 +413,7 @@ database.
 SPI port from release 1.2
 =========================
 
-Releases 1.2 and 2.0 ignore an SPI frame whose ``spi_cs_n`` is already low
+Releases 1.2, 2.0 and 2.1 ignore an SPI frame whose ``spi_cs_n`` is already low
 when ``rst_n`` rises, and decode frames only once ``spi_cs_n`` has been high at a
 ``phy_rx_clk`` edge after ``rst_n`` rose. Releases 1.0 and 1.1 decode such a frame two link cycles
 after the release, so 24 rising ``spi_sck`` edges then write whatever MOSI
@@ -425,17 +455,17 @@ under ``spare_flops``.
 Known misses
 ============
 
-The design is not signed off. Every item below stands in ``signoff/pending``
+The design is not signed off. The item below stands in ``signoff/pending``
 with its figure from the run named.
 
 ===========  =================================================  ===========
 Item         Figure                                             Run
 ===========  =================================================  ===========
-mutants      24 of 30 caught (80%, bar 85%) with the extra      signoff-22
-             bench, 23 with the locked bench alone; the six
-             left are read in
-             ``runs/2026-12-26-release-2.0.rst``
-routing      68 bond-pad connections on TopMetal2, which the    signoff-22
-             Metal5 limit counts (a fault of the command for a
-             padded chip; ``flow/check_top_layer.tcl`` passes)
+mutants      24 of 30 caught (80%, bar 85%) by the main bench   signoff-26
+             alone, after three attempts; the six left are
+             read in ``runs/2026-12-26-bench-mutants.rst``
 ===========  =================================================  ===========
+
+The routing item of releases 1.0 to 2.0 is gone with the lock's top layer
+limit. A fault inside a clock gate cell, the enable logic beyond the
+enable nets and the rest of the logic have no stuck-at figure.

@@ -1581,7 +1581,7 @@ observation flops after global placement, just ahead of the scan stitch
   net are marked dont-touch, so the later repairs may buffer the enable
   logic's net but never split the net at the gate from its observation.
   Without the taps, repair at the routing stage put a buffer between the
-  fork and the enable pin of five gates in trial23b, and the fault run
+  fork and the enable pin of five gates in trial-23b, and the fault run
   missed those ten faults.
 - The gates are grouped by the clock net on their CLK pin, which is the
   clock of the registers that load their enables. Within a net they are
@@ -1623,9 +1623,10 @@ gives 22 flops:
 
 The flow writes the groups to ``reports/scan_observe.txt``. The cost is 22
 scan flops (1,397 um2), 62 XOR gates (900 um2), 106 buffers (84 taps and 22
-first cells, 769 um2) and 22 tie cells (160 um2), 0.7% of the cell area. The flops are clocked in every cycle, and their D inputs follow
-the enables, so they add to the clock tree and register power in function;
-the record gives the measured figure.
+first cells, 769 um2) and 22 tie cells (160 um2), 0.7% of the cell area.
+The flops are clocked in every cycle and their D inputs follow the enables,
+so they add to the clock tree and register power in function. The power
+table of signoff-26 gives them 0.10 mW (``make power-units``).
 
 In each mode the flops behave as follows:
 
@@ -1685,10 +1686,27 @@ Clock gate pins
 Release 2.0's tree held register clock pins to 150 ps at typical but not
 the gates' own CLK pins, and ``u_chroma_resampler.u_chroma_pack_gate`` read
 157 ps at typical in signoff-22, 368 um from its leaf buffer. The tree stage
-now gives a gate farther than ``clock_sink_reach`` from its buffer a nearer
-copy of the buffer, as it does for registers. The clock report at typical
-(``reports/clock_func_typ.rpt``) lists the worst register pin beside the
-worst gate pin, and ``make clock-pin-check`` holds both to 150 ps.
+now gives a gate or an SRAM clock pin farther than ``clock_sink_reach``
+from its buffer a nearer copy of the buffer, as it does for registers. The
+SRAM pins were added after trial-23a, where ``u_fifo_ram2`` A_CLK read
+245 ps at typical, 456 um from its leaf buffer. The clock report at
+typical (``reports/clock_func_typ.rpt``) lists the worst register, SRAM
+clock, gate and FIFO read clock mux input pin, and ``make
+clock-pin-check`` holds all four to 150 ps. In signoff-26 they read 69.6,
+130.9, 59.1 and 105.3 ps.
+
+Chain starts
+------------
+
+The first flop of each chain is a port register of its scan-in pin, so its
+clock must arrive within 0.5 ns of the link clock's mean. Gated subtrees
+arrive later than free ones, and in trial-23b a chain began on a register
+behind the FIFO packing gate, 1.32 ns after the mean. The scan order now
+turns a chain's first run of one clock domain round, up to the nearest flop
+whose clock passes no gate, wherever the hops and balance stay within their
+limits. Only about a quarter of the scan flops are on free clocks, and
+chain 7 keeps a gated first flop, which arrives within the limit
+(signoff-26: the link port skew is 0.285 ns at slow in mbist).
 
 Test plan
 =========

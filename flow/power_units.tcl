@@ -32,6 +32,9 @@ proc hierarchy_unit {name} {
     if {[string match spare_* $name]} {
         return spares
     }
+    if {[string match scan_observe_* $name]} {
+        return scan_observe
+    }
     return ""
 }
 

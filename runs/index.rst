@@ -497,3 +497,57 @@ synthesized logic cells without ABC's buffers, pads and macros.
      - n/a
      - n/a
      - `bench mutants <2026-12-26-bench-mutants.rst>`_
+   * - trial-23a
+     - c6b240d, observation XOR trees at the floorplan (stopped in the views)
+     - not run
+     - not run
+     - not run
+     - 0
+     - not run
+     - 29,787
+     - `release 2.1 <2026-12-26-release-2.1.rst>`_
+   * - trial-23b
+     - 0fe75f4 (antenna and clocks failed, 158 of 168 enable faults)
+     - met
+     - 0
+     - +0.029 (shift, fast)
+     - 0
+     - 0
+     - 29,787
+     - `release 2.1 <2026-12-26-release-2.1.rst>`_
+   * - stuck-at-1
+     - Fault on signoff-22's final netlist, 30 random patterns
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 29,787
+     - `stuck-at <2026-12-26-stuck-at-fault.rst>`_
+   * - signoff-24
+     - 90f3340 (stopped in routing, ODB-0373)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 29,787
+     - `release 2.1 <2026-12-26-release-2.1.rst>`_
+   * - signoff-25
+     - c0f8e3f (crossings failed: a chain ends on an observation flop)
+     - +0.301 / met
+     - 0
+     - +0.035 (fast)
+     - 0
+     - 0
+     - 29,787
+     - `release 2.1 <2026-12-26-release-2.1.rst>`_
+   * - signoff-26
+     - clean clone of bf52e3b; release 2.1
+     - +0.301 / met
+     - 0
+     - +0.035 (fast)
+     - 0
+     - 0
+     - 29,787
+     - `release 2.1 <2026-12-26-release-2.1.rst>`_
