@@ -8,7 +8,15 @@ stuck enable caught, the gates', SRAMs' and FIFO read clock mux's clock pins
 are held to 150 ps at typical, and the revision is 4 (IDCODE 0x4DB80001, ID
 0xDB04). The lock no longer limits the top routing layer, and the main bench
 is no longer locked. Commit bf52e3b builds it with ``make signoff``
-(run signoff-26).
+(run signoff-26). It signs off OPEN on the mutant row alone, and every
+own check of the run passed (``make signoff`` exit 0): xcheck on the RTL
+and the final netlist, ``scan-sim``, ``scan-gate`` (4,841 strobes at slow
+and fast equal the zero-delay run), the enable fault run and its planted
+fault, MBIST on the RTL (5 of 5) and on the final netlist at slow and fast
+(2 of 2 each, 10,420 cycles), the revision read (0x4DB80001, 0xDB04) and
+its bad case, the clock pin check and its bad case, ``check_top_layer``
+and the floorplan and scan check (hop 238.7 um, 19 lockups, spare reach
+175.9 um, 8 of 8 tie pairs).
 
 Runs
 ----
@@ -53,7 +61,9 @@ Runs
        ``--record``.
    * - release-9
      - bf52e3b
-     - not ended when this was written
+     - ``signoff run --release`` on signoff-26's build: SIGNOFF FAIL, 29
+       passed, failed mutants only (a release allows no open item, and
+       counts the main bench alone: 24 of 30). Record 18 of 18.
 
 Observation of the clock gate enables
 -------------------------------------

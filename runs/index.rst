@@ -551,3 +551,12 @@ synthesized logic cells without ABC's buffers, pads and macros.
      - 0
      - 29,787
      - `release 2.1 <2026-12-26-release-2.1.rst>`_
+   * - release-9
+     - ``--release`` on signoff-26's build, with its record
+     - as signoff-26
+     - as signoff-26
+     - as signoff-26
+     - 0
+     - 0
+     - 29,787
+     - `release 2.1 <2026-12-26-release-2.1.rst>`_
