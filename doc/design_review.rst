@@ -389,16 +389,19 @@ says that the point stays open.
      - An enable net that drives two gates of one group enters the XOR
        twice and cancels.
      - high
-     - Each enable net enters one tree once. The three FIFO slice read data
-       gates share one enable, which the floorplan log names.
-     - ``flow/scan_observe.tcl`` log; ``make enable-faults``
+     - Each gate gets a tap buffer of its own that drives its enable pin
+       and its observation cell, so no net enters an XOR twice. The three
+       FIFO slice read data gates share one enable net ahead of their taps.
+     - ``make enable-faults`` (168 of 168 at their observation flops in
+       signoff-26)
    * - T6
      - A repair buffer between the fork and a gate's enable pin, or a fault
        inside the gate cell, stops registers and is not observed.
      - medium
-     - The fault run forces the net on each gate's enable pin of the final
-       netlist, so such a buffer would show as a miss. Faults inside the
-       gate cell stay untested and are listed as such.
+     - Found in trial-23b too, where routing repair split five enables
+       from their XOR and the fault run missed ten faults. Each gate now
+       has a dont-touch tap buffer beside it, whose net feeds only the gate
+       and its observation cell. Faults inside the gate cell stay untested.
      - ``make enable-faults``; open for the cell's own pins
    * - T7
      - Faults in the enable logic that make an enable fire in the wrong
