@@ -141,9 +141,11 @@ board should:
    pixel clock yet. The reset value of FREQ_NOMINAL goes out in the first
    link cycle after release, and the synthesizer latches it about 2 us later
    (``plan.rst``, DPLL).
-#. Program CTRL.format and, while pix_reset is still 1, the timing registers,
-   SYNC_POL and START_FILL. The first SPI frame must begin with ``spi_cs_n``
-   falling after ``rst_n`` has risen.
+#. Program CTRL.format and, while pix_reset is still 1, CTRL.interlaced, the
+   timing registers, SYNC_POL and START_FILL (in its range, ``interface.rst``,
+   Registers). Changing any of them later needs pix_reset set again. The
+   first SPI frame must begin with ``spi_cs_n`` falling after ``rst_n`` has
+   risen.
 #. Clear link_reset and pix_reset. The receiver takes its first header after
    16 idle link cycles, and the raster starts at the next frame start.
 

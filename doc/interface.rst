@@ -207,7 +207,8 @@ reflection, final XOR 0xFFFFFFFF) over header0, header1 and the payload, each
 word fed bit 15 first. Run over the whole packet including its CRC words, the
 receiver's register is left with the residue 0xC704DD7B. A timestamp count is
 the source's pixel clock count, 32 bits wrapping. A timestamp packet of any
-other length takes its last two payload words as the count.
+other length takes its last two payload words as the count. A timestamp
+packet with fewer than two payload words is not allowed.
 
 Example, a timestamp with count 0x12345678::
 
@@ -503,22 +504,23 @@ wraps, and the other counters saturate at 0xFFFF.
      - H_ACTIVE
      - RW
      - 0x0780
-     - [11:0] active pixels per line (1920), a multiple of 4, at least 16
+     - [11:0] active pixels per line (1920), a multiple of 4, at least 16,
+       at most 2,048 in format 3
    * - 0x11
      - H_FRONT
      - RW
      - 0x0058
-     - [11:0] front porch pixels (88)
+     - [11:0] front porch pixels (88), may be 0
    * - 0x12
      - H_SYNC
      - RW
      - 0x002C
-     - [11:0] hsync pixels (44)
+     - [11:0] hsync pixels (44), may be 0
    * - 0x13
      - H_BACK
      - RW
      - 0x0094
-     - [11:0] back porch pixels (148)
+     - [11:0] back porch pixels (148), may be 0
    * - 0x14
      - V_ACTIVE
      - RW
@@ -528,17 +530,17 @@ wraps, and the other counters saturate at 0xFFFF.
      - V_FRONT
      - RW
      - 0x0004
-     - [10:0] front porch lines
+     - [10:0] front porch lines (4), may be 0
    * - 0x16
      - V_SYNC
      - RW
      - 0x0005
-     - [10:0] vsync lines
+     - [10:0] vsync lines (5), may be 0
    * - 0x17
      - V_BACK
      - RW
      - 0x0024
-     - [10:0] back porch lines (36), of field 0 when interlaced
+     - [10:0] back porch lines (36), of field 0 when interlaced, may be 0
    * - 0x18
      - SYNC_POL
      - RW
@@ -548,7 +550,9 @@ wraps, and the other counters saturate at 0xFFFF.
      - START_FILL
      - RW
      - 0x0100
-     - [10:0] FIFO words before the raster starts (256)
+     - [10:0] FIFO words before the raster starts (256), below 1,024 and
+       below one field's words, and in formats 0 and 1 at least the line
+       lag of the plan's Read side (55 for 1920-pixel lines)
    * - 0x20 to 0x27
      - HF_COEF0 to HF_COEF7
      - RW
@@ -624,8 +628,9 @@ wraps, and the other counters saturate at 0xFFFF.
      - 0x0000
      - [10:0] FIFO fill in words, link domain
 
-The timing registers, SYNC_POL and START_FILL must only be written while
-CTRL.pix_reset is 1, because the pixel domain takes them as static values.
+The timing registers, SYNC_POL and START_FILL must only be written, and
+CTRL.interlaced only changed, while CTRL.pix_reset is 1, because the pixel
+domain takes them as static values.
 
 .. list-table:: CTRL (0x01)
    :header-rows: 1
@@ -674,7 +679,8 @@ CTRL.pix_reset is 1, because the pixel domain takes them as static values.
      - local pixel count unchanged for 64 link cycles
    * - 3
      - fifo_running
-     - both FIFO sides out of reset and no restart pending
+     - 1 from the raster's start out of WAIT until the next restart cause
+       or reset
    * - 4
      - pix_side_in_reset
      - pixel side in reset (synchronized)
@@ -688,7 +694,8 @@ STATUS reads 0x0010, and 0x0014 from 66 link cycles after the release.
 
 fifo_running does not watch the pixel clock. When the pixel clock stops with
 the FIFO running, fifo_running and back-channel bit 1 stay at 1 until the
-write side overflows and the FIFO restarts.
+FIFO restarts, on an overflow or on the line-count correction at the next sof,
+whichever comes first.
 
 .. list-table:: EVENTS (0x03), sticky, write 1 to clear
    :header-rows: 1
@@ -705,7 +712,7 @@ write side overflows and the FIFO restarts.
      - a timestamp packet with a bad CRC (the timestamp is dropped)
    * - 2
      - framing_error
-     - an aborted packet or a run of stray words
+     - an aborted packet or a stretch of stray words
    * - 3
      - overrun
      - a valid word directly after a two-pixel word
@@ -754,10 +761,11 @@ Requests that meet
        FREQ_NOMINAL_LO
      - The order is free. That update uses the new high byte with the old low
        word. Software avoids it by writing while the loop holds.
-   * - Timing registers, SYNC_POL or START_FILL written while CTRL.pix_reset
-       is 0
+   * - Timing registers, SYNC_POL or START_FILL written, or CTRL.interlaced
+       changed, while CTRL.pix_reset is 0
      - Not allowed. The raster may run with inconsistent boundaries until the
-       next pixel reset.
+       next pixel reset. A changed CTRL.interlaced can carry the line count
+       past the field's last line, which ends in an overflow and a restart.
    * - SPI frame cut short (spi_cs_n rises before the 24th bit)
      - Nothing is written. A cut read has no effect.
    * - SPI frame longer than 24 bits

@@ -122,7 +122,8 @@ after any error without help from the sender.
   packet whose payload had started ends its line there (``line_abort``).
 * Valid words that arrive before a 16-cycle idle run has completed (stray
   words, or the tail of a packet cut by an abort or a reset) are discarded and
-  count one framing error per run of such words.
+  count one framing error for each stretch of such words up to the next
+  16-cycle idle run.
 * After a CRC error the receiver needs nothing special. It waits for the next
   16-cycle idle run, as it always does after a packet.
 * After the datapath reset (``rst_dp_n``) is released, the idle run counts from
@@ -222,7 +223,7 @@ chroma arrives, and phase B uses the three stored lines.
      - 2k+2, input line 2k+3 has no chroma
      - (-3 C(k-1) + 14 C(k) + 21 C(k+1) + 16) >>> 5
 
-Both sets sum to 32. The arithmetic is signed, the sum fits in 14 bits, the
+Both sets sum to 32. The arithmetic is signed, the sum fits in 15 bits, the
 shift is arithmetic (floor) and the result is clamped to 0..255. At the frame
 edges C(j) for j < 0 is C(0) and C(j) for j > K-1 is C(K-1), where K is
 V_ACTIVE / 2. Output line 0 is therefore phase B with C(0) three times, and
@@ -236,11 +237,15 @@ length of input line V_ACTIVE - 1. Real formats have vertical blanking after
 the last line, so nothing arrives during the drain. If the next field's first
 line arrives during the drain anyway, the drain ends with an end of line and
 the FIFO write side pads the short line. A sof also drops any line still
-waiting in the luma delay.
+waiting in the luma delay. An input line after line V_ACTIVE - 1 of a field
+produces no output line. One that arrives during the drain cuts the drain
+line as the next field's first line would.
 
 Buffers are written in place. If an input line ends early at pixel x, the next
 output line carries the luma of the line before it from x onward, and the
 output line produced alongside the short line is short and gets padded.
+In format 3 a line carries at most 2,048 pixels, the 2,048 bytes of one line
+buffer. A longer one is not allowed.
 
 In formats 0 to 2 the stream passes through the same seven stages and the
 SRAMs stay idle.
@@ -348,7 +353,7 @@ Write side (link clock)
   line starts on a word boundary). A short line is padded with its last pixel,
   one per cycle. Pixels past H_ACTIVE are dropped. A line aborted after some
   pixels pads from its last pixel, and an aborted line with no pixel is a lost
-  line.
+  line, as is a video packet with no payload.
 * If a pixel arrives while a line is being padded, or a line starts before the
   previous one is complete, the line count is corrected.
 * At a sof the previous field must have had exactly V_ACTIVE lines. Fewer
@@ -379,6 +384,18 @@ Read side (pixel clock)
 * Words are read ahead into a two-word buffer, so a pixel is on ``pix_data`` in
   the cycle its DE is high.
 
+START_FILL must be below 1,024 and below one field's words (H_ACTIVE x V_ACTIVE
+/ 4). A larger value is never reached before the next field's frame-start
+event, which then does not sit at the read head and counts as a missing frame,
+so the raster never starts. In formats 0 and 1 START_FILL must also cover the
+lag of a line's arrival behind the raster. Such a line arrives at 1.5 words a
+pixel and one word a link cycle, so a 1920-pixel line takes at least 2,880 link
+cycles, while the raster reads it in 1920 pixel clocks (2,586 link cycles). The
+last pixels arrive up to 294 link cycles late, which is 218 pixel clocks or 55
+words, so START_FILL must be at least 55 for 1920-pixel lines (H_ACTIVE x
+0.0284 words, rounded up, in general). A smaller value underflows in every
+field. The test cases use half a line (H_ACTIVE / 8 words).
+
 Restart
 -------
 
@@ -392,8 +409,9 @@ that nothing from before the request is left, and then acknowledges. After the
 handshake the write side discards pixels until the next sof that finds the
 event channel idle and writes from there, and the read side waits in WAIT.
 A sof that arrives during the handshake is ignored. Every restart counts once
-in RESTARTS, and ``fifo_running`` (STATUS bit 3) is 1 only while both sides
-run with no restart pending.
+in RESTARTS. A reset that comes while a restart is pending may count as a
+further restart. ``fifo_running`` (STATUS bit 3) is 1 from the raster's start
+out of WAIT until the next restart cause or reset.
 
 Because a reset sets the request flop and the flop is only cleared by the
 acknowledge, a reset that ends while the other clock is stopped is still seen
@@ -441,10 +459,11 @@ h = H_TOTAL / 2 (rounded down) of the lines where field 0's would.
 
 The reset values of the timing registers are 1080p30. For simulation V_ACTIVE
 may be programmed short. Any V_ACTIVE of at least 4 (even for 4:2:0) and any
-H_ACTIVE of at least 16 (a multiple of 4) are legal. The timing registers,
-SYNC_POL and START_FILL feed the pixel domain as static values and must only be
-changed while CTRL.pix_reset is 1. This is a rule for software and is not
-enforced.
+H_ACTIVE of at least 16 (a multiple of 4), and at most 2,048 in format 3, are
+legal. Porches and sync widths may be 0. The timing registers, SYNC_POL,
+START_FILL and CTRL.interlaced feed the pixel domain as static values and must
+only be changed while CTRL.pix_reset is 1. This is a rule for software and is
+not enforced.
 
 DPLL
 ====
@@ -475,20 +494,22 @@ to the synthesizer nine cycles after the phase detector.
   The sum of the three terms is clamped to plus or minus FREQ_RANGE, and the
   word is also held within 0 to 0xFFFFFF.
 * Lock. ``locked`` is set after four consecutive updates with
-  ``|error| <= LOCK_LIMIT``, and cleared by any larger error, by a hold and by a
-  reacquisition.
+  ``|error| <= LOCK_LIMIT``, and cleared by any larger error, by a hold and by
+  a reacquisition. The reacquiring update does not count toward the four.
 * Reacquire. If ``|error| > REACQ_LIMIT`` on two consecutive updates, the
   offset is reloaded from the current difference and the update runs with an
   error of 0, so only the integrator and the fill term act. The word is sent,
-  lock is cleared and EVENTS.reacquired is set. After every FIFO restart the
-  loop also drops its acquisition and reloads the offset from the next
-  timestamp, without setting EVENTS.reacquired.
-* Hold. While ``fifo_running`` is 0 (either FIFO side in reset or a restart
-  pending) or the pixel clock is seen stopped, the word is held, the
-  integrator and fill term are frozen, timestamps are dropped (not queued),
-  any update in progress is abandoned and acquisition is cleared. When both
-  sides run again the loop acquires from the next timestamp. A pixel-only
-  reset therefore never puts a step into the loop.
+  lock is cleared and EVENTS.reacquired is set. PHASE_ERROR shows the measured
+  error. After every FIFO restart the loop also drops its acquisition and
+  reloads the offset from the next timestamp, without setting
+  EVENTS.reacquired.
+* Hold. While ``fifo_running`` is 0 (from a restart cause or a reset until the
+  raster starts out of WAIT) or the pixel clock is seen stopped, the word is
+  held, the integrator and fill term are frozen, timestamps are dropped (not
+  queued), any update in progress is abandoned and acquisition and the
+  reacquire history are cleared. When both sides run again the loop acquires
+  from the next timestamp. A pixel-only reset therefore never puts a step into
+  the loop.
 * Pixel clock stop. ``pix_clock_stopped`` is set 64 to 66 link cycles after
   the low byte of the local count last changed.
 
@@ -653,7 +674,7 @@ Clock-domain crossings
    * - SPI pins
      - pins to link
      - two flops each (oversampled)
-   * - Timing registers, SYNC_POL, START_FILL, bist_mode
+   * - Timing registers, SYNC_POL, START_FILL, CTRL.interlaced, bist_mode
      - to pixel or tck
      - static
 
