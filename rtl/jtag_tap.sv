@@ -42,7 +42,7 @@ module jtag_tap (
     localparam logic [3:0] MBIST_STATUS = 4'b1001;
     localparam logic [3:0] IR_CAPTURE   = 4'b0101;
 
-    localparam logic [31:0] IDCODE_VALUE = 32'h4DB8_0001;
+    localparam logic [31:0] IDCODE_VALUE = 32'h5DB8_0001;
 
     // Version field on metal-programmable ties
     logic [3:0] version;

@@ -107,7 +107,7 @@ module regfile (
     localparam logic [6:0] ADDR_PHASE_ERROR    = 7'h42;
     localparam logic [6:0] ADDR_FILL           = 7'h43;
 
-    localparam logic [15:0] CHIP_ID    = 16'hDB04;
+    localparam logic [15:0] CHIP_ID    = 16'hDB05;
     localparam logic [15:0] CTRL_RESET = 16'h0006;
 
     // Revision bits on metal-programmable ties

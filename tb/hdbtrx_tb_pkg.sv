@@ -2,7 +2,7 @@
 package hdbtrx_tb_pkg;
 
   // Revision in ID[3:0] and the IDCODE version field
-  localparam logic [3:0] REVISION = 4'h4;
+  localparam logic [3:0] REVISION = 4'h5;
   localparam logic [15:0] CHIP_ID = {12'hDB0, REVISION};
   localparam logic [31:0] IDCODE = {REVISION, 28'hDB8_0001};
 
