@@ -33,6 +33,7 @@ module chroma_resampler (
     output logic        luma_write,
     output logic [8:0]  luma_addr,
     output logic [31:0] luma_wdata,
+    output logic [3:0]  luma_byte_mask,
     input  logic [31:0] luma_rdata,
 
     output logic [2:0]  chroma_en,
@@ -43,6 +44,9 @@ module chroma_resampler (
     output logic [31:0] chroma0_wdata,
     output logic [31:0] chroma1_wdata,
     output logic [31:0] chroma2_wdata,
+    output logic [3:0]  chroma0_byte_mask,
+    output logic [3:0]  chroma1_byte_mask,
+    output logic [3:0]  chroma2_byte_mask,
     input  logic [31:0] chroma0_rdata,
     input  logic [31:0] chroma1_rdata,
     input  logic [31:0] chroma2_rdata
@@ -122,9 +126,11 @@ module chroma_resampler (
         .gated_clk   (line_clk)
     );
 
+    // The count resets to its saturated value to keep the lines that arrive after a reset out of the
+    // output until the next sof. From 0 the first of them would be taken as line 1 of a field.
     always_ff @(posedge line_clk or negedge rst_n) begin
         if (!rst_n) begin
-            line_index  <= '0;
+            line_index  <= '1;
             line_chroma <= 1'b0;
             line_output <= 1'b0;
             line_field  <= 1'b0;
@@ -239,6 +245,8 @@ module chroma_resampler (
     logic [1:0]  lane_read;
     logic [8:0]  last_word;
     logic [2:0]  chroma_read;
+    logic [1:0]  fill_count;
+    logic [3:0]  write_mask;
 
     assign lane_read = drain_pixel ? drain_x[1:0] : lane_now;
     assign last_word = 9'((x_count - 11'd1) >> 2);
@@ -248,6 +256,19 @@ module chroma_resampler (
     assign write_chroma  = chroma_now;
     assign write_now     = ~read_request & (write_request | write_pending);
     assign word_now      = px_valid ? x_now[10:2] : last_word;
+
+    // Bytes that the line filled in the word written, 0 for a full word. The delayed write takes
+    // them from the column count, which still holds the ended line.
+    assign fill_count = write_request ? line_length[1:0] : x_count[1:0];
+
+    always_comb begin
+        case (fill_count)
+            2'd1: write_mask = 4'b0001;
+            2'd2: write_mask = 4'b0011;
+            2'd3: write_mask = 4'b0111;
+            default: write_mask = 4'b1111;
+        endcase
+    end
 
     // Only the chroma buffers that feed a tap are read, which leaves one or two idle in the first
     // lines of a field
@@ -365,9 +386,12 @@ module chroma_resampler (
         end
     end
 
-    // Address and write data
+    // Address, write data and byte mask
+    // A line that ends inside a word writes only the bytes it filled. The rest of the word keeps
+    // the older line.
     logic [8:0]  memory_addr;
     logic [31:0] chroma_wdata;
+    logic [3:0]  chroma_byte_mask;
     logic [8:0]  read_word;
     logic        address_clk;
     logic        write_data_clk;
@@ -400,19 +424,28 @@ module chroma_resampler (
         .gated_clk   (write_data_clk)
     );
 
+    // The masks reset to byte 0 alone, since the kit's flops reset to 0 and a flop that sets would
+    // put an inverter in front of the macro pins. Byte 0 is in every write, and synthesis ties its
+    // bit high.
     always_ff @(posedge write_data_clk or negedge rst_n) begin
         if (!rst_n) begin
-            luma_wdata   <= '0;
-            chroma_wdata <= '0;
+            luma_wdata       <= '0;
+            luma_byte_mask   <= 4'b0001;
+            chroma_wdata     <= '0;
+            chroma_byte_mask <= 4'b0001;
         end else if (write_request) begin
-            luma_wdata <= luma_merged;
+            luma_wdata     <= luma_merged;
+            luma_byte_mask <= write_mask;
             if (write_chroma) begin
-                chroma_wdata <= chroma_merged;
+                chroma_wdata     <= chroma_merged;
+                chroma_byte_mask <= write_mask;
             end
         end else begin
-            luma_wdata <= luma_pack;
+            luma_wdata     <= luma_pack;
+            luma_byte_mask <= write_mask;
             if (pending_chroma) begin
-                chroma_wdata <= chroma_pack;
+                chroma_wdata     <= chroma_pack;
+                chroma_byte_mask <= write_mask;
             end
         end
     end
@@ -424,6 +457,10 @@ module chroma_resampler (
     assign chroma0_wdata = chroma_wdata;
     assign chroma1_wdata = chroma_wdata;
     assign chroma2_wdata = chroma_wdata;
+
+    assign chroma0_byte_mask = chroma_byte_mask;
+    assign chroma1_byte_mask = chroma_byte_mask;
+    assign chroma2_byte_mask = chroma_byte_mask;
 
     // Stage contents
     // A pixel, a line end or a start marker is an event. The fetch part follows a pixel to the read

@@ -263,6 +263,7 @@ module hdbtrx_core #(
     logic        luma_write;
     logic [8:0]  luma_addr;
     logic [31:0] luma_wdata;
+    logic [3:0]  luma_byte_mask;
     logic [31:0] luma_rdata;
     logic [2:0]  chroma_en;
     logic [2:0]  chroma_write;
@@ -272,49 +273,56 @@ module hdbtrx_core #(
     logic [31:0] chroma0_wdata;
     logic [31:0] chroma1_wdata;
     logic [31:0] chroma2_wdata;
+    logic [3:0]  chroma0_byte_mask;
+    logic [3:0]  chroma1_byte_mask;
+    logic [3:0]  chroma2_byte_mask;
     logic [31:0] chroma0_rdata;
     logic [31:0] chroma1_rdata;
     logic [31:0] chroma2_rdata;
 
     chroma_resampler u_chroma_resampler (
-        .clk           (clk_link),
-        .rst_n         (rst_dp_n),
-        .scan_mode     (scan_mode),
-        .format        (format),
-        .v_active      (v_active),
-        .px_valid      (px_valid),
-        .px_sof        (px_sof),
-        .px_sol        (px_sol),
-        .px_eol        (px_eol),
-        .px_field      (px_field),
-        .px_chroma     (px_chroma),
-        .px_c0         (px_c0),
-        .px_c1         (px_c1),
-        .px_c2         (px_c2),
-        .rs_valid      (rs_valid),
-        .rs_sof        (rs_sof),
-        .rs_sol        (rs_sol),
-        .rs_eol        (rs_eol),
-        .rs_field      (rs_field),
-        .rs_c0         (rs_c0),
-        .rs_c1         (rs_c1),
-        .rs_c2         (rs_c2),
-        .luma_en       (luma_en),
-        .luma_write    (luma_write),
-        .luma_addr     (luma_addr),
-        .luma_wdata    (luma_wdata),
-        .luma_rdata    (luma_rdata),
-        .chroma_en     (chroma_en),
-        .chroma_write  (chroma_write),
-        .chroma0_addr  (chroma0_addr),
-        .chroma1_addr  (chroma1_addr),
-        .chroma2_addr  (chroma2_addr),
-        .chroma0_wdata (chroma0_wdata),
-        .chroma1_wdata (chroma1_wdata),
-        .chroma2_wdata (chroma2_wdata),
-        .chroma0_rdata (chroma0_rdata),
-        .chroma1_rdata (chroma1_rdata),
-        .chroma2_rdata (chroma2_rdata)
+        .clk               (clk_link),
+        .rst_n             (rst_dp_n),
+        .scan_mode         (scan_mode),
+        .format            (format),
+        .v_active          (v_active),
+        .px_valid          (px_valid),
+        .px_sof            (px_sof),
+        .px_sol            (px_sol),
+        .px_eol            (px_eol),
+        .px_field          (px_field),
+        .px_chroma         (px_chroma),
+        .px_c0             (px_c0),
+        .px_c1             (px_c1),
+        .px_c2             (px_c2),
+        .rs_valid          (rs_valid),
+        .rs_sof            (rs_sof),
+        .rs_sol            (rs_sol),
+        .rs_eol            (rs_eol),
+        .rs_field          (rs_field),
+        .rs_c0             (rs_c0),
+        .rs_c1             (rs_c1),
+        .rs_c2             (rs_c2),
+        .luma_en           (luma_en),
+        .luma_write        (luma_write),
+        .luma_addr         (luma_addr),
+        .luma_wdata        (luma_wdata),
+        .luma_byte_mask    (luma_byte_mask),
+        .luma_rdata        (luma_rdata),
+        .chroma_en         (chroma_en),
+        .chroma_write      (chroma_write),
+        .chroma0_addr      (chroma0_addr),
+        .chroma1_addr      (chroma1_addr),
+        .chroma2_addr      (chroma2_addr),
+        .chroma0_wdata     (chroma0_wdata),
+        .chroma1_wdata     (chroma1_wdata),
+        .chroma2_wdata     (chroma2_wdata),
+        .chroma0_byte_mask (chroma0_byte_mask),
+        .chroma1_byte_mask (chroma1_byte_mask),
+        .chroma2_byte_mask (chroma2_byte_mask),
+        .chroma0_rdata     (chroma0_rdata),
+        .chroma1_rdata     (chroma1_rdata),
+        .chroma2_rdata     (chroma2_rdata)
     );
 
     // Line buffer MBIST port, shared by all four
@@ -331,6 +339,7 @@ module hdbtrx_core #(
         .write       (chroma_write[0]),
         .addr        (chroma0_addr),
         .wdata       (chroma0_wdata),
+        .byte_mask   (chroma0_byte_mask),
         .rdata       (chroma0_rdata),
         .bist_enable (bist_mode),
         .bist_en_mem (line_buffer_bist_en_mem),
@@ -347,6 +356,7 @@ module hdbtrx_core #(
         .write       (chroma_write[1]),
         .addr        (chroma1_addr),
         .wdata       (chroma1_wdata),
+        .byte_mask   (chroma1_byte_mask),
         .rdata       (chroma1_rdata),
         .bist_enable (bist_mode),
         .bist_en_mem (line_buffer_bist_en_mem),
@@ -363,6 +373,7 @@ module hdbtrx_core #(
         .write       (chroma_write[2]),
         .addr        (chroma2_addr),
         .wdata       (chroma2_wdata),
+        .byte_mask   (chroma2_byte_mask),
         .rdata       (chroma2_rdata),
         .bist_enable (bist_mode),
         .bist_en_mem (line_buffer_bist_en_mem),
@@ -379,6 +390,7 @@ module hdbtrx_core #(
         .write       (luma_write),
         .addr        (luma_addr),
         .wdata       (luma_wdata),
+        .byte_mask   (luma_byte_mask),
         .rdata       (luma_rdata),
         .bist_enable (bist_mode),
         .bist_en_mem (line_buffer_bist_en_mem),

@@ -124,13 +124,18 @@ module raster_gen (
     logic vsync_even;
     logic vsync_odd;
     logic vsync_now;
+    logic odd_after_start;
+    logic odd_before_end;
 
     assign active = running && (h_count < {2'd0, h_active}) && (v_count < {2'd0, v_active});
     assign hsync_now = running && (h_count >= h_sync_start) && (h_count < h_sync_end);
     assign vsync_even = (v_count >= v_sync_start) && (v_count < v_sync_end);
-    assign vsync_odd = ((v_count == v_sync_start) && (h_count >= h_half))
-                       || ((v_count > v_sync_start) && (v_count < v_sync_end))
-                       || ((v_count == v_sync_end) && (h_count < h_half));
+
+    // Field 1 is in vsync from h_half of the start line up to h_half of the end line. With a V_SYNC
+    // of 0 the two lines are the same one and the pulse is empty.
+    assign odd_after_start = (v_count > v_sync_start) || ((v_count == v_sync_start) && (h_count >= h_half));
+    assign odd_before_end = (v_count < v_sync_end) || ((v_count == v_sync_end) && (h_count < h_half));
+    assign vsync_odd = odd_after_start && odd_before_end;
     assign vsync_now = running && (odd_field ? vsync_odd : vsync_even);
     assign raster_pixel_take = active;
 

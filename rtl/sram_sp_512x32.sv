@@ -8,6 +8,7 @@ module sram_sp_512x32 (
     input  logic        write,
     input  logic [8:0]  addr,
     input  logic [31:0] wdata,
+    input  logic [3:0]  byte_mask,
     output logic [31:0] rdata,
 
     input  logic        bist_enable,
@@ -18,6 +19,10 @@ module sram_sp_512x32 (
 );
 
     logic [31:0] macro_dout;
+    logic [31:0] bit_mask;
+
+    // Functional writes are masked by byte, MBIST writes whole words
+    assign bit_mask = {{8{byte_mask[3]}}, {8{byte_mask[2]}}, {8{byte_mask[1]}}, {8{byte_mask[0]}}};
 
     // BIST clock pin on the functional clock net, delay select tied high as the datasheet asks
     RM_IHPSG13_1P_512x32_c2_bm_bist u_macro (
@@ -29,7 +34,7 @@ module sram_sp_512x32 (
         .A_DIN       (wdata),
         .A_DLY       (1'b1),
         .A_DOUT      (macro_dout),
-        .A_BM        ({32{1'b1}}),
+        .A_BM        (bit_mask),
         .A_BIST_CLK  (clk),
         .A_BIST_EN   (bist_enable),
         .A_BIST_MEN  (bist_en_mem),
