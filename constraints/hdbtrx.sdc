@@ -137,6 +137,13 @@ if {$sdc_mode eq "flow"} {
     # period and has no hold check.
     set_max_delay 10.0 -ignore_clock_latency -from [get_ports scan_mode]
     set_false_path -hold -from [get_ports scan_mode]
+
+    # A chain that ends on a clk_link flop reaches pix_data only through the
+    # scan-out mux, which shift times against the 40 ns scan clock. With
+    # scan_mode free the flow would time it against clk_pix_fwd, 0.1 ns after
+    # the launch, so it gets the scan period instead and no hold check here.
+    set_max_delay 40.0 -from [get_clocks clk_link] -to [get_clocks clk_pix_fwd]
+    set_false_path -hold -from [get_clocks clk_link] -to [get_clocks clk_pix_fwd]
 }
 
 # Asynchronous inputs

@@ -98,7 +98,7 @@ dict for {clock_name names} $gates {
                 [$cell findITerm B] connect $enable
             }
             [$cell findITerm X] connect $out
-            lappend taps $tap $enable
+            lappend taps $tap $enable $cell
             set running $out
         }
 
@@ -117,10 +117,13 @@ dict for {clock_name names} $gates {
 }
 close $listing
 
-# Supplies first, since a dont-touch cell takes no new connection
+# Supplies first, since a dont-touch cell takes no new connection. The
+# observation cells are dont-touch as well, because repair that swaps an
+# XOR's inputs or clones the cell reconnects the enable net (ODB-0373).
 global_connect
-foreach {tap enable} $taps {
+foreach {tap enable observer} $taps {
     $tap setDoNotTouch 1
     $enable setDoNotTouch 1
+    $observer setDoNotTouch 1
 }
 puts "scan: [dict size $gates] gate clock nets, $cells gates tapped, $flops observation flops"
