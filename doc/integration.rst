@@ -337,7 +337,7 @@ least significant bit first, and ``tdo`` changes on the falling edge.
 =======================  ================  =====================================
 Code                     Instruction       Data register
 =======================  ================  =====================================
-0001                     IDCODE            32 bits, 0x4DB80001, after reset
+0001                     IDCODE            32 bits, 0x5DB80001, after reset
 1000                     MBIST_RUN         BYPASS, run starts at Update-IR
 1001                     MBIST_STATUS      16 bits, {2'b00, fail, done}
 0000, 0010               EXTEST, SAMPLE/   BYPASS, no boundary register
@@ -387,8 +387,9 @@ The revision shows in two places. The IDCODE version field (bits 31:28) and
 ID[3:0] read 0x1 in releases 1.0 and 1.1, so a board tells release 1.1 from
 1.0 by nothing it can read. Release 1.2 reads 0x2 in both (IDCODE
 0x2DB80001, ID 0xDB02), release 2.0 reads 0x3 (IDCODE 0x3DB80001, ID
-0xDB03) and release 2.1 reads 0x4 (IDCODE 0x4DB80001, ID 0xDB04), so
-either read tells each of them from the others. A tester must tell 2.1
+0xDB03), release 2.1 reads 0x4 (IDCODE 0x4DB80001, ID 0xDB04) and
+release 2.2 reads 0x5 (IDCODE 0x5DB80001, ID 0xDB05), so either read tells
+each of them from the others. A tester must tell 2.1
 from 2.0 before it loads scan patterns, since 2.1's chains are three flops
 longer and hold the observation flops. From release 1.1 both fields sit on tie cells
 (``u_core.u_jtag_tap.u_revision`` and ``u_core.u_regfile.u_revision``), and a

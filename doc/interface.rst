@@ -382,7 +382,7 @@ Test-Logic-Reset.
    * - 0001
      - IDCODE
      - IDCODE, 32 bits
-     - reset instruction, captures 0x4DB80001
+     - reset instruction, captures 0x5DB80001
    * - 0010
      - SAMPLE/PRELOAD
      - BYPASS, 1 bit
@@ -404,7 +404,7 @@ Test-Logic-Reset.
      - BYPASS, 1 bit
      - 
 
-.. list-table:: IDCODE (0x4DB80001)
+.. list-table:: IDCODE (0x5DB80001)
    :header-rows: 1
    :widths: 20 20 60
 
@@ -412,7 +412,7 @@ Test-Logic-Reset.
      - Value
      - Field
    * - 31:28
-     - 0x4
+     - 0x5
      - version, on revision ties
    * - 27:12
      - 0xDB80
@@ -458,7 +458,7 @@ wraps, and the other counters saturate at 0xFFFF.
    * - 0x00
      - ID
      - RO
-     - 0xDB04
+     - 0xDB05
      - [15:4] chip identity 0xDB0, [3:0] revision on revision ties
    * - 0x01
      - CTRL

@@ -229,6 +229,8 @@ edges C(j) for j < 0 is C(0) and C(j) for j > K-1 is C(K-1), where K is
 V_ACTIVE / 2. Output line 0 is therefore phase B with C(0) three times, and
 line 1 is phase A with C(0), C(0), C(0) and C(1), which gives
 (27 C(0) + 5 C(1) + 16) >>> 5. The line count restarts at 0 at every sof.
+After a reset it stands at its saturated value, so lines that arrive before
+the first sof produce no output.
 
 After the end of input line V_ACTIVE - 1 of a field, the resampler drains
 output line V_ACTIVE - 1 (phase A with C(K) taken as C(K-1)) from the luma
@@ -430,7 +432,8 @@ pixels starting at H_ACTIVE + H_FRONT, and vsync for V_SYNC lines starting at
 line V_ACTIVE + V_FRONT. Syncs are active high unless inverted in SYNC_POL. In
 interlaced timing (CTRL.interlaced) the fields alternate, field 1 has one more
 back-porch line than field 0, and field 1's vsync starts and ends at
-h = H_TOTAL / 2 (rounded down) of the lines where field 0's would.
+h = H_TOTAL / 2 (rounded down) of the lines where field 0's would. With
+V_SYNC 0 neither field has vsync.
 
 .. list-table:: Standard formats (74.25 MHz)
    :header-rows: 1
@@ -572,7 +575,11 @@ written in the cycle of pixel 4a+3 or of the line end, so a single port sees at
 most one read and one write per four pixels. The read for phase A reaches the
 oldest chroma line before the incoming line overwrites it at the same address.
 A line that ends on pixel 4a would need a read and a write in one cycle, so
-its last write waits one cycle and is served from the packing registers.
+its last write waits one cycle and is served from the packing registers. The
+last write of a line that ends inside a word enables only the bytes that the
+line filled (the macro's ``A_BM``, one bit per byte from the resampler's mask
+registers), so the rest of the word keeps the older line. MBIST writes whole
+words.
 
 The FIFO is written on port A (link clock) and read on port B (pixel clock in
 function, link clock in MBIST). Read data is registered in the wrappers
@@ -884,12 +891,11 @@ one edge. There is no boundary register, because board interconnect test is
 not in scope, so EXTEST and SAMPLE/PRELOAD select BYPASS. The other
 instructions are IDCODE (0001, 32 bits, the reset instruction), MBIST_RUN
 (1000, BYPASS register, starts a run at Update-IR), MBIST_STATUS (1001, 16
-bits) and BYPASS (1111 and every unused code). IDCODE is 0x4DB80001 in
-release 2.1, which is version 4, part number 0xDB80, a manufacturer field of
+bits) and BYPASS (1111 and every unused code). IDCODE is 0x5DB80001 in
+release 2.2, which is version 5, part number 0xDB80, a manufacturer field of
 0 until one is assigned, and bit 0 set. From release 1.1 the version field is
-on revision ties, and it was 1 in releases 1.0 and 1.1, 2 in 1.2 and 3 in
-2.0. The interface specification gives the register
-layouts.
+on revision ties, and it was 1 in releases 1.0 and 1.1, 2 in 1.2, 3 in 2.0
+and 4 in 2.1. The interface specification gives the register layouts.
 
 Floorplan
 =========
@@ -1728,6 +1734,17 @@ whose clock passes no gate, wherever the hops and balance stay within their
 limits. Only about a quarter of the scan flops are on free clocks, and
 chain 7 keeps a gated first flop, which arrives within the limit
 (signoff-26: the link port skew is 0.285 ns at slow in mbist).
+
+Release 2.2
+===========
+
+Release 2.2 has the floorplan, pads, clock gates and test structure of
+release 2.1 and repairs three rules of the datapath. A line's last write into
+a line buffer enables only the bytes that the line filled (Memories), the
+resampler's line count leaves reset saturated (Chroma resampler), and field 1
+has no vsync when V_SYNC is 0 (Raster generator and formats). The byte masks
+add six flops, which are on the chains. The revision is 5 (IDCODE
+0x5DB80001, ID 0xDB05).
 
 Test plan
 =========
