@@ -241,7 +241,10 @@ def direct_fields(case, config):
 # Cases
 
 CASES = [
-    Case("workload_420", model.FORMAT_YCBCR420, False, (1920, 88, 44, 148), (8, 1, 1, 2), 3,
+    # 1080p30 has 1080 active lines in 1125, which is 24 in 25, so a field of 24 active lines and
+    # one vsync line keeps its share of active video. Field 0 starts the raster and locks the DPLL,
+    # field 1 is the measured field, and field 2 keeps the link and the raster busy past its end.
+    Case("workload_420", model.FORMAT_YCBCR420, False, (1920, 88, 44, 148), (24, 0, 1, 0), 3,
          note="sustained 1080p30 4:2:0, paced"),
     Case("p720_422", model.FORMAT_YCBCR422, False, (1280, 110, 40, 220), (8, 1, 1, 2), 3,
          note="720p60 4:2:2"),

@@ -16,7 +16,12 @@ max = 25.5
 
 # Pads have their own Liberty beside the core cells
 # The core grid is fed only at the ten core supply pads, on TopMetal2 next to each pad
+# Power is taken over one field period of steady 1080p30 4:2:0 video, which the workload
+# run prints, so that set-up, lock and drain are left out
 [power]
+workload = "test=workload"
+from_ns = "steady_from_ns"
+to_ns = "steady_to_ns"
 sources.VDD = [["TopMetal2", 300.0, 746.0], ["TopMetal2", 2380.0, 904.0], ["TopMetal2", 704.0, 2380.0], ["TopMetal2", 1592.0, 2380.0], ["TopMetal2", 1892.0, 300.0]]
 sources.VSS = [["TopMetal2", 310.0, 772.65], ["TopMetal2", 2370.0, 930.65], ["TopMetal2", 730.65, 2370.0], ["TopMetal2", 1618.65, 2370.0], ["TopMetal2", 1918.65, 310.0]]
 

@@ -5,8 +5,8 @@ module hdbtrx_tb;
   import hdbtrx_tb_pkg::*;
 
   localparam int LINK_DEPTH = 262144;
-  localparam int FRAME_DEPTH = 65536;
-  localparam int FIELD_DEPTH = 16384;
+  localparam int FRAME_DEPTH = 262144;
+  localparam int FIELD_DEPTH = 65536;
   localparam int MAX_FRAMES = 512;
   localparam int REG_DEPTH = 1024;
 
@@ -1288,6 +1288,7 @@ module hdbtrx_tb;
     logic [15:0] value;
     longint play_cycles;
     int stops_when_shown;
+    logic video_present;
 
     power_on(1'b1);
     load_case(name);
@@ -1313,6 +1314,10 @@ module hdbtrx_tb;
     wait (!case_playing);
     play_cycles = link_cycle - play_cycles;
 
+    // Bit 3 is taken as the traffic ends, because a tail longer than its 65,536-cycle window clears it
+    @(negedge phy_rx_clk);
+    video_present = phy_bc_data[3];
+
     // the restart that ends every case comes one field after the last active pixel
     wait_link(case_frame_cycles());
     read_counters(crc_errors, framing_errors, overruns, restarts, packets, events);
@@ -1335,8 +1340,8 @@ module hdbtrx_tb;
 
     // back-channel against the status just read
     @(negedge phy_rx_clk);
-    if (phy_bc_data[3] !== 1'b1)
-      fail("back-channel bit 3 (video present) is 0 after good video packets");
+    if (video_present !== 1'b1)
+      fail("back-channel bit 3 (video present) is 0 at the end of good video packets");
     if (phy_bc_data[2] !== (crc_errors != 0))
       fail($sformatf("back-channel bit 2 (CRC error window) is %b with %0d CRC errors", phy_bc_data[2], crc_errors));
 
@@ -2928,6 +2933,100 @@ module hdbtrx_tb;
     $display("converter test: %0d changes, %0d frames shown with a new setting", changes, csc_new_frames);
   endtask
 
+  // Steady window of the workload
+  // The window runs from the first header word of one field's first line at the PHY pins to the
+  // same word of a later field, so it spans whole field periods. Field 0 starts the raster and
+  // locks the DPLL, so the window opens at the sof of field 1.
+  localparam int STEADY_FIRST_FIELD = 1;
+  localparam int STEADY_FIELDS = 1;
+
+  bit steady_watch = 1'b0;
+  int steady_idle_run = 16;
+  int steady_word = -1;
+  bit steady_video_header = 1'b0;
+  real steady_header_ns = 0.0;
+  longint steady_header_cycle = 0;
+  int steady_sofs = 0;
+  bit steady_open = 1'b0;
+  bit steady_closed = 1'b0;
+  real steady_from_ns = 0.0;
+  real steady_to_ns = 0.0;
+  longint steady_from_cycle = 0;
+  longint steady_to_cycle = 0;
+  longint steady_from_pixels = 0;
+  longint steady_to_pixels = 0;
+  int steady_from_stops = 0;
+  int steady_to_stops = 0;
+  bit steady_from_alive = 1'b0;
+  bit steady_to_alive = 1'b0;
+  longint steady_unlocked_cycles = 0;
+
+  always @(posedge phy_rx_clk) begin
+    if (steady_watch) begin
+      // back-channel bits 0 and 1 are dpll_locked and fifo_running
+      if (steady_open && !steady_closed && phy_bc_data[1:0] !== 2'b11)
+        steady_unlocked_cycles++;
+
+      // packet framing as the receiver sees it, a packet starting after 16 idle cycles
+      if (phy_rx_dv !== 1'b1) begin
+        steady_idle_run++;
+      end else begin
+        if (steady_idle_run >= 16)
+          steady_word = 0;
+        else if (steady_word >= 0)
+          steady_word++;
+        steady_idle_run = 0;
+        if (steady_word == 0) begin
+          steady_video_header = (phy_rx_data[15:12] == 4'h1);
+          steady_header_ns = $realtime;
+          steady_header_cycle = link_cycle;
+        end else if (steady_word == 1 && steady_video_header && phy_rx_data[15]) begin
+          if (steady_sofs == STEADY_FIRST_FIELD) begin
+            steady_open = 1'b1;
+            steady_from_ns = steady_header_ns;
+            steady_from_cycle = steady_header_cycle;
+            steady_from_pixels = offered_pixels;
+            steady_from_stops = raster_stops;
+            steady_from_alive = raster_alive;
+          end else if (steady_sofs == STEADY_FIRST_FIELD + STEADY_FIELDS) begin
+            steady_closed = 1'b1;
+            steady_to_ns = steady_header_ns;
+            steady_to_cycle = steady_header_cycle;
+            steady_to_pixels = offered_pixels;
+            steady_to_stops = raster_stops;
+            steady_to_alive = raster_alive;
+          end
+          steady_sofs++;
+        end
+      end
+    end
+  end
+
+  task automatic report_steady_window();
+    longint field_cycles;
+    longint field_pixels;
+    field_cycles = longint'(STEADY_FIELDS) * (reg_value(REG_V_ACTIVE) + reg_value(REG_V_FRONT) + reg_value(REG_V_SYNC)
+                                              + reg_value(REG_V_BACK)) * case_line_cycles();
+    field_pixels = longint'(STEADY_FIELDS) * reg_value(REG_V_ACTIVE) * reg_value(REG_H_ACTIVE);
+    if (!steady_closed) begin
+      fail($sformatf("steady window: %0d frame starts seen, %0d needed", steady_sofs, STEADY_FIRST_FIELD + STEADY_FIELDS + 1));
+      return;
+    end
+    if (steady_to_cycle - steady_from_cycle != field_cycles)
+      fail($sformatf("steady window of %0d link cycles, expected %0d field periods of %0d",
+                     steady_to_cycle - steady_from_cycle, STEADY_FIELDS, field_cycles / STEADY_FIELDS));
+    if (steady_to_pixels - steady_from_pixels != field_pixels)
+      fail($sformatf("steady window offered %0d pixels, expected %0d", steady_to_pixels - steady_from_pixels, field_pixels));
+    if (steady_unlocked_cycles != 0)
+      fail($sformatf("DPLL unlocked or FIFO stopped in %0d link cycles of the steady window", steady_unlocked_cycles));
+    if (!steady_from_alive || !steady_to_alive || steady_to_stops != steady_from_stops)
+      fail("raster not running through the steady window");
+    $display("steady window: %0d field period(s) from the sof of field %0d, %0d link cycles, %0d pixels offered",
+             STEADY_FIELDS, STEADY_FIRST_FIELD, steady_to_cycle - steady_from_cycle, steady_to_pixels - steady_from_pixels);
+    $display("FIGURE steady_from_ns %0d", longint'(steady_from_ns));
+    $display("FIGURE steady_to_ns %0d", longint'(steady_to_ns));
+  endtask
+
   // Test selection
   initial begin
     $timeformat(-9, 1, " ns", 0);
@@ -2937,8 +3036,10 @@ module hdbtrx_tb;
     void'($urandom(seed));
     case (test_name)
       "workload": begin
-        start_watchdog(2500.0);
+        start_watchdog(4500.0);
+        steady_watch = 1'b1;
         run_case("workload_420", 1'b1, 1'b1);
+        report_steady_window();
       end
       "p720_422", "p1080_rgb": begin
         start_watchdog(2500.0);

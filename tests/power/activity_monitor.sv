@@ -1,4 +1,4 @@
-// Cycles with work in each unit of the workload run, printed as a table at the end
+// Cycles with work in each unit of the workload run, over the whole run and over a window
 `timescale 1ns/1ps
 
 `define CORE hdbtrx_tb.dut.u_core
@@ -20,9 +20,9 @@ module activity_monitor;
         "chroma_resampler write_request",
         "chroma_resampler write_pending",
         "chroma_resampler drain_active",
-        "chroma_resampler stage_read[3]",
-        "chroma_resampler stage_valid|sof|sol|eol[1]",
-        "chroma_resampler stage_valid|sof|sol|eol[6]",
+        "chroma_resampler fetch3.read",
+        "chroma_resampler stage1 valid|sof|sol|eol",
+        "chroma_resampler stage6 valid|sof|sol|eol",
         "chroma_resampler rs_valid|sof|sol|eol",
         "lb_luma MEN",
         "lb_chroma0 MEN",
@@ -65,11 +65,11 @@ module activity_monitor;
         link_active[8] = `CORE.u_chroma_resampler.write_request;
         link_active[9] = `CORE.u_chroma_resampler.write_pending;
         link_active[10] = `CORE.u_chroma_resampler.drain_active;
-        link_active[11] = `CORE.u_chroma_resampler.stage_read[3];
-        link_active[12] = `CORE.u_chroma_resampler.stage_valid[1] | `CORE.u_chroma_resampler.stage_sof[1]
-            | `CORE.u_chroma_resampler.stage_sol[1] | `CORE.u_chroma_resampler.stage_eol[1];
-        link_active[13] = `CORE.u_chroma_resampler.stage_valid[6] | `CORE.u_chroma_resampler.stage_sof[6]
-            | `CORE.u_chroma_resampler.stage_sol[6] | `CORE.u_chroma_resampler.stage_eol[6];
+        link_active[11] = `CORE.u_chroma_resampler.fetch3.read;
+        link_active[12] = `CORE.u_chroma_resampler.stage1.valid | `CORE.u_chroma_resampler.stage1.sof
+            | `CORE.u_chroma_resampler.stage1.sol | `CORE.u_chroma_resampler.stage1.eol;
+        link_active[13] = `CORE.u_chroma_resampler.stage6.valid | `CORE.u_chroma_resampler.stage6.sof
+            | `CORE.u_chroma_resampler.stage6.sol | `CORE.u_chroma_resampler.stage6.eol;
         link_active[14] = `CORE.u_chroma_resampler.rs_valid | `CORE.u_chroma_resampler.rs_sof
             | `CORE.u_chroma_resampler.rs_sol | `CORE.u_chroma_resampler.rs_eol;
         link_active[15] = `CORE.u_lb_luma.u_macro.A_MEN;
@@ -131,25 +131,54 @@ module activity_monitor;
         pixel_active[6] = 1'b1;
     end
 
+    // Window
+    // Given as +activity_from_ns and +activity_to_ns, an edge counts when from <= time < to
+    real window_from_ns = -1.0;
+    real window_to_ns = -1.0;
+    bit window_given = 1'b0;
+
+    initial begin
+        window_given = $value$plusargs("activity_from_ns=%f", window_from_ns)
+                     & $value$plusargs("activity_to_ns=%f", window_to_ns);
+    end
+
+    function automatic bit in_window();
+        return window_given && $realtime >= window_from_ns && $realtime < window_to_ns;
+    endfunction
+
     // Counts
     longint link_cycles = 0;
     longint link_count [LINK_ROWS];
     longint pixel_cycles = 0;
     longint pixel_count [PIXEL_ROWS];
+    longint window_link_cycles = 0;
+    longint window_link_count [LINK_ROWS];
+    longint window_pixel_cycles = 0;
+    longint window_pixel_count [PIXEL_ROWS];
 
     initial begin
         foreach (link_count[index]) link_count[index] = 0;
         foreach (pixel_count[index]) pixel_count[index] = 0;
+        foreach (window_link_count[index]) window_link_count[index] = 0;
+        foreach (window_pixel_count[index]) window_pixel_count[index] = 0;
     end
 
     always @(posedge link_clock) begin
         link_cycles++;
         foreach (link_count[index]) link_count[index] += longint'(link_active[index] === 1'b1);
+        if (in_window()) begin
+            window_link_cycles++;
+            foreach (window_link_count[index]) window_link_count[index] += longint'(link_active[index] === 1'b1);
+        end
     end
 
     always @(posedge pixel_clock) begin
         pixel_cycles++;
         foreach (pixel_count[index]) pixel_count[index] += longint'(pixel_active[index] === 1'b1);
+        if (in_window()) begin
+            window_pixel_cycles++;
+            foreach (window_pixel_count[index]) window_pixel_count[index] += longint'(pixel_active[index] === 1'b1);
+        end
     end
 
     // Table
@@ -164,15 +193,28 @@ module activity_monitor;
         return $sformatf("ACTIVITY %-44s %-6s %s %s %7.2f", name, clock, number(count), number(total), 100.0 * count / total);
     endfunction
 
-    final begin
+    function automatic void show_table(string title, longint link_total, longint link_counts [LINK_ROWS],
+                                       longint pixel_total, longint pixel_counts [PIXEL_ROWS]);
+        $display("ACTIVITY %s", title);
+        $display("ACTIVITY ");
         $display("ACTIVITY %-44s %-6s %9s %9s %7s", "signal", "clock", "active", "total", "percent");
         foreach (link_name[index])
-            $display(row(link_name[index], "link", link_count[index], link_cycles));
+            $display(row(link_name[index], "link", link_counts[index], link_total));
         foreach (pixel_name[index])
-            $display(row(pixel_name[index], "pixel", pixel_count[index], pixel_cycles));
-        // A clock that never ran means the monitor watched the wrong net
+            $display(row(pixel_name[index], "pixel", pixel_counts[index], pixel_total));
+        $display("ACTIVITY ");
+    endfunction
+
+    final begin
+        show_table("Whole run", link_cycles, link_count, pixel_cycles, pixel_count);
+        if (window_given)
+            show_table($sformatf("Window from %0.1f ns to %0.1f ns", window_from_ns, window_to_ns),
+                       window_link_cycles, window_link_count, window_pixel_cycles, window_pixel_count);
+        // A clock that never ran means the monitor watched the wrong net, and an empty window a wrong window
         if (link_cycles == 0 || pixel_cycles == 0)
             $display("ACTIVITY FAIL: %0d link and %0d pixel cycles seen", link_cycles, pixel_cycles);
+        else if (window_given && (window_link_cycles == 0 || window_pixel_cycles == 0))
+            $display("ACTIVITY FAIL: %0d link and %0d pixel cycles inside the window", window_link_cycles, window_pixel_cycles);
         else
             $display("ACTIVITY DONE");
     end

@@ -60,9 +60,40 @@ make -s -C "$out/obj" -f Vbench.mk -j 4 OPT_FAST=-O1 OPT_GLOBAL=-O1 > "$out/comp
     || { tail -20 "$out/compile.log"; echo "power $monitor: compile failed"; exit 1; }
 
 # Workload run
-prlimit --fsize=50000000 --core=0 --stack=1000000000 "$out/obj/bench" +verilator+seed+1 +test=workload +period_ns=10 \
-    > "$out/run.log" 2>&1 || true
-grep -q "^BENCH PASS" "$out/run.log" || { tail -20 "$out/run.log"; echo "power $monitor: the workload run failed"; exit 1; }
+run_workload() {
+    prlimit --fsize=50000000 --core=0 --stack=1000000000 "$out/obj/bench" +verilator+seed+1 +test=workload +period_ns=10 \
+        "$@" > "$out/run.log" 2>&1 || true
+    grep -q "^BENCH PASS" "$out/run.log" || { tail -20 "$out/run.log"; echo "power $monitor: the workload run failed"; exit 1; }
+}
+
+# Window
+# The activity table also covers the [power] window of the sign-off configuration. Its ends are
+# times or the names of FIGURE lines, which a first run of the workload prints.
+window=()
+if [ $monitor = activity ] && [ -f "$source_root/signoff/hdbtrx.toml" ]; then
+    read -r from_ns to_ns < <(python3 -c "
+import sys, tomllib
+power = tomllib.load(open(sys.argv[1], 'rb')).get('power', {})
+print(power.get('from_ns', '-'), power.get('to_ns', '-'))" "$source_root/signoff/hdbtrx.toml")
+    [ -n "${to_ns:-}" ] || { echo "power $monitor: cannot read [power] of $source_root/signoff/hdbtrx.toml"; exit 1; }
+    if [ "$from_ns" != - ] && [ "$to_ns" != - ]; then
+        figure_ns() {
+            if [[ $1 =~ ^[0-9.]+$ ]]; then
+                echo "$1"
+            else
+                sed -n "s/^FIGURE $1 \([0-9.]*\)$/\1/p" "$out/run.log" | tail -1
+            fi
+        }
+        run_workload
+        from_value=$(figure_ns "$from_ns")
+        to_value=$(figure_ns "$to_ns")
+        [ -n "$from_value" ] && [ -n "$to_value" ] \
+            || { echo "power $monitor: the workload run printed no window ($from_ns, $to_ns)"; exit 1; }
+        window=(+activity_from_ns="$from_value" +activity_to_ns="$to_value")
+    fi
+fi
+
+run_workload "${window[@]}"
 grep -q "^$tag DONE" "$out/run.log" || { grep "^$tag" "$out/run.log" | tail -3; echo "power $monitor: no table"; exit 1; }
 {
     echo "$title"
