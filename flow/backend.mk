@@ -89,5 +89,5 @@ signoff: gds clock-report views
 	exit $$status
 
 # Power by unit and kind, port figures and the clock gates' expected saving
-signoff-reports: power-units port-figures gate-shares
+signoff-reports: power-units port-figures power-activity gate-shares
 	$(MAKE) gate-report GATE_DATABASE=$(OUT_DIR)/cts.odb

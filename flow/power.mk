@@ -14,8 +14,7 @@ power-units:
 	POWER_TABLE=$(POWER_DIR)/instances.tsv DATABASE=$(LAYOUT_DB) REPORT=$(POWER_OUT)/units.txt \
 		timeout 1800 openroad -exit -no_init -threads $(NUM_CORES) flow/power_units.tcl
 
-# The monitor names registers of the RTL before gating (commit da55976), so
-# POWER_SOURCE is an export of that commit
+# Shares over the whole workload run and over the [power] window
 power-activity:
 	timeout 3600 tests/power/run.sh $(POWER_OUT)/activity $(POWER_SOURCE)
 
