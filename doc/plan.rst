@@ -1002,8 +1002,9 @@ IR drop
 
 The static drop limit is 2% per rail at 1.25 times the power of sustained
 1080p30 4:2:0. Static drop scales with current, so that is 2% / 1.25 = 1.6% at
-the workload's own power (about 19 mV of the 1.2 V supply), which is the
-figure checked at sign-off with the workload's activity.
+that power (about 19 mV of the 1.2 V supply). Sign-off checks it with the
+activity of the workload run's window of steady video, which carries
+sustained 1080p30 4:2:0 (Workload activity).
 
 Release 1.1 additions
 =====================
@@ -1382,47 +1383,74 @@ clocks 0.65 mW. Three units of the link datapath take half of the core.
 Workload activity
 -----------------
 
-``tests/power/run.sh`` runs the workload case of the testbench on the RTL
-with a monitor beside it (``tests/power/activity_monitor.sv``) that counts
-the cycles in which each unit has work. The workload run spends most of its
-time outside active video, so the datapath has a pixel in only 30.6% of the
-link cycles. An active 1080p line alone would give 65% (1920 of 2963
-cycles).
+The workload run carries sustained 1080p30 4:2:0. Its case keeps the
+1080p30 line (1920 of 2200 pixels, 2963 link cycles, paced as in the test
+cases) and the format's share of active lines, 1080 of 1125, which is 24 of
+25. Each field therefore has 24 active lines and one vsync line, and the run
+sends three fields. Field 0 starts the raster and locks the DPLL, and field 2
+closes the window on a real frame start. Sign-off takes power over field 1
+alone, from the first header word of its line 0 at the PHY pins to that of
+field 2, one field period of 74,075 link cycles. The run prints both ends
+(``FIGURE steady_from_ns`` and ``steady_to_ns``) and fails if the window is
+not one field period, does not offer 46,080 pixels, or sees the DPLL lose
+lock, the FIFO stop or the raster stop.
+
+``tests/power/run.sh`` runs the workload on the RTL with a monitor beside it
+(``tests/power/activity_monitor.sv``) that counts the cycles in which each
+unit has work, over the window and over the whole run. In the window the
+datapath has a pixel in 62.2% of the link cycles and the FIFO is read in
+20.9% of the pixel cycles, as in sustained 1080p30 4:2:0 (1920 x 1080 pixels
+in 1125 x 2963 link cycles, and 480 word reads in each 2200-clock line on
+1080 of 1125 lines).
 
 .. list-table:: Share of cycles with work in the workload run
    :header-rows: 1
-   :widths: 60 20 20
+   :widths: 50 14 18 18
 
    * - Signal
      - Clock
-     - Share
+     - Window
+     - Whole run
    * - PHY words in a packet (``link_rx``)
      - link
-     - 23.1%
+     - 46.9%
+     - 34.1%
    * - pixels out of the unpacker, the resampler, the filter and the converter
      - link
-     - 30.6%
+     - 62.2%
+     - 45.2%
    * - line buffer reads, FIFO word writes
      - link
-     - 7.7%
+     - 15.6%
+     - 11.3%
    * - resampler drain
      - link
-     - 3.8%
+     - 2.6%
+     - 1.9%
    * - timestamps released
      - link
+     - 0.03%
      - 0.02%
    * - ``bist_mode``
      - link
      - 0
+     - 0
    * - FIFO word reads
      - pixel
-     - 10.3%
+     - 20.9%
+     - 15.2%
    * - FIFO read buffer loads
      - pixel
-     - 20.6%
+     - 41.9%
+     - 30.4%
    * - raster running
      - pixel
-     - 70.9%
+     - 100%
+     - 72.7%
+
+Release 2.0's gate plan below was sized with the shares of the workload of
+that time, whose fields had 8 active lines and four blanking lines and whose
+whole run had a pixel in 30.6% of the link cycles.
 
 Clock gates
 -----------
@@ -1506,7 +1534,7 @@ end carries, for example), that register stays on the free clock.
      - 0.35
 
 Each saving is N x 6.1 uW x (1 - share) at the link clock and N x 4.5 uW x
-(1 - share) at the pixel clock, with the shares of the workload run. Idle
+(1 - share) at the pixel clock, with the shares of release 2.0's workload run. Idle
 groups (the matrix copies, MBIST, the timestamp registers) save 90% of that,
 because the trunk above their gate still toggles and their registers still
 leak. The sum is 11.0 mW. About 60 gates with their enable logic cost about
