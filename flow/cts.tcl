@@ -303,7 +303,10 @@ estimate_parasitics -placement
 repair_design -slew_margin $slew_margin
 set_case_analysis 0 [get_ports bist_mode]
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+
+# No pin swaps or gate clones, since either reconnects the clock gate taps'
+# dont-touch nets at their XOR (ODB-0373)
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_pin_swap -skip_gate_cloning
 repair_timing -hold -hold_margin $hold_margin
 legalize
 estimate_parasitics -placement

@@ -25,7 +25,7 @@ estimate_parasitics -global_routing
 repair_design -slew_margin $slew_margin
 set_case_analysis 0 [get_ports bist_mode]
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_pin_swap -skip_gate_cloning
 repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental
 legalize

@@ -98,7 +98,7 @@ dict for {clock_name names} $gates {
                 [$cell findITerm B] connect $enable
             }
             [$cell findITerm X] connect $out
-            lappend taps $tap $enable $cell
+            lappend taps $tap $enable
             set running $out
         }
 
@@ -117,13 +117,10 @@ dict for {clock_name names} $gates {
 }
 close $listing
 
-# Supplies first, since a dont-touch cell takes no new connection. The
-# observation cells are dont-touch as well, because repair that swaps an
-# XOR's inputs or clones the cell reconnects the enable net (ODB-0373).
+# Supplies first, since a dont-touch cell takes no new connection
 global_connect
-foreach {tap enable observer} $taps {
+foreach {tap enable} $taps {
     $tap setDoNotTouch 1
     $enable setDoNotTouch 1
-    $observer setDoNotTouch 1
 }
 puts "scan: [dict size $gates] gate clock nets, $cells gates tapped, $flops observation flops"
