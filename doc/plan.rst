@@ -1745,12 +1745,20 @@ at the pixel bus.
        (formerly the extra bench ``tests/csc_update``)
    * - ``i1080_rgb``
      - 1080i60 fields and interlaced vsync, start on field 0, then the case
-       ``i1080_rgb_f2``, which starts on field 1
+       ``i1080_rgb_f2``, which starts on field 1. Then ``i_vsync0_rgb`` and
+       ``i_vsync0_rgb_inv``, interlaced 32x6 fields with V_SYNC 0 at
+       SYNC_POL 0 and 3, in which neither field has vsync. DE, hsync and
+       vsync are compared at the pins in every pixel cycle of both fields
    * - ``errors_420``
      - CRC errors on video and timestamp, truncated line padded, lost line
        corrected with a restart, overrun, counters and EVENTS, W1C and
        clear-on-write, OVERRUNS saturating at 0xFFFF, back-channel bits 2 and
-       3 falling 65,536 cycles after their last event
+       3 falling 65,536 cycles after their last event. Then the case
+       ``short_lines_420``: luma lines of 10 pixels (a short packet) and of
+       9 pixels (an overrun) and a chroma line of 10 pixels. Their buffers
+       are written in place, so the next output lines carry the older
+       line's samples from the line end on, and those pixels are also
+       compared on their own
    * - ``framing_422``
      - Length field error, stray words after video and timestamp packets,
        framing count, resynchronisation. Then the frame-start event with the
@@ -1798,7 +1806,12 @@ at the pixel bus.
        and each reset at twelve cycle offsets around a frame start. From
        release 2.1, ``rst_n`` in traffic with the pixel clock stopped across
        it and across the release of both soft resets (reset values, STATUS
-       0x0014 and FILL 0 before the clock returns, then two fields shown)
+       0x0014 and FILL 0 before the clock returns, then two fields shown).
+       Last, the case ``link_reset_420``: a link soft reset in 4:2:0 traffic
+       that starts inside a packet and ends after the sof line of the next
+       field. DE stays low and STATUS.fifo_running reads 0 until the sof of
+       the field after, RESTARTS counts the one restart, no underflow
+       follows, and that field is shown
    * - ``spi_reset``
      - SPI frames under way when ``rst_n`` rises: a CTRL write clocked three
        link cycles after a release with ``spi_cs_n`` low, and 30 ``spi_sck``

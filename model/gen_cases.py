@@ -15,12 +15,14 @@ PIXEL_PERIOD_PS = 13468
 
 REG_CTRL = 0x01
 REG_H_ACTIVE = 0x10
+REG_SYNC_POL = 0x18
 REG_START_FILL = 0x19
 
 
 class Case:
     def __init__(self, name, fmt, interlaced, horizontal, vertical, fields,
-                 first_field=0, faults=None, note=""):
+                 first_field=0, faults=None, note="", fill=None, sync_pol=0,
+                 link_reset=None, watches=()):
         self.name = name
         self.format = fmt
         self.interlaced = interlaced
@@ -30,6 +32,13 @@ class Case:
         self.first_field = first_field
         self.faults = faults or {}
         self.note = note
+        self.fill = fill
+        self.sync_pol = sync_pol
+        # (field index, cycles before its line 0, cycles after it)
+        self.link_reset = link_reset
+        # Pixels also compared on their own: (field index, line, first x, last x, label, and the
+        # input line whose luma they must carry, if any)
+        self.watches = watches
 
     @property
     def width(self):
@@ -62,6 +71,8 @@ class Case:
     def start_fill(self):
         # Half a line of words, so that the raster starts inside the first
         # field even when a whole field is smaller than the default 256 words
+        if self.fill is not None:
+            return self.fill
         return min(256, self.width // 8)
 
     def registers(self):
@@ -69,6 +80,8 @@ class Case:
         for offset, value in enumerate(self.horizontal + self.vertical):
             writes.append((REG_H_ACTIVE + offset, value))
         writes.append((REG_START_FILL, self.start_fill()))
+        if self.sync_pol:
+            writes.append((REG_SYNC_POL, self.sync_pol))
         ctrl = 0x0006 | (self.format << 4) | ((1 if self.interlaced else 0) << 6)
         writes.append((REG_CTRL, ctrl))
         return writes
@@ -168,9 +181,11 @@ def build_traffic(case):
     period = case.line_period
     traffic.idle(LEAD_IDLE)
     next_line = LEAD_IDLE
+    field_starts = []
 
     for index, (frame, field) in enumerate(case.sequence()):
         planes_of_line = source_field(case, frame, field)
+        field_starts.append(next_line)
         for line in range(case.lines_in_field(field)):
             traffic.idle_until(next_line)
             next_line += period
@@ -180,6 +195,8 @@ def build_traffic(case):
                 planes = planes_of_line[line]
                 chroma = carries_chroma(case, line)
                 payload = line_payload(case, planes, line)
+                if "short" in fault:
+                    payload = payload[:fault["short"]]
                 packet = model.video_packet(payload, int(line == 0), field, int(chroma), line)
                 if "flip" in fault:
                     word, bit = fault["flip"]
@@ -206,7 +223,7 @@ def build_traffic(case):
             assert len(traffic.cycles) + PACKET_GAP <= next_line, "line period too short"
 
     traffic.idle_until(next_line)
-    return traffic.cycles, count_start
+    return traffic.cycles, count_start, field_starts
 
 
 # Clean reference for the round-trip check
@@ -272,6 +289,31 @@ CASES = [
          note="length field error, stray words"),
     Case("p1080_rgb", model.FORMAT_RGB, False, (1920, 88, 44, 148), (4, 1, 1, 2), 3,
          note="1080p RGB at 1.5 words per pixel"),
+    Case("short_lines_420", model.FORMAT_YCBCR420, False, (32, 16, 8, 16), (8, 1, 1, 2), 4, fill=12,
+         faults={
+             (0, 3): {"short": 5},
+             (1, 3): {"short": 5},
+             (1, 6): {"short": 10},
+             (2, 3): {"short": 5, "overrun": 2},
+             (3, 3): {"short": 5},
+         },
+         watches=(
+             (0, 3, 10, 11, "luma_after_short_line", 2),
+             (1, 3, 10, 11, "luma_after_short_line", 2),
+             (1, 6, 10, 11, "luma_after_short_chroma_line", 5),
+             (1, 6, 3, 17, "chroma_after_short_chroma_line", None),
+             (1, 7, 3, 17, "chroma_after_short_chroma_line", None),
+             (2, 3, 9, 11, "luma_after_overrun_line", 2),
+             (3, 3, 10, 11, "luma_after_short_line", 2),
+         ),
+         note="lines ending inside a line buffer word"),
+    Case("link_reset_420", model.FORMAT_YCBCR420, False, (16, 40, 16, 40), (8, 1, 1, 2), 5, fill=6,
+         link_reset=(2, 1200, 226),
+         note="link soft reset across the sof of field 2"),
+    Case("i_vsync0_rgb", model.FORMAT_RGB, True, (32, 16, 8, 16), (6, 0, 0, 2), 4,
+         note="interlaced with V_SYNC 0"),
+    Case("i_vsync0_rgb_inv", model.FORMAT_RGB, True, (32, 16, 8, 16), (6, 2, 0, 1), 4, sync_pol=3,
+         note="interlaced with V_SYNC 0, SYNC_POL 3"),
 ]
 
 
@@ -279,20 +321,97 @@ def faulted_fields(case):
     return {index for index, _ in case.faults}
 
 
-def write_case(case, directory):
-    cycles, count_start = build_traffic(case)
-    config = model.PathConfig(case.format, case.width, case.height)
-    result = model.run_path(cycles, config)
+def split_by_reset(case, cycles, field_starts, config):
+    """Runs the model on the traffic before and after a link soft reset.
 
+    The datapath ignores the bus while it is in reset, so the two spans are
+    separate runs. The field cut by the reset and every field whose sof came
+    during it are optional and never compared. A cut field is no line-count
+    correction, because the first sof after a reset has no field before it.
+    """
+    index, before, after = case.link_reset
+    reset_set = field_starts[index] - before
+    reset_clear = field_starts[index] + after
+    next_sof = field_starts[index + 1]
+
+    # The bench's SPI writes land within a few cycles of these points
+    assert all(entry >> 16 for entry in cycles[reset_set - 6:reset_set + 7]), \
+        "%s: the reset must start inside a packet" % case.name
+    assert not any(entry >> 16 for entry in cycles[reset_clear - 24:reset_clear + 25]), \
+        "%s: the reset must end between packets" % case.name
+
+    early = model.run_path(cycles[:reset_set], config)
+    late = model.run_path(cycles[reset_clear:], config)
+    if early.fields and early.fields[-1].corrected:
+        early.corrections -= 1
+    lost = len(case.sequence()) - len(early.fields) - len(late.fields)
+    assert lost >= 1 and late.fields, "%s: the reset must swallow a sof" % case.name
+
+    result = model.PathResult()
+    for name in ("crc_errors_video", "crc_errors_timestamp", "framing_errors", "overruns",
+                 "packets", "corrections"):
+        setattr(result, name, getattr(early, name) + getattr(late, name))
+    required = [not (field.corrected or field.restarted) for field in early.fields[:-1]] + [False]
+    black = [(0, 0, 0)] * case.width
     sequence = case.sequence()
-    assert len(result.fields) == len(sequence), "%s: %d fields out of %d sent" % (
-        case.name, len(result.fields), len(sequence))
+    for offset in range(lost):
+        placeholder = model.Field(sequence[len(early.fields) + offset][1])
+        placeholder.lines = [list(black) for _ in range(case.height)]
+        early.fields.append(placeholder)
+        required.append(False)
+    required += [not (field.corrected or field.restarted) for field in late.fields]
+    result.fields = early.fields + late.fields
+    return result, required, (reset_set, reset_clear, next_sof)
 
-    # A corrected field, and the one at whose sof the restart happens, can be lost
-    required = []
+
+def resampled_luma(cycles, config):
+    """Luma of every resampler output line, grouped into fields at each sof."""
+    receiver = model.LinkReceiver()
+    receiver.run(cycles)
+    resampler = model.ChromaResampler(config.v_active)
+    fields = []
+    for line in receiver.lines:
+        for output in resampler.feed(model.unpack(line, config.format)[0]):
+            if output.sof:
+                fields.append([])
+            if fields:
+                fields[-1].append([pixel[0] for pixel in output.pixels])
+    return fields
+
+
+def check_watches(case, cycles, config):
+    """A short line leaves the older line's luma in the buffer from its end on."""
+    luma = resampled_luma(cycles, config)
+    for index, line, first, last, _, source_line in case.watches:
+        if source_line is None:
+            continue
+        frame, field = case.sequence()[index]
+        source = source_field(case, frame, field)[source_line][0]
+        shown = luma[index][line]
+        for x in range(first, last + 1):
+            assert shown[x] == source[x], "%s: field %d output line %d pixel %d is not line %d's luma" % (
+                case.name, index, line, x, source_line)
+
+
+def write_case(case, directory):
+    cycles, count_start, field_starts = build_traffic(case)
+    config = model.PathConfig(case.format, case.width, case.height)
+    sequence = case.sequence()
+
+    reset_points = None
+    if case.link_reset:
+        result, required, reset_points = split_by_reset(case, cycles, field_starts, config)
+        restarts = result.corrections + 3
+    else:
+        result = model.run_path(cycles, config)
+        assert len(result.fields) == len(sequence), "%s: %d fields out of %d sent" % (
+            case.name, len(result.fields), len(sequence))
+        # A corrected field, and the one at whose sof the restart happens, can be lost
+        required = [not (received.corrected or received.restarted) for received in result.fields]
+        restarts = result.corrections + 2
     for received, (_, field) in zip(result.fields, sequence):
         assert received.field == field
-        required.append(not (received.corrected or received.restarted))
+    check_watches(case, cycles, config)
 
     reference = direct_fields(case, config)
     skip = faulted_fields(case)
@@ -309,7 +428,7 @@ def write_case(case, directory):
         ("crc_errors", result.crc_errors),
         ("framing_errors", result.framing_errors),
         ("overruns", result.overruns),
-        ("restarts_min", result.corrections + 2),
+        ("restarts_min", restarts),
         ("packets", result.packets & 0xFFFF),
         ("events", "%03x" % events),
         ("events_may", "%03x" % events_may),
@@ -329,6 +448,11 @@ def write_case(case, directory):
             handle.write("%d %d %s\n" % (index, received.field, "required" if required[index] else "optional"))
         for name, value in expects:
             handle.write("expect %s %s\n" % (name, value))
+        for index, line, first, last, label, _ in case.watches:
+            assert required[index], "%s: a watched field must be required" % case.name
+            handle.write("watch %d %d %d %d %s\n" % (index, line, first, last, label))
+        if reset_points:
+            handle.write("link_reset %d %d %d\n" % reset_points)
 
     sizes = {suffix: os.path.getsize(base + suffix)
              for suffix in (".link.hex", ".regs.hex", ".frames.hex", ".frameinfo.txt")}
@@ -350,6 +474,8 @@ def describe_fault(fault):
         parts.append("bit 3 of the timestamp's low count word flipped")
     if "truncate" in fault:
         parts.append("video packet stops after %d payload words" % fault["truncate"])
+    if "short" in fault:
+        parts.append("video packet of %d payload words with a good CRC" % fault["short"])
     if fault.get("lose"):
         parts.append("video packet not sent")
     if "overrun" in fault:
@@ -407,7 +533,16 @@ def write_readme(directory, summary):
         "timestamp alone. A timestamp carries the source pixel count when its",
         "first header word is sent, counted at 74.25 MHz from a start value of",
         "its own for each case. START_FILL is set to half a line (H_ACTIVE / 8",
-        "words), so that the raster starts inside the first field.",
+        "words), so that the raster starts inside the first field. A few cases",
+        "set START_FILL or SYNC_POL themselves:",
+        "",
+    ]
+    for case in CASES:
+        if case.fill is not None:
+            text.append("- %s: START_FILL %d" % (case.name, case.fill))
+        if case.sync_pol:
+            text.append("- %s: SYNC_POL %d" % (case.name, case.sync_pol))
+    text += [
         "",
         "The faults are placed as follows (field and line counted from 0):",
         "",
@@ -415,6 +550,10 @@ def write_readme(directory, summary):
     for case in CASES:
         for (index, line), fault in sorted(case.faults.items()):
             text.append("- %s, field %d, line %d: %s" % (case.name, index, line, describe_fault(fault)))
+        if case.link_reset:
+            index, before, after = case.link_reset
+            text.append("- %s: CTRL.link_reset set %d link cycles before line 0 of field %d and cleared %d"
+                        " cycles after it" % (case.name, before, index, after))
     text += [
         "",
         "``NAME.frameinfo.txt`` gives ``<index> <field> required|optional`` for",
@@ -424,6 +563,18 @@ def write_readme(directory, summary):
         "counters and the EVENTS register after the case has been played.",
         "``events`` is the exact value with the bits of ``events_may`` masked off,",
         "because those bits depend on when a restart meets the raster.",
+        "",
+        "A ``watch <index> <line> <first x> <last x> <label>`` line names pixels",
+        "of a required field where a short line must leave the older line's",
+        "samples in a line buffer. The testbench compares them on their own as",
+        "well and prints a line for each. A",
+        "``link_reset <set> <clear> <next sof>`` line gives the link cycles (lines",
+        "of ``NAME.link.hex``, counted from 0) at which the testbench's CTRL",
+        "writes set and clear CTRL.link_reset, and the cycle at which the header",
+        "of the next sof line is sent. Up to that cycle DE must stay low and",
+        "STATUS.fifo_running must read 0. The model runs the traffic before and",
+        "after the reset separately, because the datapath ignores the bus in",
+        "between.",
         "",
         "The expected values include the restart that follows the release of the",
         "link soft reset and the restart that ends every case. When the traffic",

@@ -477,6 +477,12 @@ module hdbtrx_tb;
       expected_required[frame] = 1'b0;
   endtask
 
+  // Sync pin check state, which the pixel bus monitor reads for the field parity
+  typedef enum int {PINS_RESET, PINS_RELEASE, PINS_WAIT, PINS_RUN, PINS_LOST} pin_state_t;
+  bit pin_check_on = 1'b0;
+  pin_state_t pin_state = PINS_RESET;
+  int pin_field = 0;
+
   // Pixel bus monitor and raster timing checks
   bit monitor_on = 1'b0;
   longint pix_cycle = 0;
@@ -510,6 +516,46 @@ module hdbtrx_tb;
   task automatic pending_error(string message);
     if (pending_timing == "")
       pending_timing = $sformatf("raster: %s (field line %0d)", message, field_lines);
+  endtask
+
+  // Pixels that a case names on its own, from its watch lines
+  localparam int MAX_WATCHES = 16;
+  string case_name = "";
+  int watch_count = 0;
+  int watch_frame [0:MAX_WATCHES-1];
+  int watch_line [0:MAX_WATCHES-1];
+  int watch_first [0:MAX_WATCHES-1];
+  int watch_last [0:MAX_WATCHES-1];
+  string watch_label [0:MAX_WATCHES-1];
+  bit watch_judged [0:MAX_WATCHES-1];
+
+  task automatic judge_watches(int frame);
+    int width;
+    int index;
+    int wrong;
+    width = reg_value(REG_H_ACTIVE);
+    for (int watch = 0; watch < watch_count; watch++) begin
+      if (watch_frame[watch] != frame || watch_judged[watch])
+        continue;
+      watch_judged[watch] = 1'b1;
+      wrong = 0;
+      for (int x = watch_first[watch]; x <= watch_last[watch]; x++) begin
+        index = watch_line[watch] * width + x;
+        if (field_pixels[index] !== expected_pixel(frame, index)) begin
+          if (wrong == 0)
+            fail($sformatf("case %s, %s: field %0d line %0d pixel %0d is 0x%06h, expected 0x%06h",
+                           case_name, watch_label[watch], frame, watch_line[watch], x, field_pixels[index],
+                           expected_pixel(frame, index)));
+          wrong++;
+        end
+      end
+      if (wrong == 0)
+        $display("case %s, %s: field %0d line %0d pixels %0d to %0d match the model", case_name,
+                 watch_label[watch], frame, watch_line[watch], watch_first[watch], watch_last[watch]);
+      else
+        $display("case %s, %s: field %0d line %0d, %0d of pixels %0d to %0d differ from the model", case_name,
+                 watch_label[watch], frame, watch_line[watch], wrong, watch_first[watch], watch_last[watch]);
+    end
   endtask
 
   task automatic evaluate_field(int parity, bit complete);
@@ -548,6 +594,19 @@ module hdbtrx_tb;
         break;
     end
 
+    // watched pixels of the field that was shown, or else of the next required one
+    if (complete) begin
+      int target;
+      target = found;
+      if (target < 0) begin
+        target = next_expected;
+        while (target < expected_count && !expected_required[target])
+          target++;
+      end
+      if (target < expected_count)
+        judge_watches(target);
+    end
+
     if (found >= 0) begin
       if (parity >= 0 && parity != expected_field[found])
         fail($sformatf("field order error: expected field %0d (field bit %0d) shown as field %0d", found, expected_field[found], parity));
@@ -564,11 +623,16 @@ module hdbtrx_tb;
           break;
         end
       end
-      if (next_expected >= expected_count)
+      if (next_expected >= expected_count) begin
         fail($sformatf("output field (%0d lines) after every expected field", field_lines));
-      else if (!tolerated)
+      end else if (!tolerated) begin
         fail(first_miss);
-      else
+
+        // Count a complete field that failed as shown, so that the next one is compared with its
+        // own expected field and not with this one again
+        if (complete)
+          next_expected++;
+      end else
         $display("note at %0t: output field of %0d lines not compared, since field %0d or a later one is optional",
                  $realtime, field_lines, next_expected);
     end
@@ -669,6 +733,15 @@ module hdbtrx_tb;
           field_damaged = 1'b1;
         end
         last_de_fall = pix_cycle;
+
+        // With V_SYNC 0 no vsync closes the field, so its last active line does. The field parity
+        // then comes from the sync pin check, which follows the raster line by line.
+        if (reg_value(REG_V_SYNC) == 0 && field_lines == reg_value(REG_V_ACTIVE)) begin
+          evaluate_field(pin_check_on && pin_state == PINS_RUN ? pin_field : -1, !field_damaged);
+          field_open = 1'b0;
+          field_lines = 0;
+          field_damaged = 1'b0;
+        end
       end
 
       // hsync
@@ -728,16 +801,13 @@ module hdbtrx_tb;
   end
 
   // Sync pin levels. The monitor above undoes SYNC_POL, so here the pins are compared with their
-  // own levels against a raster counted from the first DE of a field (progressive timing only).
-  typedef enum int {PINS_RESET, PINS_RELEASE, PINS_WAIT, PINS_RUN, PINS_LOST} pin_state_t;
+  // own levels against a raster counted from the first DE of a field, in both interlaced fields.
 
   // Pixel cycles from the 24th sck edge of the write that clears CTRL.pix_reset until both syncs
   // are inactive. The bit lands within 40 ns (3 cycles), the domain leaves reset on the second edge
   // after it and the output register adds one, so 8 leaves two cycles of margin.
   localparam int PIN_RELEASE_LIMIT = 8;
 
-  bit pin_check_on = 1'b0;
-  pin_state_t pin_state = PINS_RESET;
   bit pin_reset_reported = 1'b0;
   int pin_h = 0;
   int pin_v = 0;
@@ -749,11 +819,12 @@ module hdbtrx_tb;
   longint pin_run_cycles = 0;
   longint pin_hsync_cycles = 0;
   longint pin_vsync_cycles = 0;
+  longint pin_field_cycles [0:1] = '{0, 0};
 
   // One report per departure from the expected levels, then nothing until the next reset
   task automatic pin_error(string message);
-    fail($sformatf("sync pins: %s (SYNC_POL %0d, h %0d, line %0d, pins de %b hsync %b vsync %b)",
-                   message, reg_shadow[REG_SYNC_POL][1:0], pin_h, pin_v, pix_de, pix_hsync, pix_vsync));
+    fail($sformatf("sync pins: %s (SYNC_POL %0d, field %0d, h %0d, line %0d, pins de %b hsync %b vsync %b)",
+                   message, reg_shadow[REG_SYNC_POL][1:0], pin_field, pin_h, pin_v, pix_de, pix_hsync, pix_vsync));
     pin_state = PINS_LOST;
   endtask
 
@@ -773,10 +844,15 @@ module hdbtrx_tb;
     bit de_expected;
     bit hsync_expected;
     bit vsync_expected;
+    bit interlaced;
+    int position;
+    int vsync_first;
+    int field_total;
     hsync_idle = reg_shadow[REG_SYNC_POL][0];
     vsync_idle = reg_shadow[REG_SYNC_POL][1];
     h_sync_start = reg_value(REG_H_ACTIVE) + reg_value(REG_H_FRONT);
     v_sync_start = reg_value(REG_V_ACTIVE) + reg_value(REG_V_FRONT);
+    interlaced = reg_shadow[REG_CTRL][CTRL_INTERLACED];
 
     if (pin_check_on) begin
       // pixel side in reset, whatever SYNC_POL holds
@@ -812,6 +888,7 @@ module hdbtrx_tb;
           pin_state = PINS_RUN;
           pin_h = 0;
           pin_v = 0;
+          pin_field = interlaced && next_expected < expected_count ? expected_field[next_expected] : 0;
         end else begin
           check_inactive_syncs(hsync_idle, vsync_idle, "while the raster waits");
         end
@@ -828,8 +905,13 @@ module hdbtrx_tb;
       if (pin_state == PINS_RUN) begin
         de_expected = pin_h < reg_value(REG_H_ACTIVE) && pin_v < reg_value(REG_V_ACTIVE);
         hsync_expected = pin_h >= h_sync_start && pin_h < h_sync_start + reg_value(REG_H_SYNC);
-        vsync_expected = pin_v >= v_sync_start && pin_v < v_sync_start + reg_value(REG_V_SYNC);
+
+        // field 1 moves vsync by half a line, both edges
+        position = pin_v * h_total() + pin_h;
+        vsync_first = v_sync_start * h_total() + (pin_field == 1 ? h_total() / 2 : 0);
+        vsync_expected = position >= vsync_first && position < vsync_first + reg_value(REG_V_SYNC) * h_total();
         pin_run_cycles++;
+        pin_field_cycles[pin_field]++;
         if (hsync_expected)
           pin_hsync_cycles++;
         if (vsync_expected)
@@ -844,8 +926,12 @@ module hdbtrx_tb;
         if (pin_h == h_total()) begin
           pin_h = 0;
           pin_v++;
-          if (pin_v == v_sync_start + reg_value(REG_V_SYNC) + reg_value(REG_V_BACK))
+          field_total = v_sync_start + reg_value(REG_V_SYNC) + reg_value(REG_V_BACK) + (interlaced && pin_field == 1);
+          if (pin_v == field_total) begin
             pin_v = 0;
+            if (interlaced)
+              pin_field = 1 - pin_field;
+          end
         end
       end
     end
@@ -855,6 +941,13 @@ module hdbtrx_tb;
   logic [19:0] link_memory [0:LINK_DEPTH-1];
   logic [19:0] regs_memory [0:REG_DEPTH-1];
   int link_length = 0;
+  int play_position = 0;
+
+  // Link soft reset across a sof, in link cycles of the case
+  int reset_set = -1;
+  int reset_clear = -1;
+  int reset_next_sof = -1;
+  bit reset_check_active = 1'b0;
   int expect_crc_errors = -1;
   int expect_framing_errors = -1;
   int expect_overruns = -1;
@@ -907,13 +1000,28 @@ module hdbtrx_tb;
     intact_pixels = 0;
     offered_pixels = 0;
     raster_stops = 0;
+    case_name = name;
+    play_position = 0;
+    watch_count = 0;
+    reset_set = -1;
+    reset_clear = -1;
+    reset_next_sof = -1;
     file = $fopen({"tests/cases/", name, ".frameinfo.txt"}, "r");
     if (file == 0) begin
       fail({"cannot read tests/cases/", name, ".frameinfo.txt"});
       return;
     end
     while ($fgets(line, file) != 0) begin
-      if ($sscanf(line, "%d %d %s", index, field, word) == 3) begin
+      if ($sscanf(line, "watch %d %d %d %d %s", watch_frame[watch_count], watch_line[watch_count],
+                  watch_first[watch_count], watch_last[watch_count], watch_label[watch_count]) == 5) begin
+        watch_judged[watch_count] = 1'b0;
+        if (watch_count < MAX_WATCHES - 1)
+          watch_count++;
+        else
+          fail({"too many watch lines in ", name, ".frameinfo.txt"});
+      end else if ($sscanf(line, "link_reset %d %d %d", reset_set, reset_clear, reset_next_sof) == 3) begin
+        $display("case %s: CTRL.link_reset from link cycle %0d to %0d, next sof at %0d", name, reset_set, reset_clear, reset_next_sof);
+      end else if ($sscanf(line, "%d %d %s", index, field, word) == 3) begin
         if (expected_count < MAX_FRAMES) begin
           expected_tag[expected_count] = index;
           expected_field[expected_count] = field;
@@ -966,6 +1074,7 @@ module hdbtrx_tb;
     payload_words = 0;
     for (int i = 0; i < link_length; i++) begin
       @(negedge phy_rx_clk);
+      play_position = i;
       phy_rx_dv = link_memory[i][16];
       phy_rx_data = link_memory[i][15:0];
       if (!link_memory[i][16]) begin
@@ -1289,6 +1398,7 @@ module hdbtrx_tb;
     longint play_cycles;
     int stops_when_shown;
 
+    monitor_on = 1'b0;
     power_on(1'b1);
     load_case(name);
     apply_case_registers();
@@ -1298,13 +1408,19 @@ module hdbtrx_tb;
 
     play_cycles = link_cycle;
     case_playing = 1'b1;
+    reset_check_active = (reset_set >= 0);
     fork
       begin
         play_case();
         case_playing = 1'b0;
       end
     join_none
+    if (reset_check_active)
+      fork
+        reset_across_sof();
+      join_none
     wait_required(link_length + case_frame_cycles() + 4 * case_line_cycles(), name);
+    wait (!reset_check_active);
     stops_when_shown = raster_stops;
     read_status(status);
     @(negedge phy_rx_clk);
@@ -1317,6 +1433,10 @@ module hdbtrx_tb;
     wait_link(case_frame_cycles());
     read_counters(crc_errors, framing_errors, overruns, restarts, packets, events);
     check_all_required_shown();
+    for (int watch = 0; watch < watch_count; watch++)
+      if (!watch_judged[watch])
+        fail($sformatf("case %s, %s: field %0d never shown complete, so its watched pixels were not compared",
+                       name, watch_label[watch], watch_frame[watch]));
 
     // The final restart flushes the read pointer onto the write pointer
     expect_register(REG_FILL, 16'h0000, "FILL after the restart that ends the case");
@@ -2284,6 +2404,92 @@ module hdbtrx_tb;
     wait_shown(1, 4 * GEN_FRAME_CYCLES, $sformatf("reset kind %0d at offset %0d", kind, offset));
   endtask
 
+  // The case's link soft reset starts inside a packet and ends after the sof line of the next
+  // field has gone by. No sof reaches the write side until the field after, so the raster must
+  // stay stopped and the FIFO must not run until then.
+  task automatic reset_across_sof();
+    logic [15:0] restarts_before;
+    logic [15:0] restarts_after;
+    logic [15:0] restarts_shown;
+    logic [15:0] status;
+    logic [15:0] events_value;
+    int polls;
+    int running_polls;
+    longint de_samples;
+    longint de_high;
+    bit de_watch_done;
+    int field_after;
+    int errors_before;
+    errors_before = errors;
+
+    wait (play_position >= reset_set - 2 * SPI_LEAD_CYCLES);
+    spi_read(REG_RESTARTS, restarts_before);
+    wait (play_position >= reset_set - SPI_LEAD_CYCLES);
+    write_ctrl(1'b1, 1'b0);
+    wait (play_position >= reset_clear - SPI_LEAD_CYCLES);
+    write_ctrl(1'b0, 1'b0);
+
+    // DE low and fifo_running 0 from the release until the next sof line arrives
+    de_samples = 0;
+    de_high = 0;
+    de_watch_done = 1'b0;
+    fork
+      begin
+        while (play_position < reset_next_sof) begin
+          @(negedge pix_clk_out);
+          de_samples++;
+          if (pix_de !== 1'b0)
+            de_high++;
+        end
+        de_watch_done = 1'b1;
+      end
+    join_none
+    polls = 0;
+    running_polls = 0;
+    while (play_position + SPI_LEAD_CYCLES + 40 < reset_next_sof) begin
+      read_status(status);
+      polls++;
+      if (status[STATUS_FIFO_RUNNING])
+        running_polls++;
+    end
+    wait (de_watch_done);
+    if (de_high != 0)
+      fail($sformatf("case %s: pix_de high in %0d of %0d pixel cycles between the release of CTRL.link_reset and the next sof",
+                     case_name, de_high, de_samples));
+    if (polls < 2)
+      fail($sformatf("case %s: only %0d STATUS reads fit between the release and the next sof", case_name, polls));
+    if (running_polls != 0)
+      fail($sformatf("case %s: STATUS.fifo_running 1 in %0d of %0d reads between the release and the next sof",
+                     case_name, running_polls, polls));
+
+    // the reset itself is the one restart, and nothing underflowed
+    spi_read(REG_RESTARTS, restarts_after);
+    spi_read(REG_EVENTS, events_value);
+    if (events_value[EVENT_UNDERFLOW])
+      fail($sformatf("case %s: EVENTS.underflow set before the next sof (EVENTS 0x%03h)", case_name, events_value));
+    if (restarts_after != restarts_before + 16'd1)
+      fail($sformatf("case %s: RESTARTS went from %0d to %0d across the link soft reset, expected one restart",
+                     case_name, restarts_before, restarts_after));
+
+    // the first field after the reset is shown, and the FIFO runs with no further restart
+    field_after = -1;
+    for (int frame = 1; frame < expected_count && field_after < 0; frame++)
+      if (expected_required[frame] && !expected_required[frame - 1])
+        field_after = frame;
+    wait (next_expected > field_after);
+    read_status(status);
+    spi_read(REG_RESTARTS, restarts_shown);
+    if (!status[STATUS_FIFO_RUNNING])
+      fail($sformatf("case %s: STATUS.fifo_running 0 after field %0d was shown", case_name, field_after));
+    if (restarts_shown != restarts_after)
+      fail($sformatf("case %s: RESTARTS went from %0d to %0d while field %0d was shown", case_name, restarts_after,
+                     restarts_shown, field_after));
+    if (errors == errors_before)
+      $display("case %s: DE low for %0d pixel cycles and fifo_running 0 in %0d reads until the next sof, one restart, field %0d shown",
+               case_name, de_samples, polls, field_after);
+    reset_check_active = 1'b0;
+  endtask
+
   task automatic test_resets();
     logic [15:0] value;
     logic [15:0] crc_before;
@@ -2928,6 +3134,24 @@ module hdbtrx_tb;
     $display("converter test: %0d changes, %0d frames shown with a new setting", changes, csc_new_frames);
   endtask
 
+  // A generated case with the sync pins followed line by line in both fields
+  task automatic run_vsync_case(string name);
+    longint run_before;
+    longint vsync_before;
+    longint field_before [0:1];
+    run_before = pin_run_cycles;
+    vsync_before = pin_vsync_cycles;
+    field_before = pin_field_cycles;
+    pin_check_on = 1'b1;
+    run_case(name, 1'b1, 1'b0);
+    pin_check_on = 1'b0;
+    if (pin_field_cycles[0] == field_before[0] || pin_field_cycles[1] == field_before[1])
+      fail($sformatf("case %s: the sync pin check did not follow both fields", name));
+    $display("case %s: sync pins checked in %0d pixel cycles of field 0 and %0d of field 1, vsync expected in %0d, V_SYNC %0d, SYNC_POL %0d",
+             name, pin_field_cycles[0] - field_before[0], pin_field_cycles[1] - field_before[1],
+             pin_vsync_cycles - vsync_before, reg_value(REG_V_SYNC), reg_value(REG_SYNC_POL));
+  endtask
+
   // Test selection
   initial begin
     $timeformat(-9, 1, " ns", 0);
@@ -2948,6 +3172,9 @@ module hdbtrx_tb;
         start_watchdog(4500.0);
         run_case("i1080_rgb", 1'b1, 1'b0);
         run_case("i1080_rgb_f2", 1'b1, 1'b0);
+        start_watchdog(600.0, "interlaced raster with V_SYNC 0");
+        run_vsync_case("i_vsync0_rgb");
+        run_vsync_case("i_vsync0_rgb_inv");
       end
       "ycc444": begin
         start_watchdog(2500.0);
@@ -2961,6 +3188,8 @@ module hdbtrx_tb;
         run_case(test_name, 1'b0, 1'b0);
         test_overrun_saturation();
         test_backchannel_windows();
+        start_watchdog(400.0, "lines ending inside a line buffer word");
+        run_case("short_lines_420", 1'b1, 1'b0);
       end
       "framing_422": begin
         start_watchdog(3000.0);
@@ -2987,6 +3216,8 @@ module hdbtrx_tb;
       "resets": begin
         start_watchdog(9000.0);
         test_resets();
+        start_watchdog(500.0, "link soft reset across a 4:2:0 sof");
+        run_case("link_reset_420", 1'b0, 1'b0);
       end
       "spi_reset": begin
         start_watchdog(300.0);
