@@ -310,6 +310,9 @@ CASES = [
     Case("link_reset_420", model.FORMAT_YCBCR420, False, (16, 40, 16, 40), (8, 1, 1, 2), 5, fill=6,
          link_reset=(2, 1200, 226),
          note="link soft reset across the sof of field 2"),
+    Case("link_reset_420_sof", model.FORMAT_YCBCR420, False, (16, 40, 16, 40), (8, 1, 1, 2), 5, fill=6,
+         link_reset=(2, -10, 377),
+         note="link soft reset inside the sof packet of field 2"),
     Case("i_vsync0_rgb", model.FORMAT_RGB, True, (32, 16, 8, 16), (6, 0, 0, 2), 4,
          note="interlaced with V_SYNC 0"),
     Case("i_vsync0_rgb_inv", model.FORMAT_RGB, True, (32, 16, 8, 16), (6, 2, 0, 1), 4, sync_pol=3,
@@ -552,8 +555,12 @@ def write_readme(directory, summary):
             text.append("- %s, field %d, line %d: %s" % (case.name, index, line, describe_fault(fault)))
         if case.link_reset:
             index, before, after = case.link_reset
-            text.append("- %s: CTRL.link_reset set %d link cycles before line 0 of field %d and cleared %d"
-                        " cycles after it" % (case.name, before, index, after))
+            if before > 0:
+                start = "%d link cycles before line 0 of field %d" % (before, index)
+            else:
+                start = "%d link cycles into the packet of line 0 of field %d" % (-before, index)
+            text.append("- %s: CTRL.link_reset set %s and cleared %d cycles after that line"
+                        " began" % (case.name, start, after))
     text += [
         "",
         "``NAME.frameinfo.txt`` gives ``<index> <field> required|optional`` for",

@@ -2404,8 +2404,8 @@ module hdbtrx_tb;
     wait_shown(1, 4 * GEN_FRAME_CYCLES, $sformatf("reset kind %0d at offset %0d", kind, offset));
   endtask
 
-  // The case's link soft reset starts inside a packet and ends after the sof line of the next
-  // field has gone by. No sof reaches the write side until the field after, so the raster must
+  // The case's link soft reset starts inside a packet, before or in the sof line of a field, and
+  // ends after that line has gone by. No sof reaches the write side until the field after, so the raster must
   // stay stopped and the FIFO must not run until then.
   task automatic reset_across_sof();
     logic [15:0] restarts_before;
@@ -2422,12 +2422,17 @@ module hdbtrx_tb;
     int errors_before;
     errors_before = errors;
 
-    wait (play_position >= reset_set - 2 * SPI_LEAD_CYCLES);
+    // a whole SPI frame, cs_n high included, takes 255 link cycles
+    wait (play_position >= reset_set - SPI_LEAD_CYCLES - 300);
     spi_read(REG_RESTARTS, restarts_before);
     wait (play_position >= reset_set - SPI_LEAD_CYCLES);
     write_ctrl(1'b1, 1'b0);
+    if (play_position > reset_set + 20)
+      fail($sformatf("case %s: the write that sets CTRL.link_reset ended at cycle %0d, later than planned", case_name, play_position));
     wait (play_position >= reset_clear - SPI_LEAD_CYCLES);
     write_ctrl(1'b0, 1'b0);
+    if (play_position > reset_clear + 20)
+      fail($sformatf("case %s: the write that clears CTRL.link_reset ended at cycle %0d, later than planned", case_name, play_position));
 
     // DE low and fifo_running 0 from the release until the next sof line arrives
     de_samples = 0;
@@ -3216,8 +3221,9 @@ module hdbtrx_tb;
       "resets": begin
         start_watchdog(9000.0);
         test_resets();
-        start_watchdog(500.0, "link soft reset across a 4:2:0 sof");
+        start_watchdog(800.0, "link soft reset across a 4:2:0 sof");
         run_case("link_reset_420", 1'b0, 1'b0);
+        run_case("link_reset_420_sof", 1'b0, 1'b0);
       end
       "spi_reset": begin
         start_watchdog(300.0);
