@@ -1807,9 +1807,10 @@ at the pixel bus.
        release 2.1, ``rst_n`` in traffic with the pixel clock stopped across
        it and across the release of both soft resets (reset values, STATUS
        0x0014 and FILL 0 before the clock returns, then two fields shown).
-       Last, the case ``link_reset_420``: a link soft reset in 4:2:0 traffic
-       that starts inside a packet and ends after the sof line of the next
-       field. DE stays low and STATUS.fifo_running reads 0 until the sof of
+       Last, the cases ``link_reset_420`` and ``link_reset_420_sof``: a link
+       soft reset in 4:2:0 traffic that starts inside a packet before the sof
+       line of a field, or inside the sof packet itself, and ends after that
+       line. DE stays low and STATUS.fifo_running reads 0 until the sof of
        the field after, RESTARTS counts the one restart, no underflow
        follows, and that field is shown
    * - ``spi_reset``
