@@ -1794,10 +1794,13 @@ at the pixel bus.
    * - Run
      - Rules covered
    * - ``workload``
-     - Sustained 1080p30 4:2:0 at width 1920, paced. One pixel per cycle
-       (``FIGURE pixels_per_kcycle``, at least 1000), unpacker 4:2:0, both
-       vertical filter phases, frame edges and the drain across field
-       boundaries, DPLL lock, back-channel bits 0, 2 and 3
+     - Sustained 1080p30 4:2:0 at width 1920, paced, in three fields of 24
+       active lines and one vsync line. One pixel per cycle (``FIGURE
+       pixels_per_kcycle``, at least 1000), unpacker 4:2:0, both vertical
+       filter phases, frame edges and the drain across field boundaries,
+       DPLL lock, back-channel bits 0, 2 and 3, and the power window over
+       field 1 (``FIGURE steady_from_ns`` and ``steady_to_ns``) with the DPLL
+       locked, the FIFO and the raster running and 46,080 pixels offered
    * - ``p720_422``
      - 720p60 timing, 4:2:2 packing, horizontal filter, color converter
    * - ``p1080_rgb``
