@@ -189,7 +189,46 @@ set route_args [list -output_drc $out_dir/reports/route_drc.rpt -output_maze $ou
 detailed_route {*}$route_args
 
 # Antennas after detailed route
-for {set round 0} {$round < $antenna_rounds && [check_antennas]} {incr round} {
+#
+# A diode protects a gate only on the wire beside it, and the decap cells
+# fill the sites there, so repair put trial-27c's diodes 130 um away and
+# the two violations stayed. Each round therefore takes out the decaps
+# around every violating gate first, and the finishing stage fills the gaps.
+set antenna_report $out_dir/reports/antenna_round.rpt
+for {set round 0} {$round < $antenna_rounds && [check_antennas -report_file $antenna_report]} {incr round} {
+    set gates [dict create]
+    set gate ""
+    set report [open $antenna_report]
+    foreach line [split [read $report] "\n"] {
+        if {[regexp {^\s*Pin:\s+(\S+)/\S+} $line -> name]} {
+            set gate $name
+        } elseif {[string match *VIOLATED* $line] && $gate ne ""} {
+            dict set gates $gate 1
+        }
+    }
+    close $report
+    if {[dict size $gates] == 0} {
+        error "antenna report $antenna_report names no violating pin"
+    }
+
+    set margin [expr {round($antenna_clearance * $dbu)}]
+    set freed 0
+    foreach name [dict keys $gates] {
+        set box [[$block findInst $name] getBBox]
+        set x0 [expr {[$box xMin] - $margin}]
+        set y0 [expr {[$box yMin] - $margin}]
+        set x1 [expr {[$box xMax] + $margin}]
+        set y1 [expr {[$box yMax] + $margin}]
+        foreach decap [$block getInsts] {
+            if {![string match DECAP_* [$decap getName]]} continue
+            set other [$decap getBBox]
+            if {[$other xMax] > $x0 && [$other xMin] < $x1 && [$other yMax] > $y0 && [$other yMin] < $y1} {
+                odb::dbInst_destroy $decap
+                incr freed
+            }
+        }
+    }
+    puts "antenna round $round: [dict size $gates] gates, $freed decap cells taken out"
     repair_antennas $antenna_diode -ratio_margin $antenna_margin
     detailed_route {*}$route_args
 }

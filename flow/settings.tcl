@@ -207,6 +207,7 @@ set route_iterations 64
 set antenna_diode sg13g2_antennanp
 set antenna_margin 20
 set antenna_rounds 3
+set antenna_clearance 10.0
 set decap_cells {sg13g2_decap_8 sg13g2_decap_4}
 
 # Finishing

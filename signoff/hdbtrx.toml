@@ -73,12 +73,14 @@ from = ["rst_n", "trst_n", "u_core.u_regfile.control", "u_core.u_regfile.g_setti
 reason = "scan bypasses the reset synchronizers and holds trst_n low, the settings are static during a pattern, and each capture cycle pulses only one of the two functional clocks"
 
 # In the scan modes the chain ends reach pix_data[7:0] through the scan-out
-# mux, and the tester strobes them against the 40 ns scan clock. A chain can
-# end on a clock gate observation flop, which sits at the top level.
+# mux, and the tester strobes them against the 40 ns scan clock. The scan
+# order follows the placement, so a chain can end on a flop of either domain
+# in the core or on a clock gate observation flop at the top level, and the
+# entry names no instance.
 [[crossing]]
 scheme = "other"
 modes = ["shift", "capture"]
-from = ["u_core.*", "scan_observe_*"]
+from = ["*"]
 to = ["pix_data"]
 reason = "scan-out: the last flop of each chain drives its pad through the scan-out mux, sampled by the tester on the scan clock"
 
