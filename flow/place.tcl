@@ -186,38 +186,7 @@ foreach inst [$block getInsts] {
 puts "inserted $sram_buffer_count SRAM input buffers"
 
 # Revision ties
-#
-# Each revision bit has a tie-high and a tie-low cell, and a metal-only change
-# moves the bit's load from one to the other. Both go beside the load, and
-# dont_touch keeps repair from removing the free one or copying the other.
-set revision_bits 0
-foreach high [$block getInsts] {
-    if {![string match *.u_revision.g_bit*.u_high [$high getName]]} continue
-    set bit [string range [$high getName] 0 end-7]
-    set low [$block findInst $bit.u_low]
-    if {$low eq "NULL"} {
-        error "revision bit $bit has no tie-low cell"
-    }
-    set load ""
-    foreach term [concat [$high getITerms] [$low getITerms]] {
-        if {![$term isOutputSignal] || [$term getNet] eq "NULL"} continue
-        foreach other [[$term getNet] getITerms] {
-            if {[$other isInputSignal]} {
-                set load [$other getInst]
-            }
-        }
-    }
-    if {$load eq ""} {
-        error "revision bit $bit drives no load"
-    }
-    foreach tie [list $high $low] {
-        $tie setLocation {*}[$load getLocation]
-        $tie setPlacementStatus PLACED
-        $tie setDoNotTouch 1
-    }
-    incr revision_bits
-}
-puts "revision ties placed beside their loads: $revision_bits bits"
+place_revision_ties
 
 # Spare clusters
 #

@@ -132,6 +132,10 @@ foreach macro [$block getInsts] {
     }
 }
 puts "SRAM pin buffers: $pin_buffers"
+
+# The tree stage's legalizer pushed a free revision tie 20.8 um from its
+# load in trial-27c, so the ties go back beside their loads here.
+place_revision_ties
 legalize
 global_connect
 global_route -end_incremental -congestion_report_file $out_dir/reports/congestion_sram_pins.rpt

@@ -150,3 +150,42 @@ proc legalize {} {
     }
     detailed_placement -max_displacement {1000 500}
 }
+
+# Revision ties beside their loads
+#
+# Each revision bit has a tie-high and a tie-low cell, and a metal-only change
+# moves the bit's load from one to the other. Both go to the load's place for
+# the legalizer to put beside it, and dont_touch keeps repair from removing
+# the free one or copying the other.
+proc place_revision_ties {} {
+    set block [ord::get_db_block]
+    set bits 0
+    foreach high [$block getInsts] {
+        if {![string match *.u_revision.g_bit*.u_high [$high getName]]} continue
+        set bit [string range [$high getName] 0 end-7]
+        set low [$block findInst $bit.u_low]
+        if {$low eq "NULL"} {
+            error "revision bit $bit has no tie-low cell"
+        }
+        set load ""
+        foreach term [concat [$high getITerms] [$low getITerms]] {
+            if {![$term isOutputSignal] || [$term getNet] eq "NULL"} continue
+            foreach other [[$term getNet] getITerms] {
+                if {[$other isInputSignal]} {
+                    set load [$other getInst]
+                }
+            }
+        }
+        if {$load eq ""} {
+            error "revision bit $bit drives no load"
+        }
+        foreach tie [list $high $low] {
+            $tie setDoNotTouch 0
+            $tie setLocation {*}[$load getLocation]
+            $tie setPlacementStatus PLACED
+            $tie setDoNotTouch 1
+        }
+        incr bits
+    }
+    puts "revision ties placed beside their loads: $bits bits"
+}
