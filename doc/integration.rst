@@ -46,30 +46,34 @@ TopMetal2 next to each of the ten core pads (``signoff/hdbtrx.toml``).
 Power and IR drop
 -----------------
 
-The IR limit is 2% per rail at 1.25 times the power of the sustained 1080p30
-4:2:0 bench run (``workload``). Static drop scales with current, so the limits
-file checks 1.6% per rail at the workload's own power, taken at the slow
-corner (``signoff/hdbtrx.limits.toml``).
+The IR limit is 2% per rail at 1.25 times the power of sustained 1080p30
+4:2:0. Static drop scales with current, so the limits file checks 1.6% per
+rail at that power itself, taken at the slow corner
+(``signoff/hdbtrx.limits.toml``). Sign-off takes the activity from the
+testbench's ``workload`` run over one field period of steady video, in which
+the datapath has a pixel in 62.2% of the link cycles and the FIFO is read in
+20.9% of the pixel cycles, as in sustained 1080p30 4:2:0 (``plan.rst``,
+Workload activity).
 
-=====================================  =======  ============  ============  ============
-Figure                                 Limit    Release 2.1   Release 2.0   Release 1.2
-=====================================  =======  ============  ============  ============
-Power on the ``workload`` run                   51.5 mW       50.9 mW       63.6 mW
-Core power, pads aside                 25.5 mW  18.0 mW       17.4 mW       30.1 mW
-1.25 times the workload power                   64.3 mW       63.6 mW       79.5 mW
-Static IR drop, VDD                    1.6%     0.30%         0.38%         0.47%
-Static IR drop, VSS                    1.6%     0.29%         0.26%         0.42%
-=====================================  =======  ============  ============  ============
+=====================================  =======  ============
+Figure                                 Limit    Release 2.2
+=====================================  =======  ============
+Power, pads included                            76.49 mW
+Core power, pads aside                 25.5 mW  27.14 mW
+1.25 times the power                            95.61 mW
+Static IR drop, VDD                    1.6%     0.43%
+Static IR drop, VSS                    1.6%     0.46%
+=====================================  =======  ============
 
-Release 2.1 figures are from signoff-26, release 2.0 figures from signoff-22 and
-release 1.2 figures from signoff-17. The pads draw the same in all three,
-33.5 mW, and clock gating cuts the core's share (``doc/plan.rst``, Power).
-Release 2.1 draws 0.59 mW more in the core than release 2.0, mostly in the
-clock tree's new buffer copies, and 0.10 mW in the observation flops. In
-signoff-26 the worst drop is 3.25 mV on VDD, at a clock load cell near (986,
-1357) um, and 3.08 mV on VSS, at a clock buffer of the resampler near
-(1082, 1754) um, with the ten core supply pads as the only sources. The
-pads' own current is left out of the analysis.
+The figures are from signoff-28. The core power limit is the project's own
+goal, set in release 2.0 on a workload of about half this activity, and the
+core misses it (``signoff/pending``). Board supply budgets should take these
+figures, since the power figures of releases 2.1 and earlier rest on that
+lighter workload. The pads draw 49.35 mW of the total, mostly the pixel
+bus, which toggles in every active cycle. In signoff-28 the worst drop is
+4.68 mV on VDD at a clock buffer of the resampler near (1271, 1757) um and 4.92 mV on VSS at another near (1015, 1754) um, with
+the ten core supply pads as the only sources. The pads' own current is left
+out of the analysis.
 
 Clocks
 ======
@@ -209,31 +213,27 @@ func mode.
 ============================================  ==========  ================  ===========
 Path group                                    Slow setup  Fast hold         Run
 ============================================  ==========  ================  ===========
-PHY receive inputs                            +0.431 ns   +0.385 ns         signoff-26
-Scan-in of chain 7 from ``phy_rx_data[7]``    +0.661 ns   +0.346 (shift)    signoff-26
-Back-channel outputs against ``phy_bc_clk``   +0.581 ns   +0.225 ns         signoff-26
-Pixel bus against ``pix_clk_out``             +2.696 ns   +0.140 ns         signoff-26
-SPI and synthesizer outputs                   +0.660 ns   +1.104 ns         signoff-26
-SPI inputs against their bound                +1.313 ns   no hold check     signoff-26
-Register paths, func and mbist                met         +0.035 ns         signoff-26
-Register paths, shift and capture             met         +0.035 ns         signoff-26
+PHY receive inputs                            +0.424 ns   +0.392 ns         signoff-28
+Scan-in of chain 7 from ``phy_rx_data[7]``    +0.872 ns   +0.292 (shift)    signoff-28
+Back-channel outputs against ``phy_bc_clk``   +0.577 ns   +0.226 ns         signoff-28
+Pixel bus against ``pix_clk_out``             +3.098 ns   +0.203 ns         signoff-28
+SPI and synthesizer outputs                   +0.694 ns   +1.096 ns         signoff-28
+SPI inputs against their bound                +1.305 ns   no hold check     signoff-28
+Register paths, func and mbist                met         +0.085 ns         signoff-28
+Register paths, shift and capture             met         +0.048 ns         signoff-28
 ============================================  ==========  ================  ===========
 
 Each figure is the worst endpoint of its group in sign-off's per-endpoint
-timing tables (``sta.tsv`` of each mode and corner) of signoff-26, for
-release 2.1 (``make port-figures``). The scan flops have no condition on
+timing tables (``sta.tsv`` of each mode and corner) of signoff-28, for
+release 2.2 (``make port-figures``). The scan flops have no condition on
 their scan-in setup and hold checks, so the paths from the PHY inputs into
 the scan-in pins of the chains' first flops are timed in func and mbist as
 well, where ``scan_en`` is 0. The flow's hold pass in shift keeps each of
 them within its functional setup budget (``runs/2026-12-25-fifth-closure.rst``).
 
-Against release 2.0, release 2.1 loses 386 ps of setup on the pixel bus,
-because a shift hold delay cell sits on ``pix_rgb[1]``, whose output is
-also chain 1's scan-out, and 56 ps of hold in func and mbist on a
-flop-to-flop path of the chroma resampler. The record
-(``runs/2026-12-26-release-2.1.rst``) gives each path that lost more than
-20 ps. The port skew of the link registers is 0.285 ns against 0.5 ns
-(mbist, slow).
+Against release 2.1, release 2.2 has 402 ps more setup on the pixel bus, whose worst path is now ``pix_de`` instead of release 2.1's ``pix_rgb[1]`` with its shift hold delay cell, and 50 ps more hold in func and mbist. Its worst setup at slow is the PHY capture (+0.424 ns), 7 ps less than in release 2.1. The record
+(``runs/2026-12-26-release-2.2.rst``) gives both runs' figures. The port
+skew of the link registers is 0.291 ns against 0.5 ns (mbist, slow).
 
 Release 2.0 keeps every setup margin of release 1.2 or better. The PHY
 receive window has 377 ps of setup at slow, where release 1.2 had 44 ps.
@@ -262,8 +262,9 @@ Final layout                   52.9%        signoff-10
 Final layout                   52.9%        signoff-11
 Release 1.1                    53.3%        signoff-14
 Release 1.2                    53.3%        signoff-17
-Release 2.0                    53.3%       signoff-22
+Release 2.0                    53.3%        signoff-22
 Release 2.1                    53.5%        signoff-26
+Release 2.2                    53.6%        signoff-28
 =============================  ===========  ============
 
 Scan on the tester
@@ -278,18 +279,19 @@ an ordinary scan flop, and only the spare flops (``spare_*``, clock tied) are
 off the chains. Release 2.1 adds 22 observation flops (``scan_observe_1`` to
 ``_22``) to the chains, each loading the XOR of up to four clock gate
 enables of one clock net at every capture edge of that clock
-(``doc/plan.rst``, Release 2.1). A lockup latch (``sg13g2_dllrq_1``) sits wherever a chain changes
-clock domain and adds no shift cycle.
+(``doc/plan.rst``, Release 2.1), and release 2.2 the six byte mask flops of
+the resampler. A lockup latch (``sg13g2_dllrq_1``) sits wherever a chain
+changes clock domain and adds no shift cycle.
 
 =========================  ============  ============  ============
-Figure                     Release 2.1   Release 2.0   Run (2.1)
+Figure                     Release 2.2   Release 2.1   Run (2.2)
 =========================  ============  ============  ============
-Scan flops                 4,289         4,267         signoff-26
-Observation flops          22            none          signoff-26
-Chain length               536 to 537    533 to 534    signoff-26
-Lockup latches             19            27            signoff-26
-Longest hop                238.7 um      240.1 um      signoff-26
-Spare flops, off chains    99            97            signoff-26
+Scan flops                 4,295         4,289         signoff-28
+Observation flops          22            22            signoff-28
+Chain length               536 to 537    536 to 537    signoff-28
+Lockup latches             12            19            signoff-28
+Longest hop                241.5 um      238.7 um      signoff-28
+Spare flops, off chains    95            99            signoff-28
 =========================  ============  ============  ============
 
 To run scan:
@@ -299,7 +301,7 @@ To run scan:
    directly.
 #. Shift with ``scan_en`` at 1, driving ``phy_rx_clk`` and ``pix_clk_in``
    together from one 25 MHz tester clock. A load of the longest chain takes
-   537 cycles in release 2.1 (21.5 us), 534 in release 2.0. Scan-out is strobed against
+   537 cycles in releases 2.1 and 2.2 (21.5 us). Scan-out is strobed against
    ``pix_clk_out``.
 #. Capture with ``scan_en`` at 0. Every capture cycle pulses exactly one of
    ``phy_rx_clk`` and ``pix_clk_in``, and a pattern that needs both uses two
@@ -314,15 +316,15 @@ runs eight random capture patterns, one functional clock per capture cycle,
 whose strobes must equal a zero-delay run of the same netlist
 (``runs/2026-12-24-gate-scan.rst``).
 
-``make enable-faults`` writes the capture patterns of release 2.1 for the
+``make enable-faults`` writes the capture patterns of release 2.2 for the
 clock gate enables into ``build/enable_faults/patterns.hex``: 57 patterns
 of 537 shift cycles and one capture each, 41 of them aimed at setting every
 enable to 0 and to 1 and 16 random. Each row holds the eight scan-in bits
 of one shift cycle, and each pattern's last row the capture cycle's
-functional inputs and which clock it pulses. The 477 strobe bits that
+functional inputs and which clock it pulses. The 932 strobe bits that
 follow the SRAM contents must be masked on a tester, and the run lists
-them by comparing three SRAM fills. In signoff-26 these patterns caught all 168
-enable stuck-at faults at the observation flops. This is not a production
+them by comparing three SRAM fills. In signoff-28 these patterns caught all
+168 enable stuck-at faults at the observation flops. This is not a production
 pattern set. No ATPG tool is installed, and Fault's random-pattern figure
 for release 2.0's netlist (80.71% of uncollapsed pin faults after 30
 patterns, ``runs/2026-12-26-stuck-at-fault.rst``) is not a test coverage.
@@ -389,9 +391,10 @@ ID[3:0] read 0x1 in releases 1.0 and 1.1, so a board tells release 1.1 from
 0x2DB80001, ID 0xDB02), release 2.0 reads 0x3 (IDCODE 0x3DB80001, ID
 0xDB03), release 2.1 reads 0x4 (IDCODE 0x4DB80001, ID 0xDB04) and
 release 2.2 reads 0x5 (IDCODE 0x5DB80001, ID 0xDB05), so either read tells
-each of them from the others. A tester must tell 2.1
-from 2.0 before it loads scan patterns, since 2.1's chains are three flops
-longer and hold the observation flops. From release 1.1 both fields sit on tie cells
+each of them from the others. A tester must tell the releases apart before
+it loads scan patterns, since 2.1's chains are three flops longer than
+2.0's and hold the observation flops, and 2.2's hold the byte mask flops in
+an order of their own. From release 1.1 both fields sit on tie cells
 (``u_core.u_jtag_tap.u_revision`` and ``u_core.u_regfile.u_revision``), and a
 metal-only revision changes them by moving each bit's net to the bit's other
 tie cell. ``make revision-check`` reads both fields at the pins of the final

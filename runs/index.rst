@@ -560,3 +560,48 @@ synthesized logic cells without ABC's buffers, pads and macros.
      - 0
      - 29,787
      - `release 2.1 <2026-12-26-release-2.1.rst>`_
+   * - trial-27a
+     - b826dea, six threads; stopped in routing (ODB-0373)
+     - not reached
+     - not reached
+     - not reached
+     - 0
+     - not reached
+     - 29,787
+     - `release 2.2 <2026-12-26-release-2.2.rst>`_
+   * - trial-27b
+     - 1739668; stopped in the tree stage (RSZ-3006)
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - 29,855
+     - `release 2.2 <2026-12-26-release-2.2.rst>`_
+   * - trial-27c
+     - 16f44f2; whole run, FAIL on antenna, crossings and the core power goal
+     - +0.425 / met
+     - 0
+     - +0.047 (fast)
+     - 0
+     - 0
+     - 29,855
+     - `release 2.2 <2026-12-26-release-2.2.rst>`_
+   * - signoff-27
+     - clean clone of cb68225; OPEN (mutants, core power goal), a revision tie 20.8 um from its load in the own floorplan check
+     - +0.425 / met
+     - 0
+     - +0.047 (fast)
+     - 0
+     - 0
+     - 29,855
+     - `release 2.2 <2026-12-26-release-2.2.rst>`_
+   * - signoff-28
+     - clean clone of 3b1db7d; release 2.2
+     - +0.424 / met
+     - 0
+     - +0.048 (fast)
+     - 0
+     - 0
+     - 29,855
+     - `release 2.2 <2026-12-26-release-2.2.rst>`_

@@ -1,20 +1,22 @@
 name,figure,value
 hdbtrx,bench_mbist_cycles,10435
 hdbtrx,bench_pixels_per_kcycle,1000
-hdbtrx,cell_area_um2,657885
+hdbtrx,bench_steady_from_ns,775455
+hdbtrx,bench_steady_to_ns,1.5162e+06
+hdbtrx,cell_area_um2,661320
 hdbtrx,core_area_um2,3.30851e+06
-hdbtrx,core_power_mw,17.9864
+hdbtrx,core_power_mw,27.1374
 hdbtrx,die_area_um2,7.1824e+06
-hdbtrx,excepted_endpoints,19892
+hdbtrx,excepted_endpoints,19896
 hdbtrx,exceptions,22
-hdbtrx,hold_slack_ns,0.035253
+hdbtrx,hold_slack_ns,0.048146
 hdbtrx,max_delays_ns,212.968
 hdbtrx,period_ns,10
-hdbtrx,power_mw,51.4629
-hdbtrx,setup_slack_ns,0.300584
-hdbtrx,synth_cells,37276
-hdbtrx,timed_endpoints,55107
-hdbtrx,wire_length_um,2.08267e+06
+hdbtrx,power_mw,76.4859
+hdbtrx,setup_slack_ns,0.423698
+hdbtrx,synth_cells,37476
+hdbtrx,timed_endpoints,55533
+hdbtrx,wire_length_um,2.08804e+06
 hdbtrx-eco,bench_mbist_cycles,10435
 hdbtrx-eco,bench_pixels_per_kcycle,1000
 hdbtrx-eco,cell_area_um2,651658
