@@ -1397,8 +1397,9 @@ lock, the FIFO stop or the raster stop.
 
 ``tests/power/run.sh`` runs the workload on the RTL with a monitor beside it
 (``tests/power/activity_monitor.sv``) that counts the cycles in which each
-unit has work, over the window and over the whole run. In the window the
-datapath has a pixel in 62.2% of the link cycles and the FIFO is read in
+unit has work, over the window and over the whole run (``make
+power-activity``, figures of signoff-28). In the window the datapath has a
+pixel in 62.2% of the link cycles and the FIFO is read in
 20.9% of the pixel cycles, as in sustained 1080p30 4:2:0 (1920 x 1080 pixels
 in 1125 x 2963 link cycles, and 480 word reads in each 2200-clock line on
 1080 of 1125 lines).

@@ -7,8 +7,8 @@ a byte mask at a line's last write, the resampler's line count leaves reset
 saturated, and field 1 has no vsync when V_SYNC is 0. The revision is 5
 (IDCODE 0x5DB80001, ID 0xDB05). Commit 3b1db7d builds it with ``make
 signoff`` (run signoff-28), which gives SIGNOFF OPEN with 27 checks passed.
-The mutant score and the core power goal stay open, and every own check
-passed.
+The mutant score and the core power goal stay open, every own check
+passed, and ``make signoff`` ended with exit 0 after 2 h 17 min.
 
 Defects and bench runs
 ----------------------
